@@ -22,4 +22,4 @@ SLVT share             1.6%
 
 Both values lie well below 50,000, so 16 lanes is the nearest and stays. The plan had estimated about 43,000 cells, mostly because it counted about 1,300 cells a lane where synthesis gives 720. We add no logic to reach the size. The synthesis estimate met the clock with no slack to spare at 16 lanes, by ideal clocks and before any repair.
 
-The count is about half of the 50,000 cells in the requirements, and the locked size limit of 100,000 allows 1.5 times that, so the size check is far from binding. The floorplan derives its outline from this netlist, not from the plan's estimate, which is why the die is smaller than the plan's 130 by 196 um.
+The count is about half of the 50,000 cells in the requirements. At RTL freeze the specification took this count, about 25,400 cells, as the planned size, and set the ceiling at twice it (50,000 cells, where it had been 100,000). Sign-off's size check reads that figure as the planned count and allows 1.5 times it (75,000), so the stated ceiling of 50,000 binds first. Either is far from the design's 25,410 cells. The floorplan derives its outline from this netlist, not from the plan's estimate, which is why the die is smaller than the plan's 130 by 196 um.

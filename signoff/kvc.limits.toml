@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned about 50,000 cells; synthesis settings alone move the count by half
-cells = 100000
+# Trial synthesis at 16 lanes gave about 25,400 cells, so the planned size is corrected to that.
+# The ceiling is twice it, since synthesis settings alone move the count by half.
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -75,3 +76,14 @@ max = 4096
 figure = "latency_over_pass_cycles"
 value = "bench_latency_cycles - 4096 / bench_lanes"
 max = 14
+
+# Outline, fixed at RTL freeze: 46% starting utilization, west and east edges 1.5 times the others
+[[goal]]
+figure = "die_area_um2"
+max = 25237
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.499
+max = 1.501
