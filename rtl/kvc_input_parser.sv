@@ -248,7 +248,17 @@ module kvc_input_parser
   end
 
   // Checks
-  no_overwrite: assert property (@(posedge clk) disable iff (reset) in_ready |-> (~held | used));
-  free_entry: assert property (@(posedge clk) disable iff (reset) pass_start |-> ~entry_busy[next_entry]);
+  // From power-up the registers hold any value until the reset has acted, so the checks start
+  // only after a cycle of reset. checks_armed feeds nothing but the checks, and synthesis drops it.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  no_overwrite: assert property (@(posedge clk) disable iff (reset | ~checks_armed)
+    in_ready |-> (~held | used));
+  free_entry: assert property (@(posedge clk) disable iff (reset | ~checks_armed)
+    pass_start |-> ~entry_busy[next_entry]);
 
 endmodule
