@@ -1027,6 +1027,21 @@ package kvc_bench;
       require(model.crossing_gap_min <= 16, "a page opened within 16 cycles of the same layer-head closing its last");
       require(model.seen_drops == 3, "three drops");
       require(model.seen_overflow == 8, "eight pages over a full ring");
+
+      // A refill does not wait for earlier token-heads, so one after each token-head of a stream must
+      // not slow the stream below one token-head a pass
+      drain();
+      admissions.delete();
+      for (int n = 0; n < 6; n++) begin
+        send_token(make_token(52 + n % 2, KEY_NEAR, VALUE_SCALED));
+        refill_beat(1 + n % 3);
+      end
+      drain();
+      require(admissions.size() == 6, "six admissions with refills between them");
+      for (int n = 1; n < admissions.size(); n++)
+        if (admissions[n] - admissions[n - 1] != PASS_CYCLES)
+          fail($sformatf("token-head %0d after a refill admitted %0d cycles after the one before, not %0d", n,
+                         admissions[n] - admissions[n - 1], PASS_CYCLES));
     endtask
 
     // Table clears and status requests
@@ -1055,6 +1070,13 @@ package kvc_bench;
       write_register(REG_PAGE_BASE, 40'h01_2345_6780);
       send_token(make_token(7, KEY_NEAR, VALUE_SCALED));
       write_register(REG_NOTIFY_ADDR, 40'h00_0000_1000);
+
+      // A register write that cuts a token-head must wait for its MALFORMED notification, which is
+      // queued behind the beats of the token-head before it and goes to the old NOTIFY_ADDR
+      send_token(make_token(7, KEY_NEAR, VALUE_SCALED));
+      partial = make_token(9, KEY_NEAR, VALUE_SCALED);
+      send_beats(partial, 0, 3);
+      write_register(REG_NOTIFY_ADDR, 40'h00_0000_2000);
       idle(20);
       clear_table();
       request_status(1);
