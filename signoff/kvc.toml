@@ -44,3 +44,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by the layout flow, and scan_en is 0 in functional operation"
+
+# Faults of this design
+[[fault]]
+patch = "tests/faults/argmin_tie_highest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/running_min_tie_highest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/value_round_half_away.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_ignores_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_entry_in_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_entry_out_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "sed -i -f tests/cases/scan_chain_cut.sed build/final/kvc.v"
+command = "make check-scan"
+says = "chains do not shift"
+needs = ["build/final/kvc.v"]
