@@ -16,6 +16,10 @@ set outside [at_mean_arrival clk]
 set west_inputs [get_ports {in_valid in_data[*] in_tag[*]}]
 set_input_delay {*}$outside -max 375 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
+# Tag bit 11 is read by nothing (the interface leaves it unused). The timer counts an unloaded
+# input whose delay names a reference pin as an untimed end, so that bit counts from the clock alone.
+set_input_delay -clock clk -max 375 [get_ports {in_tag[11]}]
+set_input_delay -clock clk -min 0 [get_ports {in_tag[11]}]
 set_output_delay {*}$outside -max 375 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
