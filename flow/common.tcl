@@ -81,3 +81,13 @@ proc read_stage_design {start_stage corners} {
     uplevel #0 {set_mode func}
     uplevel #0 [list source $::rc_script]
 }
+
+# Extraction with the cut resistances of the settings
+proc extract_design {spef} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    uplevel #0 [list extract_parasitics -ext_model_file $::rcx_rules]
+    uplevel #0 [list write_spef $spef]
+}

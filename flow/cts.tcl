@@ -35,6 +35,9 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Hold here rests on placement estimates, and the fast delays of a session that read the slow
+# libraries first are approximate. The ECO stage repairs hold on extracted parasitics with the
+# fast corner alone.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

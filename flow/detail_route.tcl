@@ -21,5 +21,4 @@ write_def $stage_dir/$design.def
 
 # Parasitics for the ECO
 # They are extracted after the database is written, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/$design.spef
+extract_design $stage_dir/$design.spef

@@ -7,7 +7,8 @@ set final_dir $::env(FLOW_BUILD)/final
 file mkdir $stage_dir $final_dir
 
 set ::clock_tree_built 1
-read_stage_design eco {ss tt ff}
+# The slow corner alone, since the fast one has its own session in the ECO stage and in the views
+read_stage_design eco {ss}
 run_hook finish
 
 # Fill
@@ -32,8 +33,7 @@ write_def $final_dir/$design.def
 set physical_only [list $tap_master {*}$fill_cells]
 write_verilog -remove_cells $physical_only $final_dir/$design.v
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/$design.spef
+extract_design $final_dir/$design.spef
 read_spef $final_dir/$design.spef
 
 # Summary
@@ -56,7 +56,7 @@ set report [open $stage_dir/summary.txt w]
 puts $report [format "standard cells %d, %.1f um2, with macros %.2f%% of the core (taps and fill not counted)" \
     $cells $cell_area [expr {100 * ($cell_area + $macro_area) / ([$core dx] * [$core dy] / 1e6)}]]
 puts $report "router violations $violations"
-foreach scene {func_ss func_tt func_ff shift_ss shift_ff} {
+foreach scene {func_ss shift_ss} {
     set mode [lindex [split $scene _] 0]
     set_mode $mode
     puts $report [format "%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $scene \
@@ -64,16 +64,15 @@ foreach scene {func_ss func_tt func_ff shift_ss shift_ff} {
         [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
 set_mode func
-foreach scene {func_ss func_tt func_ff} {
-    puts $report [format "%s: mean clock arrival %.1f ps" $scene [mean_clock_arrival $clock_port $scene]]
-}
+puts $report [format "func_ss: mean clock arrival %.1f ps" [mean_clock_arrival $clock_port func_ss]]
+set fast [open $::env(FLOW_BUILD)/eco/summary.txt]
+puts -nonewline $report [read $fast]
+close $fast
 close $report
 report_clock_skew > $stage_dir/clock_skew.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $stage_dir/limits.rpt
 report_checks -path_delay max -group_path_count $report_paths -fields {fanout capacitance slew} -digits 1 \
     > $stage_dir/setup.rpt
-report_checks -path_delay min -scenes func_ff -group_path_count $report_paths -fields {fanout capacitance slew} \
-    -digits 1 > $stage_dir/hold.rpt
 
 if {$violations > 0} {
     error "$violations router violations, listed in $stage_dir/drc.rpt"

@@ -133,5 +133,8 @@ set route_top_layer M7
 
 # ECO and hand-off
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Cut resistance in ohms, from the platform's via RC. The technology LEF gives the cuts none, so
+# extraction would otherwise count every via as a short. V9 joins only the supply straps.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set eco_hold_margin 5
 set fill_cells [concat {*}[lmap flavour {R L SL} { list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }]]
