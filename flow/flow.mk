@@ -92,26 +92,32 @@ cts_INPUTS = $(BUILD)/detail_place/$(TOP).odb $(ROUTE_SDC_FILES)
 global_route_INPUTS = $(BUILD)/cts/$(TOP).odb $(ROUTE_SDC_FILES)
 detail_route_INPUTS = $(BUILD)/global_route/$(TOP).odb $(ROUTE_SDC_FILES)
 eco_INPUTS = $(BUILD)/detail_route/$(TOP).odb $(BUILD)/detail_route/$(TOP).spef $(ROUTE_SDC_FILES)
-finish_INPUTS = $(BUILD)/eco/$(TOP).odb $(ROUTE_SDC_FILES)
+finish_INPUTS = $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/summary.txt $(ROUTE_SDC_FILES)
 views_INPUTS = $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(FLOW_SDC_FILES)
 
 $(foreach stage,cts global_route detail_route eco,$(eval $(call layout_stage,$(stage),$(TOP).odb)))
 $(eval $(call layout_stage,finish,summary.txt))
 
 $(BUILD)/detail_route/$(TOP).spef: $(BUILD)/detail_route/$(TOP).odb
+$(BUILD)/eco/summary.txt: $(BUILD)/eco/$(TOP).odb
 
 $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef: $(BUILD)/finish/summary.txt
 
 # One session a corner, because a view written with several corners loaded takes the
 # slow corner's clock-to-output
-$(VIEWS)/inputs.hash: flow/views.tcl $(FLOW_COMMON) $(views_INPUTS) FORCE
+$(VIEWS)/inputs.hash: flow/views.tcl scripts/stamp_view.py $(FLOW_COMMON) $(views_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(PNR)'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# The sources whose last commit each view names in its first line
+VIEW_SOURCES ?= rtl models constraints flow tools Makefile design.json
+
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/inputs.hash
 	$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 	    || { tail -30 $(VIEWS)/views_$*.log; exit 1; }
+	python3 scripts/stamp_view.py --generator 'flow/views.tcl (make views)' --sources '$(VIEW_SOURCES)' \
+	    $@ $(if $(filter tt,$*),$(VIEWS)/$(TOP).lef)
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_tt.lib
 
@@ -125,11 +131,17 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def scripts/layout_picture.tcl
 	    $(OPENROAD) scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL)/picture.log; exit 1; }
 
-.PHONY: route views gds routed-picture
+.PHONY: route views update-views gds routed-picture
 route: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
 	cat $(BUILD)/finish/summary.txt
 
 views: $(VIEWS)/$(TOP).lef $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib)
+
+# Committed copies of the views, which sign-off holds equal to a fresh build
+COMMITTED_VIEWS := views
+update-views: views
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/$(TOP).lef $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib) $(COMMITTED_VIEWS)/
 
 gds: $(FINAL)/$(TOP).gds
 
