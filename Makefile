@@ -24,6 +24,7 @@ FORCE:
 include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+include flow/handoff.mk
 -include signoff/checks.mk
 
 .PHONY: lint synth equiv equiv-placed bench bench-mutants early test

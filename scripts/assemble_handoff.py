@@ -1,0 +1,111 @@
+"""Copy the kvc hand-off files into one folder with a manifest: assemble_handoff.py --out DIR [options] FILE..."""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+PURPOSE = {
+    "kvc.gds": "layout with cells, routing and pins; the SRAM macros are referenced without a layout, for the chip merge to fill",
+    "kvc.lef": "abstract for placement and routing at the top",
+    "kvc.v": "routed netlist with scan and the clock tree, for LVS and gate-level simulation",
+    "kvc.spef": "parasitics of the routed netlist, for flat timing at the top",
+    "kvc_ss.lib": "timing view at SS (0.63 V, 100 C), for setup at the top",
+    "kvc_tt.lib": "timing view at TT",
+    "kvc_ff.lib": "timing view at FF, for hold at the top",
+    "kvc_func.sdc": "constraints of the functional mode (941 ps)",
+    "kvc_shift.sdc": "constraints of the scan shift mode (10 ns)",
+    "kvc_boundary.tcl": "drivers, loads and derates, sourced by both SDC files",
+}
+ABSOLUTE_SOURCE = re.compile(r"^\s*source\s+(/\S+)\s*$")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True, check=True)
+    return head.stdout.strip() + ("-dirty" if changes.stdout.strip() else "")
+
+
+# Lines "HASH  PATH" of a stage's inputs.hash, by file name, for the files that are packaged
+def made_from(hash_file):
+    found = {}
+    with open(hash_file) as stream:
+        for line in stream:
+            match = re.match(r"^([0-9a-f]{64})  (\S+)$", line.rstrip("\n"))
+            if match and os.path.basename(match.group(2)) in PURPOSE:
+                found[os.path.basename(match.group(2))] = match.group(1)
+    if not found:
+        sys.exit(f"assemble_handoff: {hash_file} names no packaged file")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layout-hash", required=True)
+    parser.add_argument("--views-hash", required=True)
+    parser.add_argument("files", nargs="+")
+    options = parser.parse_args()
+
+    names = [os.path.basename(path) for path in options.files]
+    if sorted(names) != sorted(PURPOSE):
+        sys.exit(f"assemble_handoff: the package holds {', '.join(sorted(PURPOSE))}, not {', '.join(sorted(names))}")
+
+    # Copies first, then hashes of the copies, so the manifest is true of the folder even
+    # when the layout is rebuilt during the copy
+    shutil.rmtree(options.out, ignore_errors=True)
+    os.makedirs(options.out)
+    for path in options.files:
+        shutil.copyfile(path, os.path.join(options.out, os.path.basename(path)))
+    checksums = {name: sha256(os.path.join(options.out, name)) for name in names}
+
+    # Files that the SDC files source from outside the package
+    external = {}
+    for name in names:
+        if name.endswith((".sdc", ".tcl")):
+            with open(os.path.join(options.out, name)) as stream:
+                for line in stream:
+                    match = ABSOLUTE_SOURCE.match(line)
+                    if match:
+                        external.setdefault(match.group(1), []).append(name)
+
+    lines = [
+        "Hand-off package of the kvc hard macro",
+        "",
+        "design: kvc",
+        f"commit: {commit()}",
+        f"flow run: {sha256(options.layout_hash)} (sha256 of the routed stage's input hashes)",
+        f"routed DEF: {sha256(options.def_file)}",
+        f"views run: {sha256(options.views_hash)} (sha256 of the views' input hashes)",
+    ]
+    for stage, hash_file in (("layout", options.layout_hash), ("views", options.views_hash)):
+        for name, checksum in sorted(made_from(hash_file).items()):
+            lines.append(f"{stage} made from: {name} {checksum}")
+    for path, users in sorted(external.items()):
+        if not os.path.isfile(path):
+            sys.exit(f"assemble_handoff: {path}, sourced by {' and '.join(users)}, is missing")
+        lines.append(f"external: {path} {sha256(path)} sourced by {' and '.join(users)}, not packaged")
+    lines += ["", f"{'file':<18}{'sha256':<66}purpose"]
+    for name in PURPOSE:
+        lines.append(f"{name:<18}{checksums[name]:<66}{PURPOSE[name]}")
+
+    with open(os.path.join(options.out, "MANIFEST.txt"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"assemble_handoff: {len(names)} files and MANIFEST.txt in {options.out}")
+
+
+if __name__ == "__main__":
+    main()
