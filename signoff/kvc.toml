@@ -76,3 +76,12 @@ build = "sed -i -f tests/cases/scan_chain_cut.sed build/final/kvc.v"
 command = "make check-scan"
 says = "chains do not shift"
 needs = ["build/final/kvc.v"]
+
+# Views that the integrator diffs from release to release
+[[rebuilt]]
+committed = "views/kvc_*.lib"
+built = "build/views/kvc_*.lib"
+
+[[rebuilt]]
+committed = "views/kvc.lef"
+built = "build/views/kvc.lef"
