@@ -141,6 +141,25 @@ if {$worst eq ""} {
 set lane_slack [get_property $worst slack]
 judge [expr {$lane_slack >= 0.0}] "lane to tree worst setup slack at SS" [format "%.1f ps" $lane_slack] \
     "at least 0 ps"
+row RECORDED "lane to tree worst path" \
+    "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]" \
+    "a register stage with wires alone"
+
+# Other register stages of the lanes and the tree, for comparison
+proc data_pins {registers} {
+    lmap pin [get_pins -of_objects $registers -filter "direction == input"] {
+        expr {[get_property $pin lib_pin_name] eq "D" ? $pin : [continue]}
+    }
+}
+foreach {stage from to} [list "lane to lane" $lane_registers [data_pins $lane_registers] \
+                             "tree to tree" $tree_registers $tree_data_pins] {
+    set path [lindex [find_timing_paths -from $from -to $to -path_delay max] 0]
+    if {$path eq ""} {
+        stop "no timed path $stage"
+    }
+    row RECORDED "$stage worst setup slack at SS" [format "%.1f ps" [get_property $path slack]] \
+        "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+}
 
 # Nets on those paths, out of the lane registers and through the buffers
 set lane_outputs [get_pins -of_objects $lane_registers -filter "direction == output"]
