@@ -316,4 +316,4 @@ The outline is now a limit of the specification. The die area may not exceed 25,
 
 The planned size changed at freeze as well. Trial synthesis gave about 25,400 cells at 16 lanes, so that is now the planned size in place of the earlier 50,000, and the ceiling of the cell count is twice it, 50,000 cells, in place of 100,000. Synthesis settings alone move the count by about half, which is why the ceiling leaves that much room. Sign-off's size check allows 1.5 times the figure in the limits, so the 50,000 stated here is the tighter bound.
 
-Since freeze, one RTL change has gone in (commit noted in runs/README.rst, run 7). The parser's two assertions now start only after a cycle of reset, because from an all-ones start they fired before the reset had acted. The change touches assertions and a flag that only they read, and synthesis gives the same netlist as before.
+Since freeze, one RTL change has gone in (commit 90dba69, run 7). The parser's two assertions now start only after a cycle of reset, because from an all-ones start they fired before the reset had acted. The change touches assertions and a flag that only they read, and synthesis gives the same netlist as before.

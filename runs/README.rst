@@ -76,3 +76,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 5,292.7
      - signoff_clean.rst
+   * - 7
+     - final RTL, clean checkout of 79498f9
+     - make signoff with faults and committed views, SIGNOFF PASS
+     - +38.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 5,292.7
+     - closure.rst, mutant_drain.rst

@@ -22,4 +22,4 @@ Sign-off passed slack, electrical and routing (setup +38.0 ps, hold +10.1 ps, wi
 
 We tried taking the SRAM clock pins off the tree and hanging them on the nearest leaf, as is usual. On the trial netlist the SRAM clocks then arrived at 218 ps against 125 ps at the registers (FF), from 65 ps of wire and 146 ps of slew into a 25 fF pin, and FF hold before repair was -68 ps (TNS -20.4 ns). Left on the tree, the builder balanced them with the registers (166 ps against a mean of 149) and hold before repair was -35.6 ps (TNS -8.6 ns), so the pins stay on the tree.
 
-The kit's fast SIMPLE RVT library calls itself by another date and lacks the A-to-Y groups of XOR2 and XNOR2 x1 and x2 that the slow one has, so the timer drops those arcs at FF (686 instances). Sign-off reads the same files, and the effect on FF timing was not checked.
+The kit's fast SIMPLE RVT library calls itself by another date, and its XOR2 and XNOR2 cells have three A-to-Y groups where the slow library has two. Both give a positive-unate group when B is low and a negative-unate group when B is high, and the fast file adds an unconditional non-unate group. With the slow libraries read first, the timer finds no twin for that third group in the linked cell and passes it by (the warning names x1 and x2), while the two conditional groups are timed at FF. This corrects an earlier reading of the warning, which had the fast library lacking the arcs. Sign-off reads each corner in a session of its own, so it uses the fast groups as written. Run 7 compares the two (runs/closure.rst).

@@ -5,6 +5,7 @@ kvc,bench_latency_cycles,268
 kvc,cell_area_um2,5292.74
 kvc,core_area_um2,23833.8
 kvc,die_area_um2,25236.2
+kvc,die_aspect,1.5
 kvc,excepted_endpoints,2
 kvc,exceptions,5
 kvc,hold_slack_ns,0.008087

@@ -8,14 +8,14 @@ code      cause
 ========  =====================================================================================
 STA-9719  the slow and fast libraries define the same cells (one scene each)
 STA-1140  the macro libraries are read for both corners
-STA-1122  the kit's fast SIMPLE RVT library lacks the XOR2 and XNOR2 A-to-Y groups of the slow one
+STA-1122  fast XOR2 and XNOR2 cells have an extra unconditional A-to-Y group
 STA-1556  commands that name no scene take the first of a mode's scenes
 STA-9764  a note of the multi-scene timer
 STA-3373  the shift SDC is read before its scenes are defined
 DRT-9890  the technology LEF's density rules have no steps
 ========  =====================================================================================
 
-The router's own timed check also counted one untimed end after the tree, in every later stage and in the views, while check_setup -unconstrained_endpoints found none in either mode. The hooks of those stages name their checks without it, and sign-off's constrained check judges the constraints instead. We did not find the end, and this is listed as open.
+The router's own timed check also counted one untimed end after the tree, in every later stage and in the views, while check_setup -unconstrained_endpoints found none in either mode. The hooks of those stages name their checks without it, and sign-off's constrained check judges the constraints instead. We did not find the end at the time. Run 7 named it (``in_tag[11]``, the unread tag bit) and put the check back (runs/closure.rst).
 
 With that the flow ran from the final netlist (25,410 cells) to the GDS and the three timing views, every stage ending in a pass:
 
