@@ -86,3 +86,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 5,292.7
      - closure.rst, mutant_drain.rst
+   * - 8
+     - release 1.0, clean checkout of b9c25a3
+     - make signoff and signoff --release, both SIGNOFF PASS; make handoff
+     - +38.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 5,292.7
+     - release.rst
