@@ -71,7 +71,10 @@ def main(def_path, gds_path):
         sys.exit("the top cell has no pin labels")
     print(f"{labels} pin labels")
 
-    layout.write(gds_path)
+    # No write dates in the stream, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_path, options)
     print(f"wrote {gds_path}")
 
 
