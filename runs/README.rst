@@ -96,3 +96,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 5,292.7
      - release.rst
+   * - 9
+     - clean checkout of f000c06, GDS without dates
+     - make signoff, SIGNOFF PASS; make handoff
+     - +38.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 5,292.7
+     - release.rst
