@@ -80,6 +80,6 @@ MANIFEST.txt       2.6 kB      (lists the others)
 Not checked
 -----------
 
-The GDS checksum is not the one of run 7, although the layout is the same. The two streams differ in 708 bytes, and the first of them are the write dates in the library's and the first structure's headers. We did not check that every difference is a date. After the release the merge script stopped writing dates into the stream. Two builds of the GDS from the same DEF then gave the same checksum (6484a736…), and sign-off's DRC and LVS checks passed on that GDS (``--only drc,lvs``). Run 9 then repeated ``make signoff`` and ``make handoff`` on a clean checkout of that later commit (f000c06). Sign-off passed with 31 checks passed and frozen, antenna and levels not applicable. The own checks passed 4 of 4 and the arrival check 23 of 23, so the released design still builds and signs off after the change.
+The GDS checksum is not the one of run 7, although the layout is the same. The two streams differ in 708 bytes, and the first of them are the write dates in the library's and the first structure's headers. We did not check that every difference is a date. After the release the merge script stopped writing dates into the stream. Two builds of the GDS from the same DEF then gave the same checksum (6484a736…), and sign-off's DRC and LVS checks passed on that GDS (``--only drc,lvs``). Run 9 then repeated ``make signoff`` and ``make handoff`` on a clean checkout of that later commit (f000c06). Sign-off passed with 31 checks passed and frozen, antenna and levels not applicable. The own checks passed 4 of 4 and the arrival check 23 of 23, and its GDS had the same checksum (6484a736…), so the released design still builds and signs off after the change.
 
 The two runs shared one build, so the release run did not rebuild the layout a second time. The package's constraints source the sign-off helper for the port reference, which the manifest lists but does not carry.
