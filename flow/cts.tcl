@@ -27,6 +27,9 @@ read_sdc -mode func $::env(FLOW_SDC)
 read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 estimate_parasitics -placement
 report_clock_skew
+# The tree before repair, for taking hold apart (make hold-anatomy)
+file mkdir $::env(FLOW_BUILD)/cts_tree
+write_db $::env(FLOW_BUILD)/cts_tree/$design.odb
 foreach scene {func_ss func_ff shift_ss shift_ff} {
     puts [format "before repair %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $scene \
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \

@@ -146,3 +146,24 @@ update-views: views
 gds: $(FINAL)/$(TOP).gds
 
 routed-picture: $(FINAL)/$(TOP).png
+
+# Hold-repair cells of each stage, by the stage that inserted them and the kind of end they
+# protect (the rule is in scripts/hold_census.tcl)
+HOLD := $(BUILD)/hold
+HOLD_STAGE_DEFS = cts=$(BUILD)/cts/$(TOP).def global_route=$(BUILD)/global_route/$(TOP).def \
+    eco=$(BUILD)/eco/$(TOP).def final=$(FINAL)/$(TOP).def
+
+.PHONY: hold-census hold-anatomy
+hold-census: $(FINAL)/$(TOP).def
+	@mkdir -p $(HOLD)
+	HOLD_STAGES="$(HOLD_STAGE_DEFS)" HOLD_REPORT=$(HOLD)/stages.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) scripts/hold_stages.tcl > $(HOLD)/stages.log 2>&1 || { tail -20 $(HOLD)/stages.log; exit 1; }
+	cat $(HOLD)/stages.txt
+
+# Hold before repair, taken apart on the tree that the clock-tree stage saves before its repair
+hold-anatomy: $(BUILD)/cts/$(TOP).odb
+	@mkdir -p $(HOLD)/anatomy
+	$(FLOW_ENV) ANATOMY_WORK=$(HOLD)/anatomy $(PNR) scripts/hold_anatomy.tcl > $(HOLD)/anatomy/anatomy.log 2>&1 \
+	    || { tail -20 $(HOLD)/anatomy/anatomy.log; exit 1; }
+	cat $(HOLD)/anatomy/session.txt
+	python3 scripts/hold_anatomy.py $(HOLD)/anatomy --csv $(HOLD)/anatomy/ends.csv | tee $(HOLD)/anatomy.txt
