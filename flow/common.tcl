@@ -82,6 +82,15 @@ proc read_stage_design {start_stage corners} {
     uplevel #0 [list source $::rc_script]
 }
 
+# Constraints of both modes read again. The port budgets count from the register whose clock
+# arrives nearest the mean (the sign-off SDC helper chooses it when the SDC is read), so they are
+# read again once the session has the parasitics that sign-off times with.
+proc read_constraints {} {
+    uplevel #0 [list read_sdc -mode func $::env(FLOW_SDC)]
+    uplevel #0 [list read_sdc -mode shift $::env(FLOW_SHIFT_SDC)]
+    uplevel #0 {set_mode func}
+}
+
 # Extraction with the cut resistances of the settings
 proc extract_design {spef} {
     set tech [ord::get_db_tech]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] tree_sinks.tcl]
 set stage_dir $::env(FLOW_BUILD)/cts
 file mkdir $stage_dir
 
@@ -13,18 +14,36 @@ set cts_options {}
 run_hook cts
 
 # Port buffers
-buffer_ports
+# Inputs take a delay cell. Their hold budget starts at the registers' mean clock arrival, and the
+# registers that capture them hang late on the tree, so a fast buffer left most input paths short;
+# setup repair below speeds up those that need it.
+unset_dont_use [get_lib_cells $input_buffer]
+buffer_ports -inputs -buffer_cell $input_buffer
+set_dont_use $dont_use
+buffer_ports -outputs
 detailed_placement
 
 # Clock tree
-# The SRAM clock pins stay on the tree, which balances them with the registers. The
-# hook adds the router's own options (cts_options), such as a bound on skew.
+# The hook adds the router's own options (cts_options), such as a bound on skew.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+estimate_parasitics -placement
+read_constraints
+report_clock_skew
+
+# Scan chains and macro clocks fitted to the tree
+# The first stitch, made before the tree, put neighbours on different leaves, and their skew
+# and the derates on the branches that they do not share made most scan paths miss hold.
+set mixed [tree_sinks::restitch_chains $scan_chains $scan_in_port $scan_out_port scan_out_buffer_ \
+    $scan_data_pin $scan_output_pin $stage_dir/chains.txt]
+puts "scan chains restitched by leaf: $mixed neighbours hang on different leaves"
+# The macros' inputs hold for 50 ps (55 with the derate on the macros' checks), and the tree clocked
+# the macros later than the registers that drive them.
+foreach line [tree_sinks::hang_macro_clocks $macro_clock_pin [lindex $clock_buffers 0] $macro_clock_advance] {
+    puts "macro clock: $line"
+}
 estimate_parasitics -placement
 report_clock_skew
 # The tree before repair, for taking hold apart (make hold-anatomy)
@@ -38,10 +57,9 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Hold here rests on placement estimates, and the fast delays of a session that read the slow
-# libraries first are approximate. The ECO stage repairs hold on extracted parasitics with the
-# fast corner alone.
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired from global routing on: placement estimates here put too much delay on the
+# wires into the macros and too little on the scan paths, so repair here fixed ends that routing
+# does not need and missed others.
 detailed_placement
 check_placement -verbose
 

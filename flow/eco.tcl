@@ -12,11 +12,14 @@ set ::clock_tree_built 1
 read_stage_design detail_route {ff}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The hook adds the router's own options of hold repair (hold_options)
+set hold_options {}
 run_hook eco
 
 # Extracted timing
 # A scene is repaired once its hold slack falls under the margin, since sign-off extracts anew.
 read_spef $::env(FLOW_BUILD)/detail_route/$design.spef
+read_constraints
 set fast_scenes {func_ff shift_ff}
 set failing {}
 foreach scene $fast_scenes {
@@ -32,7 +35,7 @@ if {[llength $failing] == 0} {
 } else {
     puts "repairing [join $failing {, }]"
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
@@ -49,6 +52,7 @@ write_def $stage_dir/$design.def
 # Fast corner after the ECO
 extract_design $stage_dir/$design.spef
 read_spef $stage_dir/$design.spef
+read_constraints
 set report [open $stage_dir/summary.txt w]
 foreach scene $fast_scenes {
     set mode [lindex [split $scene _] 0]

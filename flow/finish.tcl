@@ -35,6 +35,7 @@ write_verilog -remove_cells $physical_only $final_dir/$design.v
 
 extract_design $final_dir/$design.spef
 read_spef $final_dir/$design.spef
+read_constraints
 
 # Summary
 set block [ord::get_db_block]

@@ -88,7 +88,7 @@ ROUTE_SDC_FILES = $(FLOW_SDC_FILES) $(FLOW_SHIFT_SDC)
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 
-cts_INPUTS = $(BUILD)/detail_place/$(TOP).odb $(ROUTE_SDC_FILES)
+cts_INPUTS = $(BUILD)/detail_place/$(TOP).odb flow/tree_sinks.tcl $(ROUTE_SDC_FILES)
 global_route_INPUTS = $(BUILD)/cts/$(TOP).odb $(ROUTE_SDC_FILES)
 detail_route_INPUTS = $(BUILD)/global_route/$(TOP).odb $(ROUTE_SDC_FILES)
 eco_INPUTS = $(BUILD)/detail_route/$(TOP).odb $(BUILD)/detail_route/$(TOP).spef $(ROUTE_SDC_FILES)
@@ -98,6 +98,7 @@ views_INPUTS = $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(FLOW_SDC_FILES)
 $(foreach stage,cts global_route detail_route eco,$(eval $(call layout_stage,$(stage),$(TOP).odb)))
 $(eval $(call layout_stage,finish,summary.txt))
 
+$(BUILD)/cts/chains.txt: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/detail_route/$(TOP).spef: $(BUILD)/detail_route/$(TOP).odb
 $(BUILD)/eco/summary.txt: $(BUILD)/eco/$(TOP).odb
 

@@ -10,11 +10,14 @@ read_stage_design cts {ss ff}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# The hook adds the router's own options of hold repair (hold_options)
+set hold_options {}
 run_hook global_route
 
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_constraints
 foreach scene {func_ss func_ff shift_ss shift_ff} {
     puts [format "routed %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $scene \
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
@@ -25,7 +28,7 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose

@@ -98,6 +98,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Global and detailed placement
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+# Input ports are buffered with the kit's slowest delay cell, which the pattern above otherwise bars
+set input_buffer HB4xp67_ASAP7_75t_R
 
 # Reports
 # Static drop estimate at SS, with the macro power of the specification in W
@@ -118,10 +120,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 30
+# Each macro clock pin gets a buffer of its own on the first net up its branch from which it is
+# clocked this much (ps, at SS) before the registers' mean clock arrival
+set macro_clock_pin clk
+set macro_clock_advance 30
 
 # Timing repair (ps)
+# Hold is first repaired on global routes, whose estimates came within 2 ps of extraction at the
+# worst end; the ECO stage repairs what is left on extracted wires.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
 
 # Global route
 set route_adjustment 0.25
