@@ -1,6 +1,7 @@
 # Figures of the routed kvc that the sign-off command does not measure, each against its target
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] hold_census.tcl]
 
 set passed 0
 set failed 0
@@ -109,6 +110,16 @@ if {$cells == 0} {
 set slvt_percent [expr {100.0 * $slvt / $cells}]
 judge [expr {$slvt_percent <= $max_slvt_percent}] "SLVT share" \
     [format "%.1f%% (%d of %d cells)" $slvt_percent $slvt $cells] "at most $max_slvt_percent%"
+
+# Hold-repair cells, by the rule of scripts/hold_census.tcl. Release 1.0 had 4,763, and this
+# release aims at a quarter of them at most.
+set max_hold_cells 1190
+set census [hold_census::count $block]
+judge [expr {[dict get $census cells] <= $max_hold_cells}] "hold-repair cells" [dict get $census cells] \
+    "at most $max_hold_cells"
+row RECORDED "hold-repair cells by kind of end" [hold_census::format_split [dict get $census by_kind]] \
+    "[dict get $census into_hold] of them drive another"
+row RECORDED "hold-repair cells by master" [hold_census::format_split [dict get $census masters]] ""
 
 # Lane to tree paths
 set lane_register_pattern {g_lane*.u_lane.*}

@@ -9,7 +9,7 @@ MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
 # The checks read what the flow left and fail on a missing file, so they never start a
 # layout stage of their own. make signoff builds everything first.
 CHECK_NETLIST ?= $(FINAL)/$(TOP).v
-CHAIN_REPORT ?= $(BUILD)/scan_stitch/chains.txt
+CHAIN_REPORT ?= $(BUILD)/cts/chains.txt
 CHECK_DEF ?= $(FINAL)/$(TOP).def
 CHECK_SPEF ?= $(FINAL)/$(TOP).spef
 START_DEF ?= $(BUILD)/scan_swap/$(TOP).def
@@ -101,14 +101,21 @@ check-figures:
 	         sed -n '/^figure /,$$p' $(CHECKS)/figures/figures.log; exit 1; }
 	sed -n '/^figure /,$$p' $(CHECKS)/figures/figures.log
 
+# A slow workload run, and a layout whose port and repair buffers are named as hold-repair cells
 check-figures-bad:
 	@mkdir -p $(CHECKS)/figures_bad
-	@if $(FIGURES_ENV) FIGURES_WORK=$(CHECKS)/figures_bad FIGURES_BENCH_LOG=tests/cases/figures_slow_workload.log \
+	sed -f tests/cases/hold_cells_renamed.sed $(CHECK_DEF) > $(CHECKS)/figures_bad/$(TOP).def
+	@if $(FIGURES_ENV) FIGURES_DEF=$(CHECKS)/figures_bad/$(TOP).def FIGURES_WORK=$(CHECKS)/figures_bad \
+	    FIGURES_BENCH_LOG=tests/cases/figures_slow_workload.log \
 	    timeout 1800 $(OPENROAD) scripts/routed_figures.tcl > $(CHECKS)/figures_bad/figures.log 2>&1; then \
 	    sed -n '/^figure /,$$p' $(CHECKS)/figures_bad/figures.log; echo "check-figures-bad: the slow run passed"; exit 1; \
 	fi
 	grep -E 'FAIL' $(CHECKS)/figures_bad/figures.log
 	@grep -q '^routed_figures: .* [1-9][0-9]* failed' $(CHECKS)/figures_bad/figures.log
+	@grep -q '^hold-repair cells  .*FAIL$$' $(CHECKS)/figures_bad/figures.log \
+	    || { echo "check-figures-bad: the renamed cells were not counted over the limit"; exit 1; }
+	@grep -q '^latency, sustained  .*FAIL$$' $(CHECKS)/figures_bad/figures.log \
+	    || { echo "check-figures-bad: the slow workload was not caught"; exit 1; }
 	@echo "check-figures-bad: failed as it must"
 
 # Every target in the list runs, and any failure fails the whole after the last one
