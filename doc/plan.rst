@@ -171,7 +171,8 @@ A port budget counts from the mean clock arrival at the registers, so a port reg
 clock tree reaches late or early loses the difference. The pin-to-register budget is the period less
 the outside delay and the setup uncertainty. For a west input that gives 941 - 375 - 28 = 538 ps
 from the pin to the D pin of its first register (the input buffer, the wire from the west edge and
-the flop setup). An east output has 941 - 470 - 28 = 443 ps from the clock at its last register to
+the flop setup). The input buffer is the kit's delay cell HB4xp67, which gives the input paths their
+hold against a minimum delay of zero, and setup repair takes a faster buffer where the path needs it. An east output has 941 - 470 - 28 = 443 ps from the clock at its last register to
 the pin, so out_data, out_addr and out_valid leave straight from the output register of the packer,
 with only the reset gate on out_valid and the port buffer behind it.
 
@@ -225,8 +226,11 @@ edge     stage                                            budget
 
 The macro read at edge 3 is the stage that the clock tree can hurt most. Its 645 ps assume that the
 macro clock pins and the lane registers see the same clock, so any skew between them comes straight
-out of it. The macro pins also need 55 ps of hold plus the 8 ps hold uncertainty, which the layout
-meets with a few delay buffers on each macro input.
+out of it. The macro pins also need 55 ps of hold plus the 8 ps hold uncertainty. Since release
+1.1 the clock-tree stage gives each macro a clock buffer of its own, hung higher up its branch so
+that the macro is clocked about 30 ps (SS) before the registers' mean arrival, which leaves the
+macro inputs their hold with few repair cells and takes the time from the read's setup margin,
+which has over 150 ps at SS (runs/hold_recovery.rst).
 
 The argmin tree does two levels of compare and select in one stage. Each level compares 18-bit
 distances and carries a 25-bit (distance, lane) pair, which takes about 345 ps with RVT cells
@@ -284,7 +288,7 @@ The cells take VDD and VSS from M1 and M2 rails on every row. M5 straps (0.12 um
 Scan
 ~~~~
 
-Every flop but the two of kvc_reset_sync becomes its scan twin after the floorplan, and the chains are stitched by location after the first global placement. The flops are sorted west to east into 16 stripes of equal count, and each chain runs north through the west half of its stripe and back south through the east half, so both of its ends lie near the south edge. The netlist at RTL freeze gives chains of 480 and 481 flops (7,685 in all). Since SDFHx1 has only QN, each stage inverts. scan_en reaches the SE pins through a tree of BUFx4 cells placed by location, each driving at most 24 pins.
+Every flop but the two of kvc_reset_sync becomes its scan twin after the floorplan, and the chains are stitched by location after the first global placement. The flops are sorted west to east into 16 stripes of equal count, and each chain runs north through the west half of its stripe and back south through the east half, so both of its ends lie near the south edge. Since release 1.1 the clock-tree stage stitches them again once the tree is built: the flops are grouped by the leaf buffer or clock gate that clocks them, the groups fill the 16 chains from west to east, and each chain runs north and back south through its groups as before, so that neighbours on a chain share a leaf and their scan path needs no hold repair (runs/hold_recovery.rst). The netlist at RTL freeze gives chains of 480 and 481 flops (7,685 in all). Since SDFHx1 has only QN, each stage inverts. scan_en reaches the SE pins through a tree of BUFx4 cells placed by location, each driving at most 24 pins.
 
 Targets that the floorplan check holds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
