@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from the release run (run 8 in runs/), whose layout is the same as that of run 7.
+Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off run (run 12 in runs/) and from ``make handoff`` on the same layout.
 
 The package
 -----------
@@ -37,12 +37,12 @@ The block has one clock, ``clk``, on the south edge. It drives a buffered tree i
 ==========================================  =================  =================
 figure                                      SS                 FF
 ==========================================  =================  =================
-clk pin capacitance                         2.674 fF           3.131 fF
-mean clock arrival at the registers         225.7 ps           136.0 ps
-shortest to longest clock path in the view  195.5 to 246.0 ps  118.3 to 151.1 ps
+clk pin capacitance                         2.680 fF           3.137 fF
+mean clock arrival at the registers         229.2 ps           139.0 ps
+shortest to longest clock path in the view  137.7 to 247.5 ps  98.5 to 155.0 ps
 ==========================================  =================  =================
 
-The mean arrivals come from the flow's routed timing (the finishing stage at SS, the ECO stage at FF), and the clock paths from the timing views over clock transitions up to 40 ps. The top should balance its own registers against the mean arrival when it places the block on its tree.
+The mean arrivals come from the flow's routed timing (the finishing stage at SS, the ECO stage at FF), and the clock paths from the timing views over clock transitions up to 40 ps. The shortest paths are those of the six macros, which have clock buffers of their own higher up the tree so that they capture their inputs before the registers that drive them (runs/hold_recovery.rst). The top should balance its own registers against the mean arrival when it places the block on its tree.
 
 Port budgets
 ------------
@@ -52,13 +52,13 @@ The port budgets count from the mean clock arrival at the block's registers. The
 =========  ============  ==========================  ==============  ===============
 edge       worst port    arc at SS                   budget outside  total of 913 ps
 =========  ============  ==========================  ==============  ===============
-west, in   in_tag[10]    setup 226.3 ps              375 ps          847.4 ps
-west, out  in_ready      clock-to-output 530.5 ps    375 ps          710.0 ps
-east, in   out_ready     setup 100.9 ps              470 ps          816.9 ps
-east, out  out_valid     clock-to-output 533.1 ps    470 ps          807.6 ps
+west, in   in_tag[10]    setup 193.9 ps              375 ps          816.4 ps
+west, out  in_ready      clock-to-output 531.9 ps    375 ps          769.3 ps
+east, in   out_ready     setup 96.5 ps               470 ps          814.0 ps
+east, out  out_valid     clock-to-output 533.2 ps    470 ps          865.5 ps
 =========  ============  ==========================  ==============  ===============
 
-The view's arcs count from the ``clk`` pin while the budgets count from the registers' clock, so the total adds the longest clock path (246.0 ps) to an input's setup and takes the shortest (195.5 ps) from an output's clock-to-output. Against the mean arrival this is pessimistic by up to about 50 ps. Hold at the ports is met with the top's minimum delays of zero. ``rst_n`` is bounded by a 470 ps maximum delay from the pin to the first synchronizer flop and has no hold check. ``in_tag[11]`` is read by nothing, and its pin has no load.
+The view's arcs count from the ``clk`` pin while the budgets count from the registers' clock, so the total adds the longest clock path (247.5 ps) to an input's setup and takes the shortest (137.7 ps, a macro's) from an output's clock-to-output. Against the mean arrival this is pessimistic by up to about 90 ps on outputs and 20 ps on inputs. Hold at the ports is met with the top's minimum delays of zero. The input ports are buffered with a delay cell, which gives their paths that hold inside the block. ``rst_n`` is bounded by a 470 ps maximum delay from the pin to the first synchronizer flop and has no hold check. ``in_tag[11]`` is read by nothing, and its pin has no load.
 
 Reset
 -----
@@ -73,7 +73,7 @@ Test
 Power
 -----
 
-VDD and VSS enter on the M9 straps, 1.6 um wide at a 21.6 um pitch, which are the block's supply pins. The sustained workload draws 46.2 mW at SS and 941 ps, with the SRAM macros counted at 3.0 mW (codebook) and 1.0 mW (tables) each, as the specification gives. Fed from every M9 strap, the block's own static drop is 1.20% of the supply on each rail against its limit of 3%. The drops of the top's grid and of the block add, so the top has 1.8% of the supply left for its own path to the straps if the chip-level budget is also 3%.
+VDD and VSS enter on the M9 straps, 1.6 um wide at a 21.6 um pitch, which are the block's supply pins. The sustained workload draws 46.1 mW with the clock at 941 ps, in sign-off's power analysis at the typical corner (release 1.0's documents called the same figure SS), with the SRAM macros counted at 3.0 mW (codebook) and 1.0 mW (tables) each, as the specification gives. Sign-off puts 32.0 mW of it in the macros and 2.9 mW in the clock tree, and the cells' leakage at that corner is 0.8 mW. Fed from every M9 strap, the block's own static drop is 1.20% of the supply on each rail against its limit of 3%. The drops of the top's grid and of the block add, so the top has 1.8% of the supply left for its own path to the straps if the chip-level budget is also 3%.
 
 The SRAM macros have typical-only Liberty views, which stand in at every corner with a 10% timing derate, and their power is the specification's figure rather than a characterized one. The power and the drop are therefore estimates.
 

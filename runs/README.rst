@@ -106,3 +106,33 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 5,292.7
      - release.rst
+   * - 10
+     - release 1.0 layout (3c91a36), tree saved before repair (6e4a8dd)
+     - hold census and anatomy, no change to the layout
+     - +32.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,292.7
+     - hold_recovery.rst
+   * - 11
+     - trials B to J from the 1.0 placement, flow scripts changed
+     - global route of each trial; J routed and sign-off slack, electrical, clocks
+     - +48.7 (J, sign-off)
+     - 0
+     - +0.4 (J, sign-off)
+     - 0
+     - 0
+     - 4,936.1 (J)
+     - hold_recovery.rst
+   * - 12
+     - release 1.1 flow, clean checkout of d57696c
+     - make signoff --record
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,935.9
+     - hold_recovery.rst
