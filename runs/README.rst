@@ -136,3 +136,23 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 4,935.9
      - hold_recovery.rst
+   * - 13
+     - clean checkout of a941b4c
+     - make signoff: SIGNOFF FAIL on rebuilt alone (the views' first line named an older source commit)
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,935.9
+     - hold_recovery.rst
+   * - 14
+     - release 1.1, clean checkout of 9b000f9
+     - make signoff with the release bars, SIGNOFF PASS, nothing open; make handoff
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,935.9
+     - hold_recovery.rst

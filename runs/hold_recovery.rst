@@ -1,7 +1,7 @@
 Hold recovery (release 1.1)
 ===========================
 
-Release 1.0 signs off, but about one cell in seven of its routed block is a hold-repair buffer. This record takes the repair apart on the 1.0 build (run 10), names its causes, follows each attempt to remove them (run 11), and compares the release that came of it with 1.0 (run 12).
+Release 1.0 signs off, but about one cell in seven of its routed block is a hold-repair buffer. This record takes the repair apart on the 1.0 build (run 10), names its causes, follows each attempt to remove them (run 11), and compares the release that came of it with 1.0 (runs 12 to 14).
 
 Every count of hold-repair cells here follows one rule, written in scripts/hold_census.tcl: a hold-repair cell is an instance whose name starts with ``hold``, the name that timing repair gives each buffer it inserts for hold. Its ends are the pins that its output reaches through other hold-repair cells, and it takes the kind of those ends (``SI`` scan input, ``SE`` scan enable, ``D`` flop data input, ``SRAM`` macro input, ``port`` output port, ``other`` any other input; ``mixed`` when its ends are of several kinds). ``make hold-census`` counts them in each stage's DEF and gives each cell of the last one to the stage that inserted it. The routed-figures check (``make check-figures``) reports the same count and split, and fails above 1,190, a quarter of 1.0's.
 
@@ -191,8 +191,8 @@ The anatomy of the new tree before repair (``make hold-anatomy``, margin now 5 p
 
 Before repair, the new tree's FF hold was WNS −8.3 ps and TNS −61.0 ps, against −20.4 ps and −4,393.9 ps for the tree of 1.0.
 
-4. Sign-off of release 1.1 (run 12)
------------------------------------
+4. Sign-off of release 1.1 (runs 12 to 14)
+------------------------------------------
 
 Run 12 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of d57696c, the flow of ac79bce with the views rebuilt and the documents updated. It took 50 min 21 s (flow and sign-off, ``-j 4``) and ended::
 
@@ -215,10 +215,30 @@ Record had nothing to judge because the run wrote the figures into runs/signoff.
 
 The routed-figures check, run on the same DEF with the port and repair buffers renamed as hold cells (``make check-figures-bad``), counted 1,479 and failed, as it must.
 
+Run 13 is ``make signoff`` from a clean checkout of a941b4c, the commit that added run 12's figures. Every check passed but one, record included (21 of 21 figures equal)::
+
+    FAIL  rebuilt      3 of 4 items passed, 3 s
+            fail views/kvc.lef: differs from build/views/kvc.lef
+    SIGNOFF FAIL kvc (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+The views' first line names the last commit of their sources, and the commit of tools/README.rst (fe6be14) came after the views were rebuilt at ac79bce. The layout was unchanged; only that line differed. Commit 9b000f9 restamps the committed views, and the release run of run 13 was stopped before it finished.
+
+Run 14 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 9b000f9, the release commit: the whole flow, sign-off with the release bars and the project's own checks, in 44 min 41 s, then ``make handoff``::
+
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  faults       7 of 7 items passed, 216 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kvc: 31 passed; not applicable: frozen, antenna, levels
+    scan_shift: PASS: 16 chains, 7685 flops, every bit shifted through
+    routed_figures: 6 passed, 0 failed
+    check_handoff: 23 passed, 0 failed
+
+Its report has ``"release": true`` and no check left out, and its GDS has the same SHA-256 (10f914ea…) as runs 12 and 13.
+
 5. Before and after
 -------------------
 
-Release 1.0's sign-off figures are those of run 8 (b9c25a3). Its power parts, clock skew and hold at SS come from sign-off's power, clocks and slack checks (``--only``) on the ``make route`` of 3c91a36 in a fresh folder (run 10), whose routed summary equals that of release 1.0 and whose total power (46.17 mW), setup (+38.6 ps) and hold (+8.1 ps) equal run 8's. Release 1.1's figures are those of run 12.
+Release 1.0's sign-off figures are those of run 8 (b9c25a3). Its power parts, clock skew and hold at SS come from sign-off's power, clocks and slack checks (``--only``) on the ``make route`` of 3c91a36 in a fresh folder (run 10), whose routed summary equals that of release 1.0 and whose total power (46.17 mW), setup (+38.6 ps) and hold (+8.1 ps) equal run 8's. Release 1.1's figures are those of run 12, which run 14's record check found unchanged.
 
 .. list-table::
    :header-rows: 1
