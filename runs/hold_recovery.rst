@@ -8,7 +8,7 @@ Every count of hold-repair cells here follows one rule, written in scripts/hold_
 1. Measurement on the 1.0 build (run 10)
 ----------------------------------------
 
-The build is ``make route`` of commit 3c91a36, whose routed DEF equals that of release 1.0. The anatomy below also needed the tree before its repair, which 1.0 did not save: commit 6e4a8dd adds only a ``write_db`` of that tree to the clock-tree stage, and that stage then reported the same hold before repair as 1.0 (FF: WNS −20.4 ps, TNS −4,393.9 ps).
+The build is ``make route`` of commit 3c91a36, whose flow equals release 1.0's apart from the GDS writer and whose routed summary equals release 1.0's. The anatomy below also needed the tree before its repair, which 1.0 did not save: commit 6e4a8dd adds only a ``write_db`` of that tree to the clock-tree stage, and that stage then reported the same hold before repair as 1.0 (FF: WNS −20.4 ps, TNS −4,393.9 ps).
 
 Cells by stage and kind (``make hold-census``):
 
@@ -23,7 +23,7 @@ total           3,112    706     655     278      12    4,763
 
 3,758 of them are BUFx2 and 1,005 BUFx4 (RVT). The last cell of each chain drives 2,845 SI pins, 523 D pins, 482 macro pins and 201 other pins, and 777 cells drive another hold-repair cell.
 
-Hold slack before repair, taken apart (``make hold-anatomy`` on the saved tree, in the clock-tree stage's own session with the slow and fast libraries, placement estimates, functional mode at FF). Each end's worst path was reported in full with the constraints' derates and again without them. The table gives the median and the range over the ends under the repair's margin of 10 ps:
+Hold slack before repair, taken apart (``make hold-anatomy``: the saved tree read into a session like the clock-tree stage's, with the slow and fast libraries and placement estimates, functional mode at FF). That session places the port budgets when it reads the constraints, before the estimates, so ends launched at a port differ a little from the stage's own timing (the session's FF hold WNS is −15.1 ps, the stage's −20.4 ps); register-to-register ends do not. Each end's worst path was reported in full with the constraints' derates and again without them. The table gives the median and the range over the ends under the repair's margin of 10 ps:
 
 ============================================  =======================  =======================  =======================
 part (ps)                                     SI, 2,533 ends           D, 440 ends              SRAM, 78 ends
@@ -50,7 +50,7 @@ Clock arrivals, clock-to-output and the data path are without derates. For a por
 
 Two more findings came from timing the stages in between:
 
-- Placement estimates misjudge hold. On the 1.0 tree, 78 macro inputs were under 10 ps on placement estimates, and 293 were under 10 ps (116 under 0) once the same tree was routed globally, after the clock-tree stage had repaired all of them to 10 ps. The routed macro clocks arrived much as estimated (167.6 ps against 168.8 ps); the wires into the macro pins were shorter than estimated. So the repair on placement estimates spent cells where routing did not need them and missed others that global route then repaired (522 macro cells).
+- Placement estimates misjudge hold. On the 1.0 tree, 78 macro inputs were under 10 ps on placement estimates, and 293 were under 10 ps (116 under 0) once the same tree was routed globally, after the clock-tree stage had repaired all of them to 10 ps. The macro clocks arrived at about the same time on both estimates (a mean of 167.7 and 168.8 ps at FF), so the difference lay in the data paths into the macro pins. So the repair on placement estimates spent cells where routing did not need them and missed others that global route then repaired (522 macro cells).
 - The router's hold repair pads more than the margin asks. By default it also pads ends that meet the margin narrowly. In trial G of run 11, the last hold pass on global routes found 62 ends under a margin of 5 ps and inserted 686 buffers (and resized 323 cells), which took the worst hold slack from +0.3 ps to +9.7 ps.
 
 2. Attempts (run 11)
@@ -183,7 +183,7 @@ routed ECO          6      0       1       0        7
 total              76     42       7       1      126
 ==============  ======  ====  ======  ======  =======
 
-The 126 cells are 95 BUFx2 and 31 BUFx4, and 19 of them drive another. The clock-tree stage inserts no hold buffer on purpose; its 9 come from the setup repair there, which pads hold where its own changes broke it. On the restitched chains, 327 of the 7,669 neighbouring pairs hang on different leaves, as the clock-tree stage reports. The flow from floorplan to the finishing stage took 2 min 23 s on 4 threads.
+The 126 cells are 95 BUFx2 and 31 BUFx4, and 19 of them drive another. The clock-tree stage calls no hold repair; its 9 were inserted within its call of setup repair, whose log reports 5 ends with hold violations and 9 hold buffers. On the restitched chains, 327 of the 7,669 neighbouring pairs hang on different leaves, as the clock-tree stage reports. The flow took about as long as 1.0's (section 5).
 
 The delay-cell input buffers and the macros' clock buffers routed with no router violation, and sign-off's DRC and LVS passed on the GDS. Of the 290 input buffers, setup repair left HB4xp67 on 246 and gave the other 44 faster buffers; each of them is timed at SS like any other cell (sign-off setup at SS +45.7 ps).
 
