@@ -16,10 +16,12 @@ PURPOSE = {
     "kvc_ss.lib": "timing view at SS (0.63 V, 100 C), for setup at the top",
     "kvc_tt.lib": "timing view at TT",
     "kvc_ff.lib": "timing view at FF, for hold at the top",
-    "kvc_func.sdc": "constraints of the functional mode (941 ps)",
-    "kvc_shift.sdc": "constraints of the scan shift mode (10 ns)",
+    "kvc_func.sdc": "constraints of the functional mode (941 ps), port budgets resolved on the routed layout",
+    "kvc_shift.sdc": "constraints of the scan shift mode (10 ns), port budgets resolved on the routed layout",
     "kvc_boundary.tcl": "drivers, loads and derates, sourced by both SDC files",
 }
+# Written from the source constraints of the same name by the package's SDC stage
+RESOLVED = ("kvc_func.sdc", "kvc_shift.sdc")
 ABSOLUTE_SOURCE = re.compile(r"^\s*source\s+(/\S+)\s*$")
 
 
@@ -72,15 +74,14 @@ def main():
         shutil.copyfile(path, os.path.join(options.out, os.path.basename(path)))
     checksums = {name: sha256(os.path.join(options.out, name)) for name in names}
 
-    # Files that the SDC files source from outside the package
-    external = {}
+    # The constraints read nothing from outside the package
     for name in names:
         if name.endswith((".sdc", ".tcl")):
             with open(os.path.join(options.out, name)) as stream:
                 for line in stream:
                     match = ABSOLUTE_SOURCE.match(line)
                     if match:
-                        external.setdefault(match.group(1), []).append(name)
+                        sys.exit(f"assemble_handoff: {name} sources {match.group(1)}, outside the package")
 
     lines = [
         "Hand-off package of the kvc hard macro",
@@ -91,13 +92,12 @@ def main():
         f"routed DEF: {sha256(options.def_file)}",
         f"views run: {sha256(options.views_hash)} (sha256 of the views' input hashes)",
     ]
+    # A packaged SDC file is written from the source of the same name, whose checksum its header
+    # gives; the stages were made from the source
     for stage, hash_file in (("layout", options.layout_hash), ("views", options.views_hash)):
         for name, checksum in sorted(made_from(hash_file).items()):
-            lines.append(f"{stage} made from: {name} {checksum}")
-    for path, users in sorted(external.items()):
-        if not os.path.isfile(path):
-            sys.exit(f"assemble_handoff: {path}, sourced by {' and '.join(users)}, is missing")
-        lines.append(f"external: {path} {sha256(path)} sourced by {' and '.join(users)}, not packaged")
+            key = f"{stage} made from source" if name in RESOLVED else f"{stage} made from"
+            lines.append(f"{key}: {name} {checksum}")
     lines += ["", f"{'file':<18}{'sha256':<66}purpose"]
     for name in PURPOSE:
         lines.append(f"{name:<18}{checksums[name]:<66}{PURPOSE[name]}")

@@ -69,6 +69,7 @@ OUTPUT_LOAD = 5.0
 CORNERS = ("ss", "tt", "ff")
 PACKAGE = ["kvc.gds", "kvc.lef", "kvc.v", "kvc.spef", "kvc_ss.lib", "kvc_tt.lib", "kvc_ff.lib",
            "kvc_func.sdc", "kvc_shift.sdc", "kvc_boundary.tcl"]
+RESOLVED_SDC = ("kvc_func.sdc", "kvc_shift.sdc")
 TOLERANCE = 0.0005
 SHOWN_MISSES = 20
 
@@ -208,13 +209,22 @@ def check_manifest_run(header):
 def check_manifest_sources(folder, header):
     misses, seen = [], 0
     for key, value in header:
-        match = re.fullmatch(r"(layout|views) made from", key)
+        match = re.fullmatch(r"(layout|views) made from( source)?", key)
         if not match:
             continue
         seen += 1
         parts = value.split()
         if len(parts) != 2 or not re.fullmatch(r"[0-9a-f]{64}", parts[1]):
             misses.append(f"'{key}: {value}' is not 'FILE SHA256'")
+        elif match.group(2):
+            # A packaged SDC file names the checksum of the source it was written from
+            if parts[0] not in RESOLVED_SDC:
+                misses.append(f"'{key}' names {parts[0]}, which is not written from a source")
+            else:
+                written = read_sdc_header(os.path.join(folder, parts[0]))
+                if written.get("source sha256") != parts[1]:
+                    misses.append(f"{parts[0]} was written from a source other than the one that the "
+                                  f"{match.group(1)} {'was' if match.group(1) == 'layout' else 'were'} made from")
         elif parts[0] not in PACKAGE:
             misses.append(f"'{key}' names {parts[0]}, which is not packaged")
         elif sha256(os.path.join(folder, parts[0])) != parts[1]:
@@ -227,12 +237,7 @@ def check_manifest_sources(folder, header):
 
 # Constraints
 
-def check_sdc_sources(folder, header):
-    externals = {}
-    for key, value in header:
-        if key == "external":
-            parts = value.split()
-            externals[parts[0]] = parts[1] if len(parts) > 1 else ""
+def check_sdc_sources(folder):
     misses, count = [], 0
     for name in ("kvc_func.sdc", "kvc_shift.sdc", "kvc_boundary.tcl"):
         with open(os.path.join(folder, name)) as stream:
@@ -241,20 +246,69 @@ def check_sdc_sources(folder, header):
                     continue
                 count += 1
                 local = re.fullmatch(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*", line)
-                absolute = re.fullmatch(r"\s*source\s+(/\S+)\s*", line)
-                if local:
-                    if not os.path.isfile(os.path.join(folder, local.group(1))):
-                        misses.append(f"{name} line {number} sources {local.group(1)}, which is not packaged")
-                elif absolute:
-                    path = absolute.group(1)
-                    if path not in externals:
-                        misses.append(f"{name} line {number} sources {path}, which the manifest does not list")
-                    elif not os.path.isfile(path):
-                        misses.append(f"{name} sources {path}, which is not on this machine")
-                    elif sha256(path) != externals[path]:
-                        misses.append(f"{path} differs from the one the manifest lists")
-                else:
-                    misses.append(f"{name} line {number} sources a file in a form this check cannot follow")
+                if not local:
+                    misses.append(f"{name} line {number} sources a file outside the package, or in a form "
+                                  f"this check cannot follow")
+                elif not os.path.isfile(os.path.join(folder, local.group(1))):
+                    misses.append(f"{name} line {number} sources {local.group(1)}, which is not packaged")
+    return misses, count
+
+
+# Header of a packaged SDC file, as the package's SDC stage writes it
+def read_sdc_header(path):
+    found = {}
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    name = os.path.basename(path)
+    patterns = {
+        "generator": rf"# {re.escape(name)} of the kvc hand-off package: written by (\S+) \(make handoff\) "
+                     rf"from commit ([0-9a-f]{{7,40}}( with uncommitted changes)?)",
+        "source sha256": r"# Source: \S+, sha256 ([0-9a-f]{64})",
+        "reference pin": r"#   (\S+/CLK)",
+        "SS": r"#   SS: ([-+][0-9.]+) ps from the registers' mean of ([0-9.]+) ps",
+        "FF": r"#   FF: ([-+][0-9.]+) ps from the registers' mean of ([0-9.]+) ps",
+    }
+    for line in lines:
+        if not line.startswith("#"):
+            break
+        for key, pattern in patterns.items():
+            match = re.fullmatch(pattern, line)
+            if match and key not in found:
+                found[key] = match.group(1)
+    return found
+
+
+# Every port budget of a packaged SDC file names the clock and the header's reference pin, and
+# nothing is left for the sign-off helper to resolve
+BUDGET = re.compile(r"\s*set_(input|output)_delay\s+(.*)")
+CLOCK_ONLY_BUDGETS = {"in_tag[11]": "read by nothing, so it counts from the clock alone",
+                      "rst_n": "asynchronous, so its zero delay only anchors its maximum delay"}
+
+
+def check_sdc_budgets(folder):
+    misses, count = [], 0
+    for name in RESOLVED_SDC:
+        path = os.path.join(folder, name)
+        header = read_sdc_header(path)
+        absent = [key for key in ("generator", "source sha256", "reference pin", "SS", "FF") if key not in header]
+        if absent:
+            misses.append(f"{name}: the header gives no {', '.join(absent)}")
+            continue
+        pin = header["reference pin"]
+        reference = f"-clock clk -reference_pin [get_pins {{{pin}}}]"
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                if re.search(r"\$outside|at_mean_arrival|mean_clock_arrival", line):
+                    misses.append(f"{name} line {number} still asks the sign-off helper: {line.strip()}")
+                match = BUDGET.match(line)
+                if not match:
+                    continue
+                count += 1
+                if reference in match.group(2):
+                    continue
+                if not any(f"[get_ports {{{port}}}]" in line or f"[get_ports {port}]" in line
+                           for port in CLOCK_ONLY_BUDGETS):
+                    misses.append(f"{name} line {number} does not count from the header's reference pin")
     return misses, count
 
 
@@ -1035,7 +1089,7 @@ def main():
 
     # Manifest and constraints
     manifest = report.load("manifest", lambda: read_manifest(file("MANIFEST.txt")),
-                           ["manifest files", "manifest run", "manifest sources", "sdc sources"])
+                           ["manifest files", "manifest run", "manifest sources"])
     if manifest:
         header, files = manifest
         report.run("manifest files", lambda: check_manifest_files(folder, files),
@@ -1043,8 +1097,10 @@ def main():
         report.run("manifest run", lambda: check_manifest_run(header), "commit, flow run and views run recorded")
         report.run("manifest sources", lambda: check_manifest_sources(folder, header),
                    "{found} packaged files are those the layout and views were made from")
-        report.run("sdc sources", lambda: check_sdc_sources(folder, header), "{found} source lines resolved")
+    report.run("sdc sources", lambda: check_sdc_sources(folder), "{found} source lines, each of a packaged file")
     report.run("sdc clocks", lambda: check_sdc_clocks(folder), "clk at 941 ps in func and 10 ns in shift")
+    report.run("sdc budgets", lambda: check_sdc_budgets(folder),
+               "{found} port budgets, each from the reference pin that the header names")
 
     # Layout
     def gds_misses():
