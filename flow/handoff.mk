@@ -40,7 +40,7 @@ PACKAGE_TIMING_RUN = python3 scripts/check_package_timing.py --constraints $(dir
     --timer '$(PNR)' --session scripts/package_timing.tcl --libs-ss '$(PACKAGE_LIBS_SS)' \
     --libs-ff '$(PACKAGE_LIBS_FF)' --record runs/signoff.csv
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-bad handoff-signoff-spef
 
 handoff: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) $(PACKAGE_TIMING_SCRIPTS)
 	python3 scripts/assemble_handoff.py --out $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_FILES)
@@ -48,6 +48,19 @@ handoff: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) $(PACKAGE_TIMIN
 	@$(PACKAGE_TIMING_RUN) --package $(HANDOFF) --out $(PACKAGE_TIMING) > $(PACKAGE_TIMING).log 2>&1 \
 	    || { grep -vE '^(note|edge):' $(PACKAGE_TIMING).log; exit 1; }
 	@grep -vE "^note:" $(PACKAGE_TIMING).log
+
+# A measurement, not a check: the package timed as above with the parasitics that sign-off
+# extracted (make signoff first; ASAP7 has one extraction rule set, so its SS and FF files must be
+# equal). It shows how much of the difference to sign-off's slack is the extraction's, and how far
+# the package's reference register lies from the one that the helper picks on sign-off's wires.
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+
+handoff-signoff-spef: handoff
+	cmp $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef
+	@$(PACKAGE_TIMING_RUN) --package $(HANDOFF) --out $(PACKAGE_TIMING)_signoff_spef --measure \
+	    --spef $(SIGNOFF_PARASITICS)/SS.spef > $(PACKAGE_TIMING)_signoff_spef.log 2>&1 \
+	    || { grep -vE '^(note|edge):' $(PACKAGE_TIMING)_signoff_spef.log; exit 1; }
+	@grep -E "^(package timing|check_package_timing):" $(PACKAGE_TIMING)_signoff_spef.log
 
 # The arrival check must fail on a package with a pin moved, a pin on the wrong layer, a missing
 # arc, and constraints with a budget from another register that name another source. The package

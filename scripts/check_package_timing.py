@@ -155,6 +155,11 @@ def main():
     parser.add_argument("--libs-ff", required=True)
     parser.add_argument("--record", help="sign-off's recorded figures (name,figure,value)")
     parser.add_argument("--source-reports", help="folder of an earlier run's source sessions, to reuse")
+    parser.add_argument("--spef", help="parasitics to time with in place of the package's kvc.spef, for both "
+                                       "corners and both sets of constraints")
+    parser.add_argument("--measure", action="store_true",
+                        help="report the port differences without judging them (with --spef); the sessions, "
+                             "their files and reports are still checked")
     parser.add_argument("--jobs", type=int, default=3)
     options = parser.parse_args()
 
@@ -171,9 +176,18 @@ def main():
     if missing:
         print("FAIL package timing: missing " + ", ".join(missing))
         return 1
+    if options.spef:
+        notes.append(f"parasitics: {options.spef}, in place of the package's kvc.spef")
+    if options.measure:
+        notes.append(f"measurement: port differences are reported, not held to {TOLERANCE_PS} ps")
+
+    spef = os.path.abspath(options.spef) if options.spef else os.path.join(package, "kvc.spef")
+    if not os.path.isfile(spef):
+        print(f"FAIL package timing: missing {spef}")
+        return 1
 
     def environment(sdc, mode, corners, report):
-        return {"PT_NETLIST": os.path.join(package, "kvc.v"), "PT_SPEF": os.path.join(package, "kvc.spef"),
+        return {"PT_NETLIST": os.path.join(package, "kvc.v"), "PT_SPEF": spef,
                 "PT_SDC": sdc, "PT_MODE": mode, "PT_CORNERS": " ".join(corners),
                 "PT_LIBS_SS": " ".join(libs["ss"]), "PT_LIBS_FF": " ".join(libs["ff"]), "PT_REPORT": report}
 
@@ -193,7 +207,7 @@ def main():
     failures += [error for error in errors if error]
 
     # What the package's sessions opened
-    allowed = {os.path.join(package, name) for name in PACKAGE_FILES} | {session}
+    allowed = {os.path.join(package, name) for name in PACKAGE_FILES} | {session, spef}
     allowed |= {path for paths in libs.values() for path in paths}
     for environment_of, report, trace in jobs:
         if not trace:
@@ -259,7 +273,7 @@ def main():
                 difference = abs(own[0] - theirs[0])
                 if difference >= largest:
                     largest, largest_port = difference, name
-                if difference > TOLERANCE_PS:
+                if difference > TOLERANCE_PS and not options.measure:
                     failures.append(f"{mode} {check}: {name} has {own[0]:+.4f} ps with the package's constraints "
                                     f"and {theirs[0]:+.4f} ps with the source constraints")
                 key = (mode, check, edge, direction)
@@ -299,7 +313,8 @@ def main():
         print(f"FAIL package timing: {failure}")
     if len(failures) > SHOWN_FAULTS:
         print(f"FAIL package timing: {len(failures) - SHOWN_FAULTS} more faults, not shown")
-    print(f"check_package_timing: {'failed' if failures else 'passed'}, {len(failures)} faults")
+    verdict = "failed" if failures else ("measured, port differences not judged" if options.measure else "passed")
+    print(f"check_package_timing: {verdict}, {len(failures)} faults")
     return 1 if failures else 0
 
 
