@@ -66,7 +66,7 @@ def port_bits():
 
 
 def read_report(path):
-    """{(port, check): (slack or None, other end)} and {check: block slack} of one session"""
+    """{(port, check): (slack or None, other end, credit)} and {check: block slack} of one session"""
     if not os.path.isfile(path):
         raise Failure(f"{path} was not written")
     ports, block, ended = {}, {}, False
@@ -80,9 +80,12 @@ def read_report(path):
             raise Failure(f"{path} line {number} follows the end line")
         if fields == ["end"]:
             ended = True
-        elif fields[0] == "port" and len(fields) == 6 and fields[3] in CHECK_CORNER:
+        elif fields[0] == "port" and len(fields) == 7 and fields[3] in CHECK_CORNER:
             slack = None if fields[4] == "none" else float(fields[4])
-            ports[(fields[1], fields[3])] = (slack, fields[5])
+            credit = None if fields[6] == "-" else float(fields[6])
+            if (slack is None) != (credit is None):
+                raise Failure(f"{path} line {number} gives a slack without its credit, or the reverse")
+            ports[(fields[1], fields[3])] = (slack, fields[5], credit)
         elif fields[0] == "block" and len(fields) == 4 and fields[1] in CHECK_CORNER:
             block[fields[1]] = float(fields[3])
         else:
@@ -202,6 +205,10 @@ def main():
             report = os.path.join(out, f"source_{mode}.tsv")
             sdc = os.path.abspath(os.path.join(options.constraints, f"kvc_{mode}.sdc"))
             jobs.append((environment(sdc, mode, ["ss", "ff"], report), report, None))
+            # One corner a session, as sign-off times: a measurement, not judged
+            for corner in ("ss", "ff"):
+                report = os.path.join(out, f"source_{mode}_{corner}.tsv")
+                jobs.append((environment(sdc, mode, [corner], report), report, None))
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         errors = list(pool.map(lambda job: run_session(options.timer, session, *job), jobs))
     failures += [error for error in errors if error]
@@ -239,10 +246,16 @@ def main():
             reports[("source", mode)] = read_report(os.path.join(source_dir, f"source_{mode}.tsv"))
         except Failure as error:
             failures.append(str(error))
+        for corner in ("ss", "ff"):
+            try:
+                reports[("source", mode, corner)] = read_report(
+                    os.path.join(source_dir, f"source_{mode}_{corner}.tsv"))
+            except Failure as error:
+                failures.append(str(error))
 
     bits = port_bits()
     summary = []
-    edges = {}
+    edges, uncredited = {}, {}
     for mode in MODES:
         source = reports.get(("source", mode))
         for check, corner in CHECK_CORNER.items():
@@ -278,13 +291,42 @@ def main():
                                     f"and {theirs[0]:+.4f} ps with the source constraints")
                 key = (mode, check, edge, direction)
                 if key not in edges or own[0] < edges[key][0]:
-                    edges[key] = (own[0], name, own[1])
+                    edges[key] = (own[0], name, own[1], own[2])
+                if key not in uncredited or own[0] - own[2] < uncredited[key][0]:
+                    uncredited[key] = (own[0] - own[2], name)
             block = package_report[1].get(check)
             summary.append(f"{mode} {check} at {corner.upper()}: {compared} ports compared, largest difference "
                            f"{largest:.4f} ps ({largest_port}); whole block {block:+.2f} ps" if block is not None
                            else f"{mode} {check}: the report gives no whole-block slack")
             if block is None:
                 failures.append(f"package_{mode}_{corner}.tsv gives no whole-block {check} slack")
+
+    # The source constraints timed one corner a session pick the register nearest that corner's
+    # mean, so they differ from the package's by about its offset there (reported, not judged)
+    one_corner, alone_edges = [], {}
+    for mode in MODES:
+        for check, corner in CHECK_CORNER.items():
+            own_report = reports.get(("package", mode, corner))
+            alone = reports.get(("source", mode, corner))
+            if own_report is None or alone is None:
+                continue
+            directions = {name: direction for name, direction, edge in port_bits()}
+            for direction in ("in", "out"):
+                differences = [own_report[0][key][0] - alone[0][key][0] for key in own_report[0]
+                               if key[1] == check and key in alone[0] and directions.get(key[0]) == direction
+                               and own_report[0][key][0] is not None and alone[0][key][0] is not None]
+                if not differences:
+                    failures.append(f"source_{mode}_{corner}.tsv shares no timed {direction}put with the "
+                                    f"package's report")
+                    continue
+                one_corner.append(f"{mode} {check} at {corner.upper()}, {direction}puts: package minus source "
+                                  f"from {min(differences):+.4f} to {max(differences):+.4f} ps over "
+                                  f"{len(differences)} ports")
+            for name, direction, edge in port_bits():
+                slack = alone[0].get((name, check), (None,))[0]
+                key = (mode, check, edge, direction)
+                if slack is not None and (key not in alone_edges or slack < alone_edges[key][0]):
+                    alone_edges[key] = (slack, name)
 
     record = {}
     if options.record:
@@ -296,6 +338,8 @@ def main():
 
     for line in summary:
         print(f"package timing: {line}")
+    for line in one_corner:
+        print(f"one corner a session (measured, not judged): {line}")
     if ("package", "func", "ss") in reports and ("package", "func", "ff") in reports and record:
         setup = reports[("package", "func", "ss")][1].get("setup")
         hold = reports[("package", "func", "ff")][1].get("hold")
@@ -303,8 +347,14 @@ def main():
             print(f"package timing: whole block, functional mode: setup {setup:+.2f} ps at SS and hold "
                   f"{hold:+.2f} ps at FF, against sign-off's recorded {record['setup_slack_ns'] * 1000:+.2f} "
                   f"and {record['hold_slack_ns'] * 1000:+.2f} ps")
-    for (mode, check, edge, direction), (slack, name, other) in sorted(edges.items()):
-        print(f"edge: {mode} {check} {edge} {direction}s: worst {slack:+.2f} ps at {name} ({other})")
+    for key, (slack, name, other, credit) in sorted(edges.items()):
+        mode, check, edge, direction = key
+        least, least_name = uncredited[key]
+        print(f"edge: {mode} {check} {edge} {direction}s: worst {slack:+.2f} ps at {name} ({other}), "
+              f"credit {credit:.2f} ps; less its credit, worst {least:+.2f} ps at {least_name}")
+    for (mode, check, edge, direction), (slack, name) in sorted(alone_edges.items()):
+        print(f"edge, source constraints one corner a session: {mode} {check} {edge} {direction}s: "
+              f"worst {slack:+.2f} ps at {name}")
     for note in notes:
         print(f"note: {note}")
     for (name, mode, check), reason in sorted(NO_PATH.items()):

@@ -1,7 +1,8 @@
 # One timing session of the package timing check (scripts/check_package_timing.py)
 #
 # Times a routed netlist and its parasitics in one mode, at one corner or at SS and FF together,
-# and writes each port's worst setup slack (SS) and worst hold slack (FF), with the whole block's.
+# and writes each port's worst setup slack (SS) and worst hold slack (FF), with the clock
+# reconvergence pessimism removed on that path and the whole block's worst slack.
 # It reads only the files named in its environment, so the driver can hold the session to them:
 #   PT_NETLIST, PT_SPEF, PT_SDC   netlist, parasitics and the mode's constraints
 #   PT_MODE                       func or shift
@@ -56,18 +57,22 @@ foreach port [lsort [get_ports *]] {
         }
         set worst ""
         set other ""
+        set credit ""
         foreach end $ends {
             set slack [expr {[$end slack] * 1e12}]
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
                 set other [get_full_name [get_property $end \
                     [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]]
+                # Clock reconvergence pessimism removed over the clock path that the port's
+                # register shares with the reference register
+                set credit [expr {abs([$end crpr]) * 1e12}]
             }
         }
         if {$worst eq ""} {
-            puts $report [format "port\t%s\t%s\t%s\tnone\t-" $name $direction $check]
+            puts $report [format "port\t%s\t%s\t%s\tnone\t-\t-" $name $direction $check]
         } else {
-            puts $report [format "port\t%s\t%s\t%s\t%.4f\t%s" $name $direction $check $worst $other]
+            puts $report [format "port\t%s\t%s\t%s\t%.4f\t%s\t%.4f" $name $direction $check $worst $other $credit]
         }
     }
 }
