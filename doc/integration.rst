@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout.
+Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15 and 16).
 
 The package
 -----------
 
-``make handoff`` builds everything from a clean checkout and puts the package in build/handoff/kvc/. Its MANIFEST.txt gives each file's purpose and SHA-256, the commit, and the hashes of the flow run and of the routed DEF that made it. The same target then runs an arrival check on the folder, the one an integrator can repeat on receipt (``python3 scripts/check_handoff.py FOLDER``). It checks every pin of the abstract against the edges and layers of the plan, the outline of the frozen die, the supply pins, the ports and arcs of the three timing views, the SS port budgets, the netlist's ports against the abstract, and that the SPEF names the netlist's nets.
+``make handoff`` builds everything from a clean checkout and puts the package in build/handoff/kvc/. Its MANIFEST.txt gives each file's purpose and SHA-256, the commit, and the hashes of the flow run and of the routed DEF that made it. The same target then runs an arrival check on the folder, the one an integrator can repeat on receipt (``python3 scripts/check_handoff.py FOLDER``). It checks every pin of the abstract against the edges and layers of the plan, the outline of the frozen die, the supply pins, the ports and arcs of the three timing views, the SS port budgets, the netlist's ports against the abstract, that the SPEF names the netlist's nets, and that every port budget of the SDC files names the reference register of their header. Last, it runs the package timing check (Port budgets, below).
 
 ==================  ===========================================================================
 file                use
@@ -18,8 +18,8 @@ kvc_tt.lib          timing at TT, for power and typical estimates
 kvc_ff.lib          timing at FF, for hold at the top
 kvc.v               routed netlist with scan and the clock tree, for flat timing and LVS
 kvc.spef            parasitics of the routed netlist, for flat timing
-kvc_func.sdc        functional constraints (941 ps)
-kvc_shift.sdc       scan shift constraints (10 ns)
+kvc_func.sdc        functional constraints (941 ps), budgets from the reference register
+kvc_shift.sdc       scan shift constraints (10 ns), budgets from the reference register
 kvc_boundary.tcl    drivers, loads and derates, sourced by both SDC files
 ==================  ===========================================================================
 
@@ -27,7 +27,23 @@ The abstract and the three timing views are also committed under views/, so that
 
 Each timing view is written in a session with only its own corner loaded and from constraints without the driving cells, so the fast view carries the fast clock-to-output and no driver delay is folded into the arcs. The views are written with the clock propagated, so every arc counts from the ``clk`` pin and includes the block's insertion delay.
 
-The SDC files source the sign-off helper that places the port budgets at the mean clock arrival of the block's registers (``at_mean_arrival``). The manifest lists that helper with its checksum, since it is not part of the package. A top that times the block from the Liberty views does not need it.
+The two SDC files read nothing but ``kvc_boundary.tcl``, beside them. They are written by ``flow/package_sdc.tcl`` from the project's source constraints, which differ only in how a budget finds its reference register. The source constraints ask the sign-off SDC helper for it as they are read; the packaged files name it literally in every budget (``-reference_pin``) and set the clock propagated, as the helper did. Their header names the generator, the commit of its sources, the checksum of the source file that the layout and views were made from, and the reference register with its clock arrival against the registers' mean:
+
+==============================================  ======================================
+reference register (clock pin)                  ``g_lane[5].u_lane.centroid[23]$_DFF_P_/CLK``
+arrival against the registers' mean, SS         +0.077 ps (mean 229.245 ps)
+arrival against the registers' mean, FF         -0.122 ps (mean 139.013 ps)
+==============================================  ======================================
+
+The helper picked this register on the package's own netlist and parasitics, with SS and FF loaded together, as the register whose larger distance from the two corners' means is the smallest (runs 15 and 16). Sign-off times each corner in a session of its own, in which the helper takes the register nearest that corner's mean, and on its own extraction: there the package's budgets lie up to 0.18 ps from sign-off's (below).
+
+To time the block alone, the integrator needs, beside the package, the kit's Liberty files of the standard cells and of the two SRAM macros, all from the kit's NLDM library folder:
+
+- SS, for setup: ``asap7sc7p5t_AO_*_SS_nldm_211120.lib.gz``, ``asap7sc7p5t_INVBUF_*_SS_nldm_220122.lib.gz``, ``asap7sc7p5t_OA_*_SS_nldm_211120.lib.gz``, ``asap7sc7p5t_SIMPLE_*_SS_nldm_211120.lib.gz`` and ``asap7sc7p5t_SEQ_*_SS_nldm_220123.lib``, each for RVT, LVT and SLVT (15 files);
+- FF, for hold: the same 15 files with ``FF`` in place of ``SS``;
+- at both corners: ``fakeram_256x128.lib`` and ``fakeram7_256x32.lib``, which are typical views only and take the 10% derates of ``kvc_boundary.tcl``.
+
+No other file is read. A top that times the block from the Liberty views needs none of these.
 
 Clock
 -----
@@ -47,7 +63,30 @@ The mean arrivals come from the flow's routed timing (the finishing stage at SS,
 Port budgets
 ------------
 
-The port budgets count from the mean clock arrival at the block's registers. The top may use 375 ps of each 941 ps cycle outside the block on the west edge (``in_*`` and ``in_ready``) and 470 ps on the east edge (``out_*`` and ``irq_ring_low``), and the block keeps the rest less 28 ps of setup uncertainty. The arrival check takes each view's worst arc at SS and confirms this against the mean arrival:
+The port budgets count from the mean clock arrival at the block's registers, through the reference register above. The top may use 375 ps of each 941 ps cycle outside the block on the west edge (``in_*`` and ``in_ready``) and 470 ps on the east edge (``out_*`` and ``irq_ring_low``), and the block keeps the rest less 28 ps of setup uncertainty. The scan ports take 470 ps in the functional mode and 3,000 ps of 10 ns in shift.
+
+``make handoff`` times the package's own ``kvc.v`` and ``kvc.spef`` with its own SDC files, one corner a session (setup at SS, hold at FF) in both modes, in sessions that may open nothing but the package, the library files above, the session script and its report (the system's trace of each session shows what it opened). It times the same netlist and parasitics again with the source constraints, and fails if any port's worst setup or hold slack differs by more than 0.1 ps, or if a port has no timed path where the constraints give it one. In runs 15 and 16 every port agreed to 0.0000 ps. The worst port slack of each edge in the functional mode, from that timing:
+
+==========  =======================  ===========  ========================  ===========
+edge        worst setup, SS          less credit  worst hold, FF            less credit
+==========  =======================  ===========  ========================  ===========
+west, in    +97.7 ps (in_tag[10])    +97.7 ps     +5.7 ps (in_data[4])      +5.7 ps
+west, out   +188.4 ps (in_ready)     +177.2 ps    +79.1 ps (in_ready)       +72.6 ps
+east, in    +99.8 ps (out_ready)     +99.8 ps     +10.8 ps (out_ready)      +10.8 ps
+east, out   +92.0 ps (out_valid)     +80.9 ps     +18.2 ps (out_data[209])  +11.7 ps
+south, in   +207.2 ps (scan_in[14])  +207.2 ps    +9.4 ps (scan_in[5])      +9.4 ps
+south, out  +210.7 ps (scan_out[0])  +199.6 ps    +35.5 ps (scan_out[13])   +29.0 ps
+==========  =======================  ===========  ========================  ===========
+
+An output's budget counts to the reference register's clock pin, so the timer removes the clock reconvergence pessimism over the clock path that the port's register shares with that register: 11.17 ps at SS (setup) and 6.49 ps at FF (hold) on 313 of the 315 outputs, and 16.97 and 10.12 ps on the other two. A top's own registers do not share that path, so the columns "less credit" give each edge's worst slack with the credit taken off (an input's budget gets none). These come from the same report, one path a port; the check does not judge them.
+
+The check loads SS and FF together when it times the source constraints, as the generator did, so that the helper picks the same register. Timed one corner a session, as sign-off times, the helper picks the register nearest that corner's mean, and the package's port slacks differ from the source constraints' by +0.00 to +0.55 ps on inputs, but by -24.3 to +6.5 ps (setup, SS) and -12.4 to +4.0 ps (hold, FF) on outputs, since the credit above depends on the register (run 16; reported by the check, not judged). Each edge's worst port moves by 0.7 ps at most.
+
+Hold is met with the top's minimum delays of zero. The input ports are buffered with a delay cell, which gives their paths that hold inside the block. ``rst_n`` is bounded by a 470 ps maximum delay from the pin to the first synchronizer flop and has no hold check. ``in_tag[11]`` is read by nothing, and its pin has no load, so no path leaves it. In shift, ``scan_en`` and ``rst_n`` are held by case analysis and have no path either.
+
+For the whole block this timing gives setup +41.46 ps at SS and hold +5.23 ps at FF, where sign-off gave +45.74 and +4.21 ps (run 12). The difference is the extraction's: the package's SPEF is the flow's, and sign-off extracts afresh. The same timing with the parasitics that sign-off extracted in runs 14 and 16 (``make handoff-signoff-spef``, a measurement) gave +45.71 and +4.18 ps. On those wires the helper picks another reference register, whose budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the package's.
+
+The arrival check also confirms the budgets from the SS view's arcs alone, for a top that times the block from its views. This is a bound built from arcs, not a timing of the paths:
 
 =========  ============  ==========================  ==============  ===============
 edge       worst port    arc at SS                   budget outside  total of 913 ps
@@ -58,7 +97,7 @@ east, in   out_ready     setup 96.5 ps               470 ps          814.0 ps
 east, out  out_valid     clock-to-output 533.2 ps    470 ps          865.5 ps
 =========  ============  ==========================  ==============  ===============
 
-The view's arcs count from the ``clk`` pin while the budgets count from the registers' clock, so the total adds the longest clock path (247.5 ps) to an input's setup and takes the shortest (137.7 ps, a macro's) from an output's clock-to-output. Against the mean arrival this is pessimistic by up to about 90 ps on outputs and 20 ps on inputs. Hold at the ports is met with the top's minimum delays of zero. The input ports are buffered with a delay cell, which gives their paths that hold inside the block. ``rst_n`` is bounded by a 470 ps maximum delay from the pin to the first synchronizer flop and has no hold check. ``in_tag[11]`` is read by nothing, and its pin has no load.
+The view's arcs count from the ``clk`` pin while the budgets count from the registers' clock, and each is the worst entry over clock and data transitions up to 40 ps. So the total adds the longest clock path (247.5 ps) to an input's setup and takes the shortest (137.7 ps, a macro's) from an output's clock-to-output. Against the package timing above, the margin that these totals leave (913 ps less the total) is 1.1 ps (west) and 0.8 ps (east) smaller on inputs, and 44.7 ps (west) and 44.5 ps (east) smaller on outputs.
 
 Reset
 -----
