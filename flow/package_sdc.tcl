@@ -71,15 +71,18 @@ foreach {mode source} [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)] 
         "# Reference register: every port budget counts from the clock pin" \
         "#   $pin_name" \
         "# which the sign-off SDC helper picks at the registers' mean clock arrival on the routed layout" \
-        "# (kvc.v and kvc.spef of this package), with the SS and FF corners loaded together, as the pin" \
-        "# nearest the mean at both. Its clock arrives"]
+        "# (kvc.v and kvc.spef of this package), with the SS and FF corners loaded together: of the block's" \
+        "# registers, the one whose larger distance from the two corners' means is the smallest. Midway" \
+        "# between its early and late arrival, its clock arrives"]
     foreach {corner mean offset} $offsets {
         lappend header [format "#   %s: %+.3f ps from the registers' mean of %.3f ps" \
             [string toupper $corner] $offset $mean]
     }
     lappend header \
-        "# With one corner loaded alone, the helper picks the register nearest that corner's mean, whose" \
-        "# arrival lies about these offsets from this pin's." \
+        "# With one corner loaded alone, the helper picks the register nearest that corner's mean instead." \
+        "# An output's budget counts to this pin, so its slack takes clock reconvergence credit over the" \
+        "# clock path that the output's register shares with this register, and another register would" \
+        "# give outputs another credit." \
         "# This file reads only kvc_boundary.tcl, beside it, and propagates the clock (below)." \
         "#"
     set written {}
