@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15 and 16).
+Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15, 16 and 18).
 
 The package
 -----------
@@ -35,7 +35,7 @@ arrival against the registers' mean, SS         +0.077 ps (mean 229.245 ps)
 arrival against the registers' mean, FF         -0.122 ps (mean 139.013 ps)
 ==============================================  ======================================
 
-The helper picked this register on the package's own netlist and parasitics, with SS and FF loaded together, as the register whose larger distance from the two corners' means is the smallest (runs 15 and 16). Sign-off times each corner in a session of its own, in which the helper takes the register nearest that corner's mean, and on its own extraction: there the package's budgets lie up to 0.18 ps from sign-off's (below).
+The helper picked this register on the package's own netlist and parasitics, with SS and FF loaded together, as the register whose larger distance from the two corners' means is the smallest (runs 15, 16 and 18). Sign-off times each corner in a session of its own, in which the helper takes the register nearest that corner's mean, and on its own extraction: there the package's budgets lie up to 0.18 ps from sign-off's (below).
 
 To time the block alone, the integrator needs, beside the package, the kit's Liberty files of the standard cells and of the two SRAM macros, all from the kit's NLDM library folder:
 
@@ -65,7 +65,7 @@ Port budgets
 
 The port budgets count from the mean clock arrival at the block's registers, through the reference register above. The top may use 375 ps of each 941 ps cycle outside the block on the west edge (``in_*`` and ``in_ready``) and 470 ps on the east edge (``out_*`` and ``irq_ring_low``), and the block keeps the rest less 28 ps of setup uncertainty. The scan ports take 470 ps in the functional mode and 3,000 ps of 10 ns in shift.
 
-``make handoff`` times the package's own ``kvc.v`` and ``kvc.spef`` with its own SDC files, one corner a session (setup at SS, hold at FF) in both modes, in sessions that may open nothing but the package, the library files above, the session script and its report (the system's trace of each session shows what it opened). It times the same netlist and parasitics again with the source constraints, and fails if any port's worst setup or hold slack differs by more than 0.1 ps, or if a port has no timed path where the constraints give it one. In runs 15 and 16 every port agreed to 0.0000 ps. The worst port slack of each edge in the functional mode, from that timing:
+``make handoff`` times the package's own ``kvc.v`` and ``kvc.spef`` with its own SDC files, one corner a session (setup at SS, hold at FF) in both modes, in sessions that may open nothing but the package, the library files above, the session script and its report (the system's trace of each session shows what it opened). It times the same netlist and parasitics again with the source constraints, and fails if any port's worst setup or hold slack differs by more than 0.1 ps, or if a port has no timed path where the constraints give it one. In runs 15, 16 and 18 every port agreed to 0.0000 ps. The worst port slack of each edge in the functional mode, from that timing:
 
 ==========  =======================  ===========  ========================  ===========
 edge        worst setup, SS          less credit  worst hold, FF            less credit
@@ -80,11 +80,11 @@ south, out  +210.7 ps (scan_out[0])  +199.6 ps    +35.5 ps (scan_out[13])   +29.
 
 An output's budget counts to the reference register's clock pin, so the timer removes the clock reconvergence pessimism over the clock path that the port's register shares with that register: 11.17 ps at SS (setup) and 6.49 ps at FF (hold) on 313 of the 315 outputs, and 16.97 and 10.12 ps on the other two. A top's own registers do not share that path, so the columns "less credit" give each edge's worst slack with the credit taken off (an input's budget gets none). These come from the same report, one path a port; the check does not judge them.
 
-The check loads SS and FF together when it times the source constraints, as the generator did, so that the helper picks the same register. Timed one corner a session, as sign-off times, the helper picks the register nearest that corner's mean, and the package's port slacks differ from the source constraints' by +0.00 to +0.55 ps on inputs, but by -24.3 to +6.5 ps (setup, SS) and -12.4 to +4.0 ps (hold, FF) on outputs, since the credit above depends on the register (run 16; reported by the check, not judged). Each edge's worst port moves by 0.7 ps at most.
+The check loads SS and FF together when it times the source constraints, as the generator did, so that the helper picks the same register. Timed one corner a session, as sign-off times, the helper picks the register nearest that corner's mean, and the package's port slacks differ from the source constraints' by +0.00 to +0.55 ps on inputs, but by -24.3 to +6.5 ps (setup, SS) and -12.4 to +4.0 ps (hold, FF) on outputs, since the credit above depends on the register (runs 16 and 18; reported by the check, not judged). Each edge's worst port moves by 0.7 ps at most.
 
 Hold is met with the top's minimum delays of zero. The input ports are buffered with a delay cell, which gives their paths that hold inside the block. ``rst_n`` is bounded by a 470 ps maximum delay from the pin to the first synchronizer flop and has no hold check. ``in_tag[11]`` is read by nothing, and its pin has no load, so no path leaves it. In shift, ``scan_en`` and ``rst_n`` are held by case analysis and have no path either.
 
-For the whole block this timing gives setup +41.46 ps at SS and hold +5.23 ps at FF, where sign-off gave +45.74 and +4.21 ps (run 12). The difference is the extraction's: the package's SPEF is the flow's, and sign-off extracts afresh. The same timing with the parasitics that sign-off extracted in runs 14 and 16 (``make handoff-signoff-spef``, a measurement) gave +45.71 and +4.18 ps. On those wires the helper picks another reference register, whose budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the package's.
+For the whole block this timing gives setup +41.46 ps at SS and hold +5.23 ps at FF, where sign-off gave +45.74 and +4.21 ps (run 12). The difference is the extraction's: the package's SPEF is the flow's, and sign-off extracts afresh. The same timing with the parasitics that sign-off extracted in runs 14, 16 and 18 (``make handoff-signoff-spef``, a measurement) gave +45.71 and +4.18 ps. On those wires the helper picks another reference register, whose budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the package's.
 
 The arrival check also confirms the budgets from the SS view's arcs alone, for a top that times the block from its views. This is a bound built from arcs, not a timing of the paths:
 

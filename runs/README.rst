@@ -156,3 +156,43 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 4,935.9
      - hold_recovery.rst
+   * - 15
+     - clean checkout of 437c9c6 (release 1.1's layout)
+     - make handoff with the package timing check, make handoff-bad, make handoff-signoff-spef on run 14's parasitics
+     - +41.5 (package timing)
+     - 0
+     - +5.2 (package timing)
+     - 0
+     - 0
+     - 4,935.9
+     - handoff_constraints.rst
+   * - 16
+     - clean checkout of 3f741c3
+     - make signoff with the release bars, SIGNOFF PASS; make handoff, handoff-bad, handoff-signoff-spef
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,935.9
+     - handoff_constraints.rst
+   * - 17
+     - release 1.1, clean checkout of 9b000f9
+     - make handoff: the arrival check 23 of 23, GDS as in run 14
+     - +41.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,935.9
+     - handoff_constraints.rst
+   * - 18
+     - release 1.1.1, clean checkout of 7f28700
+     - make signoff with the release bars, SIGNOFF PASS, nothing open; make handoff, handoff-bad, handoff-signoff-spef
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,935.9
+     - handoff_constraints.rst
