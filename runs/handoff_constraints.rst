@@ -113,7 +113,7 @@ Commit 7f28700 changes only the wording of the packaged SDC header (how the help
     check_handoff: 24 passed, 0 failed
     check_package_timing: passed, 0 faults
 
-Its report has ``"release": true`` and nothing left unrun. The GDS has the SHA-256 10f914ea… of release 1.1, the routed block 27,738 cells and 4,935.9 um², the fresh views equal the committed ones byte for byte, and every package timing line above (the 0.0000 ps agreement, the one-corner differences, each edge's worst slack with and without credit, and the figures on sign-off's parasitics) came out as in run 16. ``make handoff-bad`` failed all four cases as it must.
+Its report has ``"release": true`` and nothing left unrun. The GDS has the SHA-256 10f914ea… of release 1.1, the routed block 27,738 cells and 4,935.9 um², the fresh views equal the committed ones byte for byte, and every package timing line above (the 0.0000 ps agreement, the one-corner differences, each edge's worst slack with and without credit, and the figures on sign-off's parasitics) came out as in run 16. ``make handoff-bad`` failed all four cases as it must. The layout being release 1.1's, the README's picture of it (``make readme-picture``, doc/kvc_layout.png) stands.
 
 Run 17 is ``make handoff`` from a clean checkout of release 1.1 (9b000f9), to see that it still builds: the same GDS (10f914ea…), and its own arrival check passed 23 of 23, with the packaged constraints of 1.1 that still source the helper.
 
@@ -125,3 +125,5 @@ Run 17 is ``make handoff`` from a clean checkout of release 1.1 (9b000f9), to se
 - The clock reconvergence credit of an output's budget is read from each port's worst path with the credit; the worst path without it may be another, so the "less credit" figures are the worst over the paths that the check found, one a port.
 - Sign-off's SS and FF parasitics are the same file on this kit (``cmp`` in ``make handoff-signoff-spef``); the measurement uses one file for both corners and would stop if they differed.
 - Only the router's timer ran the package. No other timer was tried.
+- ``make handoff-signoff-spef`` reads the parasitics of a sign-off run in the same build folder, so it runs only after ``make signoff``; run 15 gave it run 14's.
+- The one-path example in 3.2 comes from a session run by hand, not from a committed target; the check's own figures around it do.
