@@ -126,4 +126,4 @@ Run 17 is ``make handoff`` from a clean checkout of release 1.1 (9b000f9), to se
 - Sign-off's SS and FF parasitics are the same file on this kit (``cmp`` in ``make handoff-signoff-spef``); the measurement uses one file for both corners and would stop if they differed.
 - Only the router's timer ran the package. No other timer was tried.
 - ``make handoff-signoff-spef`` reads the parasitics of a sign-off run in the same build folder, so it runs only after ``make signoff``; run 15 gave it run 14's.
-- The one-path example in 3.2 comes from a session run by hand, not from a committed target; the check's own figures around it do.
+- The one-path example in 3.2 comes from a one-off session, not from a committed target; the check's own figures around it do.

@@ -60,7 +60,7 @@ UNTIMED = {
 }
 
 # Table entries for the budget. The boundary drives every input with a BUFx4, which gives about
-# 21 ps of transition at SS, so we take the worst entry at clock and data transitions up to 40 ps,
+# 21 ps of transition at SS, so the check takes the worst entry at clock and data transitions up to 40 ps,
 # over rise and fall and over every timing group of the arc. Outputs are read at the boundary's
 # 5 fF added to the pin's own capacitance, between the load columns by interpolation.
 TRANSITION_LIMIT = 40.0
