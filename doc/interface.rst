@@ -129,15 +129,34 @@ kind    name            fields
 2       PAGE_CLEARED    [15:8] layer-head, [39:16] page, [44:40] fill count (1 to 15)
 3       DROP            [15:8] layer-head
 4       MALFORMED       [15:8] layer-head, [44:40] beats received (1 to 7)
-5       STATUS          [79:64] drop counter, [95:80] malformed counter, [111:96] ring overflow counter, [120:112] ring count (0 to 256)
+5       STATUS          [79:64] drop counter, [95:80] malformed counter, [111:96] ring overflow counter, [120:112] ring count (0 to 256);
+                        from release 1.2 also [167:128] PAGE_BASE, [207:168] NOTIFY_ADDR, [216:208] RING_LOW
 ======  ==============  ==================================================================================
 
 The kind is in [7:0]. The three counters are 16 bits wide and saturate at 65,535. A status request with ``in_tag[0]`` set clears them after the STATUS beat has been built, so that no event is lost between the report and the clear.
 
+Register readback (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block of release 1.2 is the routed block of release 1.1.1 changed by a functional ECO, which adds the three registers to the STATUS beat. The block of release 1.1.1 leaves bits 255:121 of every STATUS beat zero.
+
+=========  ===========  ====================================================
+bits       register     contents
+=========  ===========  ====================================================
+[167:128]  PAGE_BASE    the register's 40 bits; bits 132:128 read as 0
+[207:168]  NOTIFY_ADDR  the register's 40 bits; bits 172:168 read as 0
+[216:208]  RING_LOW     the register's 9 bits
+[255:217]  none         zero
+=========  ===========  ====================================================
+
+The fields hold the values in effect for the status request: those of every register write before it in the stream, and of none after it. After reset they read 0, 0 and 16. No other beat changes: the fields of a PAGE_CLEARED notification, and of every other beat, stay as the tables above give them. A driver can read the registers back after a reset or a lost register beat, instead of writing them again blind.
+
+The values need no copy of their own. A register write after a status request waits until the STATUS beat has left the block (see Order), so the registers hold the request's values for as long as the beat is inside.
+
 Order
 -----
 
-Output beats leave in the order of the input events that caused them. A token-head's beats come in the order of its admission, which is the transfer of its beat 0. Its three beats are followed directly by its PAGE_FULL notification, if any. A DROP or MALFORMED notification takes the place of the three beats. Clears and status requests send their beats after every earlier token-head's beats, and later token-heads wait until the last of them has left.
+Output beats leave in the order of the input events that caused them. A token-head's beats come in the order of its admission, which is the transfer of its beat 0. Its three beats are followed directly by its PAGE_FULL notification, if any. A DROP or MALFORMED notification takes the place of the three beats. Clears and status requests send their beats after every earlier token-head's beats, and later beats of every kind wait at the input until the last of them has left.
 
 Malformed input
 ---------------
