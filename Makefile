@@ -25,6 +25,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 include flow/handoff.mk
+include eco/readback.mk
 -include signoff/checks.mk
 
 .PHONY: lint synth equiv equiv-placed bench bench-mutants early test
@@ -55,8 +56,9 @@ early: $(EARLY)
 	@[ -n "$(EARLY)" ] || { echo "early: no placed DEF (PLACED_DEF) and no EARLY given"; exit 1; }
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY)
 
-# CI: sources, synthesis, placement and its checks. A failed stage stops the stages after it.
-TEST_STAGES := synth place equiv-placed early check-floorplan
+# CI: sources, synthesis, placement and its checks, then the readback ECO's sources and register
+# proof. A failed stage stops the stages after it.
+TEST_STAGES := synth place equiv-placed early check-floorplan eco-bench eco-mutants eco-registers eco-registers-bad
 test:
 	@passed=0; failed=0; broken=""; \
 	for stage in bench-mutants $(TEST_STAGES); do \

@@ -36,9 +36,10 @@ PACKAGE_TIMING := $(BUILD)/handoff/timing
 PACKAGE_LIBS_SS = $(LIBERTY_SS)
 PACKAGE_LIBS_FF = $(subst _SS_,_FF_,$(LIBERTY_SS))
 PACKAGE_TIMING_SCRIPTS = scripts/check_package_timing.py scripts/package_timing.tcl
+RECORD_NAME ?= $(TOP)
 PACKAGE_TIMING_RUN = python3 scripts/check_package_timing.py --constraints $(dir $(FLOW_SDC)) \
     --timer '$(PNR)' --session scripts/package_timing.tcl --libs-ss '$(PACKAGE_LIBS_SS)' \
-    --libs-ff '$(PACKAGE_LIBS_FF)' --record runs/signoff.csv
+    --libs-ff '$(PACKAGE_LIBS_FF)' --record runs/signoff.csv --record-name $(RECORD_NAME)
 
 .PHONY: handoff handoff-bad handoff-signoff-spef
 

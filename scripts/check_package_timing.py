@@ -157,6 +157,7 @@ def main():
     parser.add_argument("--libs-ss", required=True)
     parser.add_argument("--libs-ff", required=True)
     parser.add_argument("--record", help="sign-off's recorded figures (name,figure,value)")
+    parser.add_argument("--record-name", default="kvc", help="the design's name in the record")
     parser.add_argument("--source-reports", help="folder of an earlier run's source sessions, to reuse")
     parser.add_argument("--spef", help="parasitics to time with in place of the package's kvc.spef, for both "
                                        "corners and both sets of constraints")
@@ -331,7 +332,7 @@ def main():
     record = {}
     if options.record:
         with open(options.record) as stream:
-            record = {row["figure"]: float(row["value"]) for row in csv.DictReader(stream) if row["name"] == "kvc"}
+            record = {row["figure"]: float(row["value"]) for row in csv.DictReader(stream) if row["name"] == options.record_name}
         for figure in ("setup_slack_ns", "hold_slack_ns"):
             if figure not in record:
                 failures.append(f"{options.record} has no {figure}")

@@ -139,7 +139,8 @@ checks:
 checks-bad:
 	@$(call run_all,checks-bad,$(BAD_CASES))
 
-# Whole sign-off from the sources. The sign-off command takes 20 to 40 minutes and up to 36 GB.
+# Whole sign-off from the sources, of kvc and then of the ECO'd kvc of release 1.2 (eco/readback.mk).
+# The sign-off command takes 20 to 40 minutes a design and up to 36 GB.
 # Its verdict is kept in a file, so that the checks run after a failed sign-off too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -149,4 +150,5 @@ signoff: synth route gds views
 	$(SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECKS)/signoff.failed
 	@echo "signoff: $$(tail -n 1 $(CHECKS)/signoff.log)"
+	@$(MAKE) --no-print-directory signoff-eco || touch $(CHECKS)/signoff.failed
 	@[ ! -f $(CHECKS)/signoff.failed ]
