@@ -151,11 +151,18 @@ eco-registers-bad: $(ECO)/changed/registers.txt
 	tail -2 $(ECO)/changed_bad/check.log
 	@echo "eco-registers-bad: failed as it must"
 
-# The patch stage must fail when the list of changed registers leaves one out, since the patch
-# then adds cells outside the listed cones
+# The patch stage must fail when the list of changed registers leaves out one bit's output and skid
+# registers, since the patch then adds cells outside the listed cones. (The two share the cone of
+# their data, so either alone keeps it in a listed cone.)
+ECO_LEFT_OUT_BIT := 200
+
 eco-scope-bad: $(ECO)/patch/$(TOP).def
 	@mkdir -p $(ECO)/scope_bad
-	grep -vxF '$(ECO_LEFT_OUT)' $(ECO)/changed/registers.txt > $(ECO)/scope_bad/registers.txt
+	grep -vxF -e 'u_output_packer.out_data[$(ECO_LEFT_OUT_BIT)]$$_DFF_P_' \
+	    -e 'u_output_packer.skid_data[$(ECO_LEFT_OUT_BIT)]$$_DFF_P_' $(ECO)/changed/registers.txt \
+	    > $(ECO)/scope_bad/registers.txt
+	@[ $$(wc -l < $(ECO)/scope_bad/registers.txt) -eq $$(($$(wc -l < $(ECO)/changed/registers.txt) - 2)) ] \
+	    || { echo "eco-scope-bad: bit $(ECO_LEFT_OUT_BIT) is not on the list"; exit 1; }
 	@if $(ECO_ENV) ECO_REGISTERS=$(ECO)/scope_bad/registers.txt ECO_STAGE=$(ECO)/scope_bad \
 	    ECO_START_SPEF=$(ECO)/start/signoff/parasitics/SS.spef ECO_NETLIST=$(ECO)/netlist/$(TOP).v \
 	    $(PNR) eco/readback.tcl > $(ECO)/scope_bad/readback.log 2>&1; then \
