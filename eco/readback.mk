@@ -128,11 +128,13 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).def scripts/merge_gds.py
 
 eco-gds: $(ECO)/final/$(TOP).gds
 
-# The layout with the cells that the patch and its repair added marked
+# The layout with the cells that the patch and its repair added marked, and the SRAM macros outlined
+ECO_PICTURE_LEFS := $(foreach master,fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
 $(ECO)/final/$(TOP).png: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).def eco/readback_picture.py
 	cat $(ECO)/patch/changes.txt $(ECO)/final/changes.txt > $(ECO)/final/all_changes.txt
 	python3 eco/readback_picture.py $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).def \
-	    $(ECO)/final/all_changes.txt $@
+	    $(ECO)/final/all_changes.txt $@ $(ECO_PICTURE_LEFS)
 
 eco-picture: $(ECO)/final/$(TOP).png
 
