@@ -18,3 +18,22 @@ kvc,setup_slack_ns,0.045742
 kvc,synth_cells,25404
 kvc,timed_endpoints,32697
 kvc,wire_length_um,219460
+kvc_eco,bench_cycles_per_token_head,256
+kvc_eco,bench_lanes,16
+kvc_eco,bench_latency_cycles,268
+kvc_eco,cell_area_um2,4956.62
+kvc_eco,core_area_um2,23833.8
+kvc_eco,die_area_um2,25236.2
+kvc_eco,die_aspect,1.5
+kvc_eco,excepted_endpoints,2
+kvc_eco,exceptions,5
+kvc_eco,hold_slack_ns,0.004216
+kvc_eco,lane_cycles_per_token_head,4096
+kvc_eco,latency_over_pass_cycles,12
+kvc_eco,max_delays_ns,0.47
+kvc_eco,period_ns,0.941
+kvc_eco,power_mw,46.0561
+kvc_eco,setup_slack_ns,0.045742
+kvc_eco,synth_cells,25382
+kvc_eco,timed_endpoints,32697
+kvc_eco,wire_length_um,223341
