@@ -138,6 +138,11 @@ $(ECO)/final/$(TOP).png: $(ECO)/final/$(TOP).gds $(ECO)/final/$(TOP).def eco/rea
 
 eco-picture: $(ECO)/final/$(TOP).png
 
+# The committed copy of that picture, which the README shows
+.PHONY: eco-readme-picture
+eco-readme-picture: $(ECO)/final/$(TOP).png
+	convert $< -resize 480x -colors 64 -strip PNG8:doc/kvc_eco_layout.png
+
 # The register proof must fail on a list that leaves one changed register out
 ECO_LEFT_OUT := u_output_packer.out_data[200]$$_DFF_P_
 
