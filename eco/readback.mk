@@ -121,6 +121,7 @@ $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).v $(ECO)/final/$(TOP).spef: $(ECO)/f
 eco-layout: $(ECO)/final/$(TOP).odb
 	head -1 $(ECO)/patch/changes.txt $(ECO)/final/changes.txt
 	cat $(ECO)/final/summary.txt
+	python3 scripts/rerouted_nets.py $(FINAL)/$(TOP).def $(ECO)/final/$(TOP).def
 
 $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).def scripts/merge_gds.py
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/merge_gds.py $< $@ > $(ECO)/final/merge_gds.log 2>&1 \
