@@ -196,3 +196,33 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 4,935.9
      - handoff_constraints.rst
+   * - 19
+     - release 1.1.1, clean checkout of 7f28700
+     - make handoff: GDS 10f914ea… as in run 18, the arrival check and the package timing check
+     - +41.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,935.9
+     - readback_eco.rst
+   * - 20
+     - release 1.2 candidate fdffa83: kvc_eco, the readback ECO on run 19's layout, 228 cells added and 20 removed
+     - make signoff-eco with --record, SIGNOFF PASS; eco-scope-bad, eco-registers-bad, eco-handoff, eco-handoff-bad
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,956.6
+     - readback_eco.rst
+   * - 21
+     - release 1.2, clean checkout of e82c972
+     - make signoff with the release bars: SIGNOFF PASS for kvc and kvc_eco, nothing open; make handoff, handoff-bad, eco-handoff, eco-handoff-bad
+     - +45.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,935.9 (kvc), 4,956.6 (kvc_eco)
+     - readback_eco.rst
