@@ -3,6 +3,22 @@ Integration notes
 
 Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15, 16 and 18).
 
+Two packages
+------------
+
+Release 1.2 gives the integrator a choice of two blocks with the same outline, pins, clock tree and placement of every kept cell:
+
+=====================  ==========================================  ==========================================
+block                  package                                     STATUS beat
+=====================  ==========================================  ==========================================
+kvc (release 1.1.1)    ``make handoff``, build/handoff/kvc/        bits 255:128 zero
+kvc_eco (release 1.2)  ``make eco-handoff``,                       PAGE_BASE, NOTIFY_ADDR and RING_LOW in
+                       build/kvc_eco/handoff/kvc/                  bits 216:128 (doc/interface.rst,
+                                                                   Register readback)
+=====================  ==========================================  ==========================================
+
+Only kvc_eco's package carries the readback. Both packages hold the same ten files under the same names, since the module is ``kvc`` in both, and each MANIFEST.txt names the commit and the routed DEF that made it; kvc_eco's views are also committed under views/kvc_eco/. What this page says of the package holds for both, with the figures of kvc unless the section "Release 1.2 package" below gives kvc_eco's.
+
 The package
 -----------
 
@@ -122,3 +138,24 @@ Floorplan and routing
 The outline is 129.708 by 194.562 um, west and east edges 1.5 times the north and south edges. The input stream pins lie on the south half of the west edge, the network write pins and ``irq_ring_low`` on the south half of the east edge, and clock, reset and scan pins on the south edge, all on M4 to M7. The codebook macros fill the north edge, which has no pins.
 
 Signals inside the block use M1 to M7 and the supply uses M8 and M9. The abstract carries the block's metal on M1 to M8 as obstructions, shape by shape, but the M1 to M7 tracks over the block are full of its wiring, so the top should treat those layers as blocked over the whole outline. The top may cross the block on M8 and M9 only between the block's own straps. The block's cells stand at least 2.16 um inside the outline, and the pins need room for the top's wires to reach them on their own layers, so the top should keep its standard cells at least 2 um from the west, east and south edges (a placement halo).
+
+Release 1.2 package
+-------------------
+
+kvc_eco is kvc with 228 cells added and 20 removed by the readback ECO (runs/readback_eco.rst). Its floorplan, pins, supply, clock tree and placement are kvc's, so the sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand, and sign-off gave it the same block slack (setup +45.7 ps at SS, hold +4.2 ps at FF) and the same IR drop (1.20%), with 46.06 mW at the workload (run 20). ``make eco-handoff`` (run 20) passed the arrival check 24 of 24 and the package timing check with every port at 0.0000 ps, and ``make eco-handoff-bad`` failed as it must. The differences that a top sees:
+
+==============================================  ==========================================  ==========================================
+figure                                          kvc_eco (release 1.2)                       kvc (release 1.1.1)
+==============================================  ==========================================  ==========================================
+reference register (clock pin)                  ``g_lane[5].u_lane.centroid[25]$_DFF_P_``   ``g_lane[5].u_lane.centroid[23]$_DFF_P_``
+arrival against the registers' mean, SS         +0.057 ps (mean 229.424 ps)                 +0.077 ps (mean 229.245 ps)
+arrival against the registers' mean, FF         -0.071 ps (mean 139.107 ps)                 -0.122 ps (mean 139.013 ps)
+whole block, package timing, SS setup, FF hold  +41.46 ps, +5.26 ps                         +41.46 ps, +5.23 ps
+worst setup, east outputs (out_valid)           +89.0 ps, +77.9 ps less credit              +92.0 ps, +80.9 ps less credit
+worst setup, east inputs (out_ready)            +98.1 ps                                    +99.8 ps
+worst setup, west outputs (in_ready)            +186.5 ps                                   +188.4 ps
+worst hold, east inputs (out_ready)             +11.1 ps                                    +10.8 ps
+GDS SHA-256                                     ad1929ba…                                   10f914ea…
+==============================================  ==========================================  ==========================================
+
+The table's slacks are each edge's worst port in the functional mode, from the package timing check; the other eight edges and checks lie within 0.2 ps of kvc's. A top that has taken its budgets, or its timing of the block, from kvc's package must read them again from kvc_eco's, since the SDC files name another reference register and the views, netlist and parasitics are the ECO'd block's.
