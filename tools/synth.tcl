@@ -30,7 +30,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # An instantiated clock gate stays even where synthesis finds its enable constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $out/stages
+# A speed grade may ask for more effort than the default
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 
 # Results
 report_results > $out/results.txt

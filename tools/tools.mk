@@ -37,14 +37,17 @@ $(LINT_DIR)/passed: $(LINT_DIR)/inputs.hash
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC := constraints/kvc_func.sdc
+SYNTH_EFFORT ?= medium
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	$(call hash,$(SYNTH_INPUTS))
+	@mkdir -p $(@D)
+	{ sha256sum $(SYNTH_INPUTS); echo 'effort $(SYNTH_EFFORT)'; } > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.hash
 	rm -rf $(SYNTH_DIR)/stages
-	LIBERTY_FILES="$(LIBERTY_SS)" gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	LIBERTY_FILES="$(LIBERTY_SS)" SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
