@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/handoff.mk
 include eco/readback.mk
+include flow/kvc_fast.mk
 -include signoff/checks.mk
 
 .PHONY: lint synth equiv equiv-placed bench bench-mutants early test

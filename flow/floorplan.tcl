@@ -41,9 +41,14 @@ puts [format "cells %.1f um2, scan adds %.1f um2, macros %.1f um2, core target %
 # Outline
 # The die keeps the aspect exactly, so its width steps by two sites and the core
 # takes whole rows and sites inside the margin.
+# A grade that drops into another's place takes that grade's die width instead.
 set die_step [expr {2 * $site_width}]
-set die_width [expr {(5 * $core_margin + sqrt($core_margin ** 2 + 6 * $core_target)) / 3}]
-set die_width [expr {round($die_width / $die_step) * $die_step}]
+if {[info exists fixed_die_width]} {
+    set die_width $fixed_die_width
+} else {
+    set die_width [expr {(5 * $core_margin + sqrt($core_margin ** 2 + 6 * $core_target)) / 3}]
+    set die_width [expr {round($die_width / $die_step) * $die_step}]
+}
 set die_height [expr {$die_width * $die_aspect}]
 set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
 set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]

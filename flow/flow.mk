@@ -11,9 +11,13 @@ PNR ?= $(error PNR, the router's command line, comes from tools/tools.mk)
 # Pictures and the floorplan check read DEF only, so the open OpenROAD serves
 OPENROAD ?= openroad -exit -no_splash -threads 4
 
+# A speed grade other than the base one names its own settings file (flow/kvc_fast.mk)
+FLOW_GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS
+
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
     FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_GRADE_SETTINGS)
 
 PLACED_DEF := $(BUILD)/detail_place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/detail_place/$(TOP)_placed.v
@@ -66,6 +70,7 @@ $(BUILD)/place_report/$(TOP).png: $(PLACED_DEF) scripts/layout_picture.tcl
 check-floorplan: $(PLACED_DEF) $(BUILD)/scan_swap/$(TOP).def
 	@mkdir -p $(BUILD)/place_report
 	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) CHECK_SCAN_DEF=$(BUILD)/scan_swap/$(TOP).def \
+	    CHECK_TARGET_DIE="$(CHECK_TARGET_DIE)" \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/place_report/check_floorplan.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(BUILD)/place_report/check_floorplan.log; exit 1; }
 	grep -E '^check_floorplan:' $(BUILD)/place_report/check_floorplan.log
@@ -168,3 +173,17 @@ hold-anatomy: $(BUILD)/cts/$(TOP).odb
 	    || { tail -20 $(HOLD)/anatomy/anatomy.log; exit 1; }
 	cat $(HOLD)/anatomy/session.txt
 	python3 scripts/hold_anatomy.py $(HOLD)/anatomy --csv $(HOLD)/anatomy/ends.csv | tee $(HOLD)/anatomy.txt
+
+# Worst setup slack of each pipeline stage at SS, on the routed database by default
+STAGES_DB ?= $(FINAL)/$(TOP).odb
+STAGES_SPEF ?= $(FINAL)/$(TOP).spef
+STAGES_SDC ?= $(FLOW_SDC)
+STAGES_NAME ?= final
+.PHONY: stage-slacks
+stage-slacks:
+	@mkdir -p $(BUILD)/stages
+	FLOW_HOME=$(FLOW_HOME) FLOW_HOOKS=$(FLOW_HOOKS) STAGES_DB=$(STAGES_DB) STAGES_SPEF=$(STAGES_SPEF) STAGES_SDC=$(STAGES_SDC) \
+	    STAGES_PROPAGATED=$(if $(STAGES_SPEF),1,0) STAGES_REPORT=$(BUILD)/stages/$(STAGES_NAME).txt \
+	    $(PNR) scripts/stage_slacks.tcl > $(BUILD)/stages/$(STAGES_NAME).log 2>&1 \
+	    || { tail -20 $(BUILD)/stages/$(STAGES_NAME).log; exit 1; }
+	cat $(BUILD)/stages/$(STAGES_NAME).txt

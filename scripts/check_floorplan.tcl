@@ -87,6 +87,12 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
 # Outline
+# A grade that drops into another's place has that grade's die
+if {[info exists ::env(CHECK_TARGET_DIE)] && $::env(CHECK_TARGET_DIE) ne ""} {
+    lassign $::env(CHECK_TARGET_DIE) target_width target_height
+    verdict [expr {abs($die_width - $target_width) < 0.001 && abs($die_height - $target_height) < 0.001}] \
+        [format "die %.3f x %.3f um, the same as %.3f x %.3f um" $die_width $die_height $target_width $target_height]
+}
 set aspect [expr {$die_height / $die_width}]
 verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
     [format "outline %.3f x %.3f um, west and east edges %.4f times the others" $die_width $die_height $aspect]

@@ -1,0 +1,87 @@
+# Sign-off of kvc_fast, the 1.25 GHz speed grade of kvc in the base grade's outline
+include = "signoff/kvc_fast.limits.toml"
+design = "kvc_fast.json"
+
+[files]
+synth = "build/kvc_fast/synth/kvc.v"
+def = "build/kvc_fast/final/kvc.def"
+gds = "build/kvc_fast/final/kvc.gds"
+
+# Macros, simulated with the project's models, which write words as given
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvc_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvc_fast_shift.sdc"]
+
+# Reset. Sign-off searches no crossings in shift, where rst_n is held high, so it has no entry there.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+stages = 2
+reason = "rst_n comes from outside the block and is sampled by the two flops of kvc_reset_sync"
+
+# Tag bit 11 is ignored in both kinds of beat
+[[allow]]
+what = "unread_input"
+names = ["in_tag[11]"]
+reason = "the interface leaves bit 11 of in_tag unused in token-head and configuration beats"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched by the layout flow, and scan_en is 0 in functional operation"
+
+# Faults of this design, as for kvc
+[[fault]]
+patch = "tests/faults/argmin_tie_highest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/running_min_tie_highest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/value_round_half_away.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_ignores_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_entry_in_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_entry_out_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "sed -i -f tests/cases/scan_chain_cut.sed build/kvc_fast/final/kvc.v"
+command = "make fast-check-scan"
+says = "chains do not shift"
+needs = ["build/kvc_fast/final/kvc.v"]
+
+# Views that the integrator diffs from release to release
+[[rebuilt]]
+committed = "views/kvc_fast/kvc_*.lib"
+built = "build/kvc_fast/views/kvc_*.lib"
+
+[[rebuilt]]
+committed = "views/kvc_fast/kvc.lef"
+built = "build/kvc_fast/views/kvc.lef"
