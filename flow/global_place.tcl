@@ -15,7 +15,24 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook global_place
 
+# Every SI and SE pin hangs on scan_en until the chains and the enable tree are stitched. Timing-driven
+# placement would buffer that net, and the stitch then leaves the buffers without loads on a net that
+# no mode times, since scan_en is constant in both.
+if {$scan_enable_kept_in_placement} {
+    set_dont_touch [get_nets $scan_enable_port]
+}
 global_placement -timing_driven -density $place_density
+
+# A grade with less room in its clock repairs setup on placement estimates before the tree, ahead
+# of the chain stitch so that no repair buffer splits a chain
+if {$place_repair_setup} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {$scan_enable_kept_in_placement} {
+    unset_dont_touch [get_nets $scan_enable_port]
+}
 
 global_connect
 check_supply_pins

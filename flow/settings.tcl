@@ -94,10 +94,15 @@ set scan_exclude_count 2
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# Release 1.1.1's layout was placed with scan_en open to buffering, and kvc keeps it so. Its dead
+# buffers are listed among the weaknesses.
+set scan_enable_kept_in_placement 0
 
 # Global and detailed placement
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+# kvc repairs setup only after the clock tree
+set place_repair_setup 0
 # Input ports are buffered with the kit's slowest delay cell, which the pattern above otherwise bars
 set input_buffer HB4xp67_ASAP7_75t_R
 
