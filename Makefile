@@ -58,8 +58,10 @@ early: $(EARLY)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY)
 
 # CI: sources, synthesis, placement and its checks, then the readback ECO's sources and register
-# proof. A failed stage stops the stages after it.
-TEST_STAGES := synth place equiv-placed early check-floorplan eco-bench eco-mutants eco-registers eco-registers-bad
+# proof, then the fast grade's synthesis, placement and their checks. A failed stage stops the
+# stages after it.
+TEST_STAGES := synth place equiv-placed early check-floorplan eco-bench eco-mutants eco-registers eco-registers-bad \
+    fast-place fast-early fast-check-floorplan
 test:
 	@passed=0; failed=0; broken=""; \
 	for stage in bench-mutants $(TEST_STAGES); do \

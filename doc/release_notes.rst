@@ -1,0 +1,137 @@
+Eranthis-KVC release notes
+==========================
+
+Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built as one flat ASAP7 macro. Each release below, newest first, gives its commit, what changed, the runs in runs/ that signed it off, and what it leaves weak. The current targets and results of every grade are in the README.
+
+Release 1.3
+-----------
+
+Release 1.3 is in progress. It adds a second speed grade, ``kvc_fast``, with the function of release 1.1.1, so its STATUS beat carries no register readback. It is a new implementation for a clock of 800 ps (1.25 GHz) at SS, with kvc's outline and pin places, so that it drops into the base grade's place in a top. Its targets are in the README, and its figures are pending until it is signed off. kvc and kvc_eco stay as released and stay signed off.
+
+Release 1.2
+-----------
+
+.. image:: kvc_eco_layout.png
+   :alt: kvc_eco, the routed layout of release 1.1.1 with the readback ECO's 228 cells marked in red
+   :width: 240
+
+Release 1.2 is commit e82c972. It adds register readback: the STATUS beat carries PAGE_BASE in bits 167:128, NOTIFY_ADDR in 207:168 and RING_LOW in 216:208, with the values in effect for the status request (doc/interface.rst, Register readback). The change is a functional ECO on the routed database of release 1.1.1, and the ECO'd block is signed off as ``kvc_eco`` (signoff/kvc_eco.toml) with its layout frozen against that database. The record is runs/readback_eco.rst.
+
+Release 1.1.1's design, ``kvc``, stays as it was. Its RTL, testbench, constraints and flow scripts are unchanged, ``make`` still builds its routed database with the same GDS, and it stays signed off. ``make signoff`` runs both designs, and ``make eco-handoff`` builds the package of kvc_eco, which carries the readback (doc/integration.rst).
+
+- The ECO's RTL and bench changes are patches in eco/ that make applies to a copy of the frozen sources. The bench gained tests of the reset values, of writes that toggle every bit of each field, of a register write between two status requests, and of status requests with token-heads in flight and under back-pressure. ``make eco-mutants`` plants 16 mutants in the readback logic, and the bench killed all 16.
+- The patched RTL is synthesized with the frozen settings, and ``make eco-registers`` proves register by register which registers change. There are 158, the output packer's ``out_data`` and ``skid_data`` bits 133 to 167 and 173 to 216, each shown by a counterexample, with every other register proved equal. Only their fan-in cones are patched, and no register is added.
+- The ECO stage checks that the routed database's GDS is release 1.1.1's (10f914ea…), hands the patched netlist to the router's netlist ECO, places the new cells with every kept cell locked, reroutes the changed nets and fills. A repair stage on sign-off's parasitics of the patched layout buffers the two nets that the patch loaded most.
+- kvc_eco has its own views under views/kvc_eco/ and its own package (``make eco-handoff``).
+
+In run 20, ``signoff run signoff/kvc_eco.toml --record`` on the candidate gave SIGNOFF PASS with 31 checks passed and wrote kvc_eco's 19 figures to runs/signoff.csv. kvc's rows stayed as they were.
+
+In run 21, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of e82c972 ran both designs in 70 minutes. It gave SIGNOFF PASS for kvc with 31 checks passed and for kvc_eco with 32, each with ``"release": true`` and nothing open. The record check found all 21 figures equal to runs/signoff.csv, and the own checks passed 4 of 4. kvc's GDS is release 1.1.1's (10f914ea…), and kvc_eco's is ad1929ba…. ``make handoff`` and ``make eco-handoff`` then passed the arrival check 24 of 24 and the package timing check, and both ``-bad`` targets failed as they must.
+
+=======================================  =============================  ==================================
+ECO figure (run 20)                      value                          goal
+=======================================  =============================  ==================================
+cells added, patch and repair            228 (224 and 4)                at most 300
+cells removed                            20, the except list            only cells that the patch removed
+cells resized, cells moved               0, 0                           0 moved
+clock tree                               0 changes                      unchanged
+nets rerouted                            464
+setup at SS, functional and shift        +45.742 ps, +6,535.7 ps        within 2 ps of release 1.1.1
+hold at FF, functional and shift         +4.216 ps, +4.216 ps           within 2 ps of release 1.1.1
+worst path through the patch             setup +178.1 ps SS,
+                                         hold +34.3 ps FF
+SLVT share, IR drop                      5.3%, 1.20%                    as in release 1.1.1 (5.4%, 1.20%)
+DRC, LVS, scan shift                     0 markers beyond stock,        as in release 1.1.1
+                                         clean, 16 chains
+throughput, latency                      256 cycles, 268 cycles         256, 268
+=======================================  =============================  ==================================
+
+Release 1.1.1 still builds. ``make handoff`` from a clean checkout of 7f28700 gave the same GDS (10f914ea…) and passed its checks (run 19).
+
+Weaknesses left by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these fails a check, and the weaknesses of release 1.1.1 below hold for kvc_eco as well.
+
+- The stage's scope check counts changed cells against the fan-in cones of the listed registers. A bit's output and skid registers share their data's cone, so leaving one of the two off the list is caught by the register proof, not by the scope check.
+- Sign-off's mutant draw put no mutant in the readback lines, so the project's own 16 mutants stand in for it.
+- The router rewired 13 nets whose pins the ECO did not change, two of them leaf clock nets at one pin each.
+- kvc_eco's package names another reference register than kvc's (runs/readback_eco.rst, section 9).
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 7f28700. In run 18 of runs/, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit gave SIGNOFF PASS with 31 checks passed, ``"release": true`` and nothing open. The record check found all 21 figures equal to runs/signoff.csv, and the own checks passed 4 of 4. ``make handoff`` then passed its arrival check 24 of 24 and the package timing check, and ``make handoff-bad`` and ``make handoff-signoff-spef`` followed (runs/handoff_constraints.rst). What changed is the hand-off package and its checks:
+
+- The package's SDC files read nothing outside the package. ``flow/package_sdc.tcl`` writes them from the source constraints with every port budget counted from the register that sign-off's SDC procedures pick on the routed layout, ``g_lane[5].u_lane.centroid[23]$_DFF_P_/CLK``. Each budget names it, and the header gives it with its arrival against the registers' mean at SS and FF. The manifest no longer lists those procedures, which the packaged files no longer source.
+- ``make handoff`` times the package alone, one corner a session, under a trace of the files each session opens, and compares every port with the source constraints. All agreed to 0.0000 ps. The whole block gives setup +41.46 ps at SS and hold +5.23 ps at FF on the package's own parasitics, and +45.71 and +4.18 ps on sign-off's (against sign-off's +45.74 and +4.21 ps).
+- ``make handoff-bad`` adds three damaged constraint files for the package timing check and one for the arrival check, and each fails.
+- doc/integration.rst gives each edge's worst port slack from that timing, the reference register, and the kit files that the integrator needs.
+
+The routed layout is release 1.1's. The GDS has the same SHA-256 (10f914ea…), the routed block the same 27,738 cells, the views' bodies are byte for byte the same (only their first line names a newer commit), and sign-off's record check found all 21 figures equal to runs/signoff.csv. Release 1.1 (9b000f9) still builds, since ``make handoff`` from a clean checkout of it gave the same GDS and passed its arrival check (run 17). Commit 3f741c3 before it passed the same release run (run 16). 7f28700 changes the packaged SDC header's wording and restamps the views.
+
+Weaknesses of release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these fails a check.
+
+- Hold at FF has +4.2 ps at sign-off, against +8.1 ps in release 1.0. The flow now repairs hold only where an end is under its margin (5 ps on global routes and after extraction), and on the worst end the flow's timing and sign-off's differ by 1 ps (+5.2 and +4.2 ps). The margin left is small, though positive in both modes.
+- Hold on global routes is still repaired in a session that reads the slow and the fast libraries, whose fast delays of some cells (FAx1) are off by up to 5 ps. The ECO after routing reads the fast corner alone and repairs what is left.
+- The macros' own clock buffers are hung by placement estimates to arrive 30 ps (SS) before the registers' mean. Routed, in the flow's timing at SS, the macros arrive 16 to 67 ps before the mean (the tables about 44 ps), setup into the macros keeps 189 ps or more, and the timing views' shortest clock path is now a macro's.
+- The clear of review case S3 that overtakes an earlier token-head could not be planted as one slip, because two guards hold it. The listed fault removes one of them and lets a register write overtake instead.
+- DRC is judged on 52 of the die's 260 windows, as the deck samples them. Power and IR drop rest on typical-only macro views and are estimates.
+- The design has about half the 50,000 cells of the requirements. The limits plan 25,400 cells, and no logic was added to reach a size.
+- The packaged constraints name the one reference register that sign-off's SDC procedures pick on the package's own parasitics with SS and FF loaded together (+0.077 ps from the registers' mean at SS, -0.122 ps at FF). Sign-off times one corner a session and picks a register at each. An output's slack takes clock reconvergence credit over the clock path that its register shares with the reference register. The package's output slacks therefore differ from those of the source constraints timed one corner a session by -24.3 to +6.5 ps (setup, SS) and -12.4 to +4.0 ps (hold, FF). Inputs differ by 0.55 ps at most, and each edge's worst port by 0.7 ps at most (runs 16 and 18, reported by the package check, not judged). The check holds the package to the source constraints timed as the generator timed them.
+- Output budgets take that credit, 11.17 ps at SS and 6.49 ps at FF on 313 of 315 outputs, over the clock path inside the block that a top's registers do not share. doc/integration.rst gives each edge's worst slack with and without it.
+- On sign-off's own parasitics those procedures pick another register again, and the package's budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the source constraints' (``make handoff-signoff-spef``, a measurement, runs 15, 16 and 18).
+- The budget check from the timing views' arcs is a bound. Against the package's timing of the paths, its totals leave about 1 ps less margin on inputs and 44.5 ps less on outputs (doc/integration.rst, Port budgets).
+- The paging protocol models were checked for stuck and stutter states, not for liveness, and not at the full 8-beat size.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 9b000f9. In run 14 of runs/, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit ran the whole flow, sign-off with the release bars and the project's own checks. It gave SIGNOFF PASS with 31 checks passed, ``"release": true`` and nothing open (frozen, antenna and levels had nothing to judge), and the own checks passed 4 of 4. ``make handoff`` then built the package and passed its arrival check 23 of 23. Run 12, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of d57696c, gave SIGNOFF PASS with 30 checks passed and wrote the figures that runs/signoff.csv holds, and run 14's record check found every figure equal to them. Run 13, the same on a941b4c, failed only sign-off's rebuilt check, since a later commit to tools/ had changed the source commit that the views name in their first line. 9b000f9 restamps them.
+
+What changed is the layout flow alone (runs/hold_recovery.rst):
+
+- The scan chains are stitched again after the clock tree, with neighbours on one leaf, which took the scan-path repair from 3,112 cells to 76.
+- Each macro has a clock buffer of its own higher up its branch, so the macros capture their inputs, whose hold time is 50 ps, before the registers that drive them.
+- Input ports are buffered with the delay cell HB4xp67, which gives their paths hold against a minimum delay of zero.
+- Hold is repaired from global routes on, not on placement estimates, and only where an end is under its margin.
+- Port budgets are read again once a stage has parasitics, so that the flow picks its reference register at the mean arrival as sign-off does. Picked before the parasitics, it had made one input's hold 6.5 ps better in the flow than at sign-off, the kind of single-end difference that release 1.0 listed.
+
+===========================================  ==================================  ==================================
+figure                                       release 1.0 (b9c25a3)               release 1.1
+===========================================  ==================================  ==================================
+hold-repair cells in the routed block        4,763 (SI 3,112, D 706, SRAM 655,   126 (SI 76, D 42, SRAM 7,
+                                             other 278, mixed 12)                other 1)
+standard cells, routed                       32,320                              27,741
+standard-cell area                           5,292.7 um²                         4,935.9 um²
+power, sustained workload (TT)               46.17 mW                            46.05 mW
+setup at SS, functional                      +38.6 ps                            +45.7 ps
+hold at FF, functional and shift             +8.1 ps                             +4.2 ps
+===========================================  ==================================  ==================================
+
+What stays open fails no check and is listed under release 1.1.1 above.
+
+Completion figures
+~~~~~~~~~~~~~~~~~~
+
+The figures are at SS, from the routed figures of run 18 (the same as runs 12 and 14).
+
+==========================================  ===========  =================================================================================
+figure                                      value        where
+==========================================  ===========  =================================================================================
+lane to tree, worst setup slack             +709.6 ps    from ``g_lane[7].u_lane.distance[2]`` to ``u_argmin_tree.distance[128]``
+lane to tree, longest routed net            40.5 um      ``_1537_``, of 604 nets between the lanes and the tree
+inside a lane, worst setup slack            +41.5 ps     from ``g_lane[1].u_lane.square[32]`` to ``g_lane[1].u_lane.distance[16]``
+inside the tree, worst setup slack          +92.0 ps     from ``u_argmin_tree.quad_distance[57]`` to ``u_argmin_tree.min_lane[0]``
+latency, sustained workload                 268 cycles   first key beat to first output beat, against a bound of 270
+==========================================  ===========  =================================================================================
+
+The lane-to-tree stage is a register stage with wires alone, from each lane's distance register to the tree's input register, so its slack is large. The lanes' own square-to-distance stage is the worst of the design, at +41.5 ps in the flow's own parasitics, and sign-off gives the whole design +45.7 ps.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit b9c25a3, and its release run is run 8 (runs/release.rst). Its successor 3c91a36 changed only documents and the GDS writer (which no longer writes dates). ``make route`` of 3c91a36 in a fresh folder gave the same routed summary as release 1.0 (32,320 cells, 5,292.7 um², setup +32.3 ps and hold +8.3 ps in the flow's timing). The landed repository holds no tag for either release. Its figures stand beside release 1.1's in the table above.
