@@ -30,22 +30,26 @@ HANDOFF_FILES = $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).lef $(FINAL)/$(TOP).v $(FINA
 HANDOFF_RUN = --def $(FINAL)/$(TOP).def --layout-hash $(BUILD)/finish/inputs.hash \
     --views-hash $(VIEWS)/inputs.hash
 HANDOFF_SCRIPTS = scripts/assemble_handoff.py scripts/check_handoff.py
+# The scripts take the SDC files' names, each mode's period and the port budgets from the grade's
+# source constraints
+HANDOFF_SDC = --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC)
 
 # The package timed alone with its own constraints, against the source constraints
 PACKAGE_TIMING := $(BUILD)/handoff/timing
 PACKAGE_LIBS_SS = $(LIBERTY_SS)
 PACKAGE_LIBS_FF = $(subst _SS_,_FF_,$(LIBERTY_SS))
 PACKAGE_TIMING_SCRIPTS = scripts/check_package_timing.py scripts/package_timing.tcl
+RECORD := runs/signoff.csv
 RECORD_NAME ?= $(TOP)
-PACKAGE_TIMING_RUN = python3 scripts/check_package_timing.py --constraints $(dir $(FLOW_SDC)) \
+PACKAGE_TIMING_RUN = python3 scripts/check_package_timing.py $(HANDOFF_SDC) \
     --timer '$(PNR)' --session scripts/package_timing.tcl --libs-ss '$(PACKAGE_LIBS_SS)' \
-    --libs-ff '$(PACKAGE_LIBS_FF)' --record runs/signoff.csv --record-name $(RECORD_NAME)
+    --libs-ff '$(PACKAGE_LIBS_FF)' --record $(RECORD) --record-name $(RECORD_NAME)
 
 .PHONY: handoff handoff-bad handoff-signoff-spef
 
 handoff: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) $(PACKAGE_TIMING_SCRIPTS)
-	python3 scripts/assemble_handoff.py --out $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_FILES)
-	python3 scripts/check_handoff.py $(HANDOFF)
+	python3 scripts/assemble_handoff.py --out $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_SDC) $(HANDOFF_FILES)
+	python3 scripts/check_handoff.py $(HANDOFF_SDC) $(HANDOFF)
 	@$(PACKAGE_TIMING_RUN) --package $(HANDOFF) --out $(PACKAGE_TIMING) > $(PACKAGE_TIMING).log 2>&1 \
 	    || { grep -vE '^(note|edge):' $(PACKAGE_TIMING).log; exit 1; }
 	@grep -vE "^note:" $(PACKAGE_TIMING).log
@@ -67,6 +71,7 @@ handoff-signoff-spef: handoff
 # arc, and constraints with a budget from another register that name another source. The package
 # timing check must fail on constraints with one budget 10 ps larger, on constraints whose
 # reference pin does not exist, and on constraints that source a file outside the package.
+# The expected failures write the functional SDC file's name as {func_sdc}.
 HANDOFF_BAD := $(BUILD)/handoff/bad
 HANDOFF_DAMAGED = $(HANDOFF_BAD)/damaged/$(TOP).lef $(HANDOFF_BAD)/damaged/$(TOP)_ss.lib \
     $(HANDOFF_BAD)/damaged/$(notdir $(FLOW_SDC))
@@ -80,13 +85,14 @@ handoff-bad: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) tests/cases
 	sed -f tests/cases/handoff_pins.sed $(VIEWS)/$(TOP).lef > $(HANDOFF_BAD)/damaged/$(TOP).lef
 	python3 tests/cases/handoff_no_setup.py $(VIEWS)/$(TOP)_ss.lib $(HANDOFF_BAD)/damaged/$(TOP)_ss.lib
 	sed -f tests/cases/handoff_sdc.sed $(PACKAGE_SDC)/$(notdir $(FLOW_SDC)) > $(HANDOFF_BAD)/damaged/$(notdir $(FLOW_SDC))
-	python3 scripts/assemble_handoff.py --out $(HANDOFF_BAD)/$(TOP) $(HANDOFF_RUN) $(HANDOFF_DAMAGED) \
+	python3 scripts/assemble_handoff.py --out $(HANDOFF_BAD)/$(TOP) $(HANDOFF_RUN) $(HANDOFF_SDC) $(HANDOFF_DAMAGED) \
 	    $(filter-out $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(PACKAGE_SDC)/$(notdir $(FLOW_SDC)),$(HANDOFF_FILES))
-	@if python3 scripts/check_handoff.py $(HANDOFF_BAD)/$(TOP) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	@if python3 scripts/check_handoff.py $(HANDOFF_SDC) $(HANDOFF_BAD)/$(TOP) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "handoff-bad: the damaged package passed"; exit 1; \
 	fi
 	@grep -E '^(FAIL|check_handoff:)' $(HANDOFF_BAD)/check.log
-	@missing=$$(grep -vxF -f <(grep '^FAIL' $(HANDOFF_BAD)/check.log) tests/cases/handoff_bad.expected || true); \
+	@missing=$$(grep -vxF -f <(grep '^FAIL' $(HANDOFF_BAD)/check.log) \
+	    <(sed 's/{func_sdc}/$(notdir $(FLOW_SDC))/g' tests/cases/handoff_bad.expected) || true); \
 	if [ -n "$$missing" ]; then \
 	    echo "$$missing" | sed 's/^/handoff-bad: expected, not seen: /'; exit 1; \
 	fi

@@ -8,6 +8,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_handoff import Unreadable, period_text, read_clock  # noqa: E402
+
 PURPOSE = {
     "kvc.gds": "layout with cells, routing and pins; the SRAM macros are referenced without a layout, for the chip merge to fill",
     "kvc.lef": "abstract for placement and routing at the top",
@@ -16,12 +19,14 @@ PURPOSE = {
     "kvc_ss.lib": "timing view at SS (0.63 V, 100 C), for setup at the top",
     "kvc_tt.lib": "timing view at TT",
     "kvc_ff.lib": "timing view at FF, for hold at the top",
-    "kvc_func.sdc": "constraints of the functional mode (941 ps), port budgets resolved on the routed layout",
-    "kvc_shift.sdc": "constraints of the scan shift mode (10 ns), port budgets resolved on the routed layout",
-    "kvc_boundary.tcl": "drivers, loads and derates, sourced by both SDC files",
 }
-# Written from the source constraints of the same name by the package's SDC stage
-RESOLVED = ("kvc_func.sdc", "kvc_shift.sdc")
+# The grade's two SDC files, written from the source constraints of the same name by the package's
+# SDC stage, go between the views and the boundary file
+MODE_PURPOSE = {
+    "func": "constraints of the functional mode ({period}), port budgets resolved on the routed layout",
+    "shift": "constraints of the scan shift mode ({period}), port budgets resolved on the routed layout",
+}
+BOUNDARY = ("kvc_boundary.tcl", "drivers, loads and derates, sourced by both SDC files")
 ABSOLUTE_SOURCE = re.compile(r"^\s*source\s+(/\S+)\s*$")
 
 
@@ -41,12 +46,12 @@ def commit():
 
 
 # Lines "HASH  PATH" of a stage's inputs.hash, by file name, for the files that are packaged
-def made_from(hash_file):
+def made_from(hash_file, packaged):
     found = {}
     with open(hash_file) as stream:
         for line in stream:
             match = re.match(r"^([0-9a-f]{64})  (\S+)$", line.rstrip("\n"))
-            if match and os.path.basename(match.group(2)) in PURPOSE:
+            if match and os.path.basename(match.group(2)) in packaged:
                 found[os.path.basename(match.group(2))] = match.group(1)
     if not found:
         sys.exit(f"assemble_handoff: {hash_file} names no packaged file")
@@ -59,12 +64,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layout-hash", required=True)
     parser.add_argument("--views-hash", required=True)
+    parser.add_argument("--func-sdc", required=True, help="source constraints of the functional mode")
+    parser.add_argument("--shift-sdc", required=True, help="source constraints of the scan shift mode")
     parser.add_argument("files", nargs="+")
     options = parser.parse_args()
 
+    resolved = {"func": os.path.basename(options.func_sdc), "shift": os.path.basename(options.shift_sdc)}
+    expected = list(PURPOSE) + list(resolved.values()) + [BOUNDARY[0]]
     names = [os.path.basename(path) for path in options.files]
-    if sorted(names) != sorted(PURPOSE):
-        sys.exit(f"assemble_handoff: the package holds {', '.join(sorted(PURPOSE))}, not {', '.join(sorted(names))}")
+    if sorted(names) != sorted(expected):
+        sys.exit(f"assemble_handoff: the package holds {', '.join(sorted(expected))}, not {', '.join(sorted(names))}")
 
     # Copies first, then hashes of the copies, so the manifest is true of the folder even
     # when the layout is rebuilt during the copy
@@ -83,6 +92,16 @@ def main():
                     if match:
                         sys.exit(f"assemble_handoff: {name} sources {match.group(1)}, outside the package")
 
+    # Purposes, with each mode's period as its packaged SDC file clocks it
+    purposes = dict(PURPOSE)
+    for mode, name in resolved.items():
+        try:
+            period = read_clock(os.path.join(options.out, name))[1]
+        except Unreadable as error:
+            sys.exit(f"assemble_handoff: {error}")
+        purposes[name] = MODE_PURPOSE[mode].format(period=period_text(period))
+    purposes[BOUNDARY[0]] = BOUNDARY[1]
+
     lines = [
         "Hand-off package of the kvc hard macro",
         "",
@@ -95,12 +114,13 @@ def main():
     # A packaged SDC file is written from the source of the same name, whose checksum its header
     # gives; the stages were made from the source
     for stage, hash_file in (("layout", options.layout_hash), ("views", options.views_hash)):
-        for name, checksum in sorted(made_from(hash_file).items()):
-            key = f"{stage} made from source" if name in RESOLVED else f"{stage} made from"
+        for name, checksum in sorted(made_from(hash_file, purposes).items()):
+            key = f"{stage} made from source" if name in resolved.values() else f"{stage} made from"
             lines.append(f"{key}: {name} {checksum}")
-    lines += ["", f"{'file':<18}{'sha256':<66}purpose"]
-    for name in PURPOSE:
-        lines.append(f"{name:<18}{checksums[name]:<66}{PURPOSE[name]}")
+    width = max(18, max(len(name) for name in purposes) + 2)
+    lines += ["", f"{'file':<{width}}{'sha256':<66}purpose"]
+    for name, purpose in purposes.items():
+        lines.append(f"{name:<{width}}{checksums[name]:<66}{purpose}")
 
     with open(os.path.join(options.out, "MANIFEST.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -1,5 +1,6 @@
-"""Arrival check of the kvc hand-off package against the specification: check_handoff.py PACKAGE_DIR"""
+"""Arrival check of the kvc hand-off package against the specification: check_handoff.py PACKAGE_DIR [options]"""
 
+import argparse
 import hashlib
 import math
 import os
@@ -42,12 +43,12 @@ SUPPLY_LAYER = "M9"
 # without defining them and the chip's merge fills them in
 MACROS_WITHOUT_LAYOUT = {"fakeram_256x128", "fakeram7_256x32"}
 
-# Clocks of the two modes (interface, Ports table), and the SS budget of the plan's Timing budgets
+# Clock of both modes (interface, Ports table). Each mode's period, and the setup uncertainty and
+# port budgets of the functional mode, are read from the grade's source constraints, which the
+# packaged SDC files were written from. The base grade's are the default.
 CLOCK = "clk"
-PERIODS = {"kvc_func.sdc": 941.0, "kvc_shift.sdc": 10000.0}
-PERIOD = 941.0
-SETUP_UNCERTAINTY = 28.0
-OUTSIDE = {"west": 375.0, "east": 470.0}
+SOURCE_SDC = {"func": "constraints/kvc_func.sdc", "shift": "constraints/kvc_shift.sdc"}
+MODES = tuple(SOURCE_SDC)
 
 # Ports that need no arc to clk in the functional views, and have no port budget
 UNTIMED = {
@@ -67,9 +68,8 @@ TRANSITION_LIMIT = 40.0
 OUTPUT_LOAD = 5.0
 
 CORNERS = ("ss", "tt", "ff")
-PACKAGE = ["kvc.gds", "kvc.lef", "kvc.v", "kvc.spef", "kvc_ss.lib", "kvc_tt.lib", "kvc_ff.lib",
-           "kvc_func.sdc", "kvc_shift.sdc", "kvc_boundary.tcl"]
-RESOLVED_SDC = ("kvc_func.sdc", "kvc_shift.sdc")
+LAYOUT_FILES = ["kvc.gds", "kvc.lef", "kvc.v", "kvc.spef", "kvc_ss.lib", "kvc_tt.lib", "kvc_ff.lib"]
+BOUNDARY = "kvc_boundary.tcl"
 TOLERANCE = 0.0005
 SHOWN_MISSES = 20
 
@@ -174,8 +174,8 @@ def read_manifest(path):
     return header, files
 
 
-def check_manifest_files(folder, files):
-    misses = [f"{name} is not in the manifest" for name in PACKAGE if name not in files]
+def check_manifest_files(folder, files, package):
+    misses = [f"{name} is not in the manifest" for name in package if name not in files]
     for name, checksum in files.items():
         path = os.path.join(folder, name)
         if not os.path.isfile(path):
@@ -206,7 +206,7 @@ def check_manifest_run(header):
 
 
 # Each 'made from' line names a packaged file by the checksum that its stage read
-def check_manifest_sources(folder, header):
+def check_manifest_sources(folder, header, package, resolved):
     misses, seen = [], 0
     for key, value in header:
         match = re.fullmatch(r"(layout|views) made from( source)?", key)
@@ -218,14 +218,14 @@ def check_manifest_sources(folder, header):
             misses.append(f"'{key}: {value}' is not 'FILE SHA256'")
         elif match.group(2):
             # A packaged SDC file names the checksum of the source it was written from
-            if parts[0] not in RESOLVED_SDC:
+            if parts[0] not in resolved:
                 misses.append(f"'{key}' names {parts[0]}, which is not written from a source")
             else:
                 written = read_sdc_header(os.path.join(folder, parts[0]))
                 if written.get("source sha256") != parts[1]:
                     misses.append(f"{parts[0]} was written from a source other than the one that the "
                                   f"{match.group(1)} {'was' if match.group(1) == 'layout' else 'were'} made from")
-        elif parts[0] not in PACKAGE:
+        elif parts[0] not in package:
             misses.append(f"'{key}' names {parts[0]}, which is not packaged")
         elif sha256(os.path.join(folder, parts[0])) != parts[1]:
             verb = "was" if match.group(1) == "layout" else "were"
@@ -237,9 +237,9 @@ def check_manifest_sources(folder, header):
 
 # Constraints
 
-def check_sdc_sources(folder):
+def check_sdc_sources(folder, resolved):
     misses, count = [], 0
-    for name in ("kvc_func.sdc", "kvc_shift.sdc", "kvc_boundary.tcl"):
+    for name in list(resolved) + [BOUNDARY]:
         with open(os.path.join(folder, name)) as stream:
             for number, line in enumerate(stream, 1):
                 if not re.match(r"\s*source\s", line):
@@ -285,9 +285,9 @@ CLOCK_ONLY_BUDGETS = {"in_tag[11]": "read by nothing, so it counts from the cloc
                       "rst_n": "asynchronous, so its zero delay only anchors its maximum delay"}
 
 
-def check_sdc_budgets(folder):
+def check_sdc_budgets(folder, resolved):
     misses, count = [], 0
-    for name in RESOLVED_SDC:
+    for name in resolved:
         path = os.path.join(folder, name)
         header = read_sdc_header(path)
         absent = [key for key in ("generator", "source sha256", "reference pin", "SS", "FF") if key not in header]
@@ -312,21 +312,89 @@ def check_sdc_budgets(folder):
     return misses, count
 
 
-def check_sdc_clocks(folder):
+def read_clock(path):
+    """Name, period and port of the one clock that an SDC file creates"""
+    name = os.path.basename(path)
+    with open(path) as stream:
+        clocks = [line for line in stream if re.match(r"\s*create_clock\s", line)]
+    if len(clocks) != 1:
+        raise Unreadable(f"{name} creates {len(clocks)} clocks, expected one")
+    match = re.search(r"-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]", clocks[0])
+    if not match:
+        raise Unreadable(f"{name}: create_clock is not in the form -name N -period P [get_ports PORT]")
+    return match.group(1), float(match.group(2)), match.group(3)
+
+
+def check_sdc_clocks(folder, sources):
     misses = []
-    for name, period in PERIODS.items():
-        with open(os.path.join(folder, name)) as stream:
-            clocks = [line for line in stream if re.match(r"\s*create_clock\s", line)]
-        if len(clocks) != 1:
-            misses.append(f"{name} creates {len(clocks)} clocks, expected one")
+    for mode, path in sources["paths"].items():
+        name = os.path.basename(path)
+        period = sources["periods"][mode]
+        try:
+            clock, packaged, port = read_clock(os.path.join(folder, name))
+        except Unreadable as error:
+            misses.append(str(error))
             continue
-        match = re.search(r"-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]", clocks[0])
-        if not match:
-            misses.append(f"{name}: create_clock is not in the form -name N -period P [get_ports PORT]")
-        elif match.group(1) != CLOCK or match.group(3) != CLOCK or float(match.group(2)) != period:
-            misses.append(f"{name} clocks {match.group(3)} as {match.group(1)} at {match.group(2)} ps, "
-                          f"expected {CLOCK} at {period:g} ps")
+        if clock != CLOCK or port != CLOCK or packaged != period:
+            misses.append(f"{name} clocks {port} as {clock} at {packaged:g} ps, "
+                          f"expected {CLOCK} at {period:g} ps as in {path}")
     return misses
+
+
+# Setup uncertainty and every port's budget outside the block, from source constraints. A budget
+# names its ports directly or through a variable set from get_ports.
+UNCERTAINTY = re.compile(r"\s*set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+\{?" + CLOCK + r"\}?\]\s*")
+PORT_LIST = r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\]"
+PORT_VARIABLE = re.compile(r"\s*set\s+(\w+)\s+" + PORT_LIST + r"\s*")
+MAX_BUDGET = re.compile(r"\s*set_(?:input|output)_delay\s.*-max\s+(\S+)\s+(?:\$(\w+)|" + PORT_LIST + r")\s*")
+
+
+def port_bits(text, source):
+    found = []
+    for pattern in text.strip("{}").split():
+        if pattern.endswith("[*]"):
+            matches = [bit for bit in expected_bits() if bus_of(bit) == pattern[:-3] and bit != pattern[:-3]]
+        else:
+            matches = [bit for bit in expected_bits() if pattern in (bit, bus_of(bit))]
+        if not matches:
+            raise Unreadable(f"{source} names {pattern}, which is no port of the interface")
+        found += matches
+    return found
+
+
+def read_budgets(path):
+    variables, budgets, uncertainty = {}, {}, None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.lstrip().startswith("#"):
+                continue
+            match = UNCERTAINTY.fullmatch(line)
+            if match:
+                uncertainty = float(match.group(1))
+            match = PORT_VARIABLE.fullmatch(line)
+            if match:
+                variables[match.group(1)] = port_bits(match.group(2), path)
+            if not re.match(r"\s*set_(input|output)_delay\s.*-max\s", line):
+                continue
+            match = MAX_BUDGET.fullmatch(line)
+            if not match:
+                raise Unreadable(f"{path} line {number}: a budget whose ports this check cannot follow")
+            if match.group(2):
+                if match.group(2) not in variables:
+                    raise Unreadable(f"{path} line {number}: ${match.group(2)} is not set from get_ports")
+                bits = variables[match.group(2)]
+            else:
+                bits = port_bits(match.group(3), path)
+            budgets.update((bit, float(match.group(1))) for bit in bits)
+    if uncertainty is None:
+        raise Unreadable(f"{path} gives {CLOCK} no setup uncertainty")
+    return uncertainty, budgets
+
+
+def read_sources(paths):
+    uncertainty, budgets = read_budgets(paths["func"])
+    return {"paths": paths, "periods": {mode: read_clock(path)[1] for mode, path in paths.items()},
+            "uncertainty": uncertainty, "budgets": budgets}
 
 
 # GDS: a whole stream whose references are all defined, holding the top structure
@@ -830,16 +898,20 @@ def clock_points(tables, trees):
 # reference an output takes C - insertion and an input S + insertion. The view gives the
 # insertion only as its shortest and longest clock tree path, and the mean lies between them, so
 # inputs take the longest and outputs the shortest, each at the same clock transition as the arc.
-def check_budgets(pins, templates, notes):
+def check_budgets(pins, templates, notes, sources):
     clock, _ = pins[CLOCK]
     trees = clock_tree(clock, templates)
     missing = {"min_clock_tree_path", "max_clock_tree_path"} - set(trees)
     if missing:
         return [f"{CLOCK} has no {' or '.join(sorted(missing))}, so the insertion is unknown"], 0
     misses, worst = [], {}
-    limit = PERIOD - SETUP_UNCERTAINTY
+    limit = sources["periods"]["func"] - sources["uncertainty"]
     for bit, (direction, edge) in expected_bits().items():
-        if untimed(bit) or edge not in OUTSIDE or bit not in pins:
+        if bit == CLOCK or untimed(bit) or bit not in pins:
+            continue
+        outside = sources["budgets"].get(bit)
+        if outside is None:
+            misses.append(f"{bit} has no budget outside the block in {sources['paths']['func']}")
             continue
         pin, parents = pins[bit]
         found = arcs(pin, parents, templates)
@@ -858,19 +930,19 @@ def check_budgets(pins, templates, notes):
             arc = worst_at(tables, point, max, load)
             insertion = tree.at({"input_net_transition": point})
             inside = arc + insertion if direction == "in" else arc - insertion
-            if inside + OUTSIDE[edge] > total:
-                total, detail = inside + OUTSIDE[edge], (arc, insertion, point)
+            if inside + outside > total:
+                total, detail = inside + outside, (arc, insertion, outside, point)
         key = (edge, direction)
         if key not in worst or total > worst[key][0]:
             worst[key] = (total, bit, detail)
         if total > limit + TOLERANCE:
-            misses.append(f"{bit} needs {total:.1f} ps with its {OUTSIDE[edge]:g} ps outside, over the "
+            misses.append(f"{bit} needs {total:.1f} ps with its {outside:g} ps outside, over the "
                           f"{limit:g} ps of the period less uncertainty")
-    for (edge, direction), (total, bit, (arc, insertion, point)) in sorted(worst.items()):
+    for (edge, direction), (total, bit, (arc, insertion, outside, point)) in sorted(worst.items()):
         sign = "+" if direction == "in" else "-"
         label = "setup" if direction == "in" else "clock-to-output"
         notes.append(f"ss {edge} {direction}puts: worst {bit}, {label} {arc:.1f} {sign} insertion {insertion:.1f} "
-                     f"+ outside {OUTSIDE[edge]:g} = {total:.1f} of {limit:g} ps (clock transition {point:g} ps)")
+                     f"+ outside {outside:g} = {total:.1f} of {limit:g} ps (clock transition {point:g} ps)")
     return misses, len(worst)
 
 
@@ -1080,10 +1152,22 @@ class Report:
             return None
 
 
+def period_text(period):
+    return f"{period / 1000:g} ns" if period >= 1000 else f"{period:g} ps"
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_handoff.py PACKAGE_DIR")
-    folder = sys.argv[1]
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
+    parser = argparse.ArgumentParser(description="Arrival check of a kvc hand-off package")
+    parser.add_argument("folder", metavar="PACKAGE_DIR")
+    for mode, path in SOURCE_SDC.items():
+        parser.add_argument(f"--{mode}-sdc", default=os.path.normpath(os.path.join(root, path)),
+                            help=f"source constraints of the {mode} mode (default {path})")
+    options = parser.parse_args()
+    folder = options.folder
+    paths = {mode: getattr(options, f"{mode}_sdc") for mode in MODES}
+    resolved = [os.path.basename(paths[mode]) for mode in MODES]
+    package = LAYOUT_FILES + resolved + [BOUNDARY]
     report = Report()
     file = lambda name: os.path.join(folder, name)
 
@@ -1092,14 +1176,20 @@ def main():
                            ["manifest files", "manifest run", "manifest sources"])
     if manifest:
         header, files = manifest
-        report.run("manifest files", lambda: check_manifest_files(folder, files),
+        report.run("manifest files", lambda: check_manifest_files(folder, files, package),
                    f"{len(files)} files present with their checksums")
         report.run("manifest run", lambda: check_manifest_run(header), "commit, flow run and views run recorded")
-        report.run("manifest sources", lambda: check_manifest_sources(folder, header),
+        report.run("manifest sources", lambda: check_manifest_sources(folder, header, package, resolved),
                    "{found} packaged files are those the layout and views were made from")
-    report.run("sdc sources", lambda: check_sdc_sources(folder), "{found} source lines, each of a packaged file")
-    report.run("sdc clocks", lambda: check_sdc_clocks(folder), "clk at 941 ps in func and 10 ns in shift")
-    report.run("sdc budgets", lambda: check_sdc_budgets(folder),
+    sources = report.load("source constraints", lambda: read_sources(paths),
+                          ["sdc clocks", "liberty ss port budgets"])
+    report.run("sdc sources", lambda: check_sdc_sources(folder, resolved),
+               "{found} source lines, each of a packaged file")
+    if sources:
+        report.run("sdc clocks", lambda: check_sdc_clocks(folder, sources),
+                   f"clk at {period_text(sources['periods']['func'])} in func and "
+                   f"{period_text(sources['periods']['shift'])} in shift")
+    report.run("sdc budgets", lambda: check_sdc_budgets(folder, resolved),
                "{found} port budgets, each from the reference pin that the header names")
 
     # Layout
@@ -1136,7 +1226,7 @@ def main():
     # Timing views
     for corner in CORNERS:
         checks = [f"liberty {corner} ports", f"liberty {corner} clock", f"liberty {corner} arcs"]
-        if corner == "ss":
+        if corner == "ss" and sources:
             checks.append("liberty ss port budgets")
         view = report.load(f"liberty {corner}", lambda: liberty_view(file(f"kvc_{corner}.lib")), checks)
         if view is None:
@@ -1150,9 +1240,9 @@ def main():
         report.run(f"liberty {corner} arcs", lambda: check_liberty_arcs(pins, templates),
                    f"setup and hold on inputs, rising_edge on outputs, related to clk; untimed: "
                    f"{', '.join(UNTIMED)}")
-        if corner == "ss":
+        if corner == "ss" and sources:
             if clock_ok:
-                report.run("liberty ss port budgets", lambda: check_budgets(pins, templates, report.notes),
+                report.run("liberty ss port budgets", lambda: check_budgets(pins, templates, report.notes, sources),
                            "{found} edge and direction groups within the period less uncertainty")
             else:
                 report.result("liberty ss port budgets", ["not checked, since the clock pin is wrong"], "")

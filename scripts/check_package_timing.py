@@ -26,7 +26,8 @@ TOLERANCE_PS = 0.1
 SHOWN_FAULTS = 20
 MODES = ("func", "shift")
 CHECK_CORNER = {"setup": "ss", "hold": "ff"}
-PACKAGE_FILES = ("kvc.v", "kvc.spef", "kvc_func.sdc", "kvc_shift.sdc", "kvc_boundary.tcl")
+NETLIST_FILES = ("kvc.v", "kvc.spef")
+BOUNDARY = "kvc_boundary.tcl"
 
 # Ports without a timed path, by mode and check, as the constraints state them
 NO_PATH = {}
@@ -150,7 +151,8 @@ def run_session(timer, script, environment, report, trace=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", required=True)
-    parser.add_argument("--constraints", required=True, help="folder of the source SDC files")
+    parser.add_argument("--func-sdc", required=True, help="source constraints of the functional mode")
+    parser.add_argument("--shift-sdc", required=True, help="source constraints of the scan shift mode")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a timing script")
     parser.add_argument("--session", required=True, help="the session script, package_timing.tcl")
@@ -175,7 +177,11 @@ def main():
     libs = {corner: [os.path.abspath(path) for path in paths] for corner, paths in libs.items()}
     failures, notes = [], []
 
-    missing = [name for name in PACKAGE_FILES if not os.path.isfile(os.path.join(package, name))]
+    # The packaged SDC files carry the names of the source constraints they were written from
+    sources = {"func": os.path.abspath(options.func_sdc), "shift": os.path.abspath(options.shift_sdc)}
+    packaged = {mode: os.path.join(package, os.path.basename(path)) for mode, path in sources.items()}
+    package_files = NETLIST_FILES + tuple(os.path.basename(path) for path in sources.values()) + (BOUNDARY,)
+    missing = [name for name in package_files if not os.path.isfile(os.path.join(package, name))]
     missing += [path for paths in libs.values() for path in paths if not os.path.isfile(path)]
     if missing:
         print("FAIL package timing: missing " + ", ".join(missing))
@@ -200,11 +206,11 @@ def main():
     for mode in MODES:
         for corner in ("ss", "ff"):
             report = os.path.join(out, f"package_{mode}_{corner}.tsv")
-            jobs.append((environment(os.path.join(package, f"kvc_{mode}.sdc"), mode, [corner], report),
+            jobs.append((environment(packaged[mode], mode, [corner], report),
                          report, report[:-len(".tsv")] + ".strace"))
         if not options.source_reports:
             report = os.path.join(out, f"source_{mode}.tsv")
-            sdc = os.path.abspath(os.path.join(options.constraints, f"kvc_{mode}.sdc"))
+            sdc = sources[mode]
             jobs.append((environment(sdc, mode, ["ss", "ff"], report), report, None))
             # One corner a session, as sign-off times: a measurement, not judged
             for corner in ("ss", "ff"):
@@ -215,7 +221,7 @@ def main():
     failures += [error for error in errors if error]
 
     # What the package's sessions opened
-    allowed = {os.path.join(package, name) for name in PACKAGE_FILES} | {session, spef}
+    allowed = {os.path.join(package, name) for name in package_files} | {session, spef}
     allowed |= {path for paths in libs.values() for path in paths}
     for environment_of, report, trace in jobs:
         if not trace:
