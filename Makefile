@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/handoff.mk
 include eco/readback.mk
 include flow/kvc_fast.mk
+include flow/pins.mk
 -include signoff/checks.mk
 
 .PHONY: lint synth equiv equiv-placed bench bench-mutants early test
@@ -58,10 +59,10 @@ early: $(EARLY)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY)
 
 # CI: sources, synthesis, placement and its checks, then the readback ECO's sources and register
-# proof, then the fast grade's synthesis, placement and their checks. A failed stage stops the
-# stages after it.
+# proof, then the fast grade's synthesis, placement and their checks, and the committed LEFs' pins.
+# A failed stage stops the stages after it.
 TEST_STAGES := synth place equiv-placed early check-floorplan eco-bench eco-mutants eco-registers eco-registers-bad \
-    fast-place fast-early fast-check-floorplan
+    fast-place fast-early fast-check-floorplan pins-committed
 test:
 	@passed=0; failed=0; broken=""; \
 	for stage in bench-mutants $(TEST_STAGES); do \
@@ -82,5 +83,6 @@ equiv-placed:
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST)
 
 # The small layout picture of the README, made from the routed picture
+README_PICTURE ?= doc/kvc_layout.png
 readme-picture: $(FINAL)/$(TOP).png
-	convert $< -resize 360x -colors 64 -strip PNG8:doc/kvc_layout.png
+	convert $< -resize 360x -colors 64 -strip PNG8:$(README_PICTURE)
