@@ -94,6 +94,7 @@ row RECORDED "utilization routed" [format "%.2f%%" $routed_utilization] \
 set max_slvt_percent 35.0
 set cells 0
 set slvt 0
+set lvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical $master]} {
@@ -102,6 +103,8 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [$master getName]]} {
         incr slvt
+    } elseif {[string match *_L [$master getName]]} {
+        incr lvt
     }
 }
 if {$cells == 0} {
@@ -110,6 +113,7 @@ if {$cells == 0} {
 set slvt_percent [expr {100.0 * $slvt / $cells}]
 judge [expr {$slvt_percent <= $max_slvt_percent}] "SLVT share" \
     [format "%.1f%% (%d of %d cells)" $slvt_percent $slvt $cells] "at most $max_slvt_percent%"
+row RECORDED "LVT share" [format "%.1f%% (%d of %d cells)" [expr {100.0 * $lvt / $cells}] $lvt $cells] "no limit"
 
 # Hold-repair cells, by the rule of scripts/hold_census.tcl. Release 1.0 had 4,763, and this
 # release aims at a quarter of them at most.

@@ -63,6 +63,15 @@ proc macro_input_pins {master} {
     }
     return $pins
 }
+proc gate_enable_pins {} {
+    set pins {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+        }
+    }
+    return $pins
+}
 proc macro_cells {master} {
     lmap cell [get_cells -hierarchical *] {
         expr {[get_property $cell ref_name] eq $master ? $cell : [continue]}
@@ -70,10 +79,13 @@ proc macro_cells {master} {
 }
 
 # Each row: edge, stage, -from list or {}, -to list
+# A port's paths can end on a clock gate's enable as well as on a register, and all_registers
+# leaves the gates out.
+set register_ends [concat [all_registers -data_pins] [gate_enable_pins]]
 set west_ports [get_ports {in_valid in_data[*] in_tag[*]}]
 set east_ports [get_ports {out_valid out_data[*] out_addr[*] irq_ring_low}]
 set stages [list \
-    [list 0 "west inputs to their first registers" $west_ports [all_registers -data_pins]] \
+    [list 0 "west inputs to their first registers and gates" $west_ports $register_ends] \
     [list 1 "to the parser, key register and sequencer" [all_registers -cells] \
         [concat [data_pins u_input_parser.*] [data_pins u_key_register.*] [data_pins u_sequencer.*]]] \
     [list 2 "to the codebook macros" {} [macro_input_pins $codebook_master]] \
@@ -89,11 +101,11 @@ set stages [list \
     [list - "value quantizer" {} [data_pins u_value_quantizer.*]] \
     [list - "page manager registers" {} [data_pins u_page_manager.*]] \
     [list - "to the table macros" {} [macro_input_pins $table_master]] \
-    [list - "table read data" [macro_cells $table_master] [all_registers -data_pins]] \
+    [list - "table read data" [macro_cells $table_master] $register_ends] \
     [list - "output packer registers" {} [data_pins u_output_packer.*]] \
     [list 267 "east outputs and irq_ring_low" {} $east_ports] \
     [list - "in_ready" {} [get_ports in_ready]] \
-    [list - "out_ready to its registers and gates" [get_ports out_ready] [all_registers -data_pins]] \
+    [list - "out_ready to its registers and gates" [get_ports out_ready] $register_ends] \
 ]
 
 set report [open $::env(STAGES_REPORT) w]

@@ -139,9 +139,11 @@ checks:
 checks-bad:
 	@$(call run_all,checks-bad,$(BAD_CASES))
 
-# Whole sign-off from the sources, of kvc and then of the ECO'd kvc of release 1.2 (eco/readback.mk).
+# Whole sign-off from the sources, of kvc, then of the ECO'd kvc of release 1.2 (eco/readback.mk),
+# then of the fast grade kvc_fast (flow/kvc_fast.mk), which runs this target in its own build, and
+# the comparison of kvc_fast's pins with kvc's.
 # The sign-off command takes 20 to 40 minutes a design and up to 36 GB.
-# Its verdict is kept in a file, so that the checks run after a failed sign-off too.
+# Its verdict is kept in a file, so that the checks and the other designs run after a failed one too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff: synth route gds views
@@ -149,6 +151,10 @@ signoff: synth route gds views
 	@rm -f $(CHECKS)/signoff.failed
 	$(SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECKS)/signoff.failed
-	@echo "signoff: $$(tail -n 1 $(CHECKS)/signoff.log)"
+	@echo "signoff $(or $(GRADE),$(TOP)): $$(tail -n 1 $(CHECKS)/signoff.log)"
+ifeq ($(GRADE),)
 	@$(MAKE) --no-print-directory signoff-eco || touch $(CHECKS)/signoff.failed
+	@$(MAKE) --no-print-directory fast-signoff || touch $(CHECKS)/signoff.failed
+	@$(MAKE) --no-print-directory compare-pins || touch $(CHECKS)/signoff.failed
+endif
 	@[ ! -f $(CHECKS)/signoff.failed ]
