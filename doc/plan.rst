@@ -311,6 +311,175 @@ scan_en                                   every SE pin behind a buffer tree, no 
 layers                                    signals on M7 and below, supply straps on M8 and M9, supply pins on M9
 ========================================  ==================================================================================================================
 
+Fast grade (kvc_fast)
+---------------------
+
+kvc_fast is the block's second speed grade, clocked at 800 ps (1.25 GHz) at the same SS corner. Its RTL is kvc's, unchanged, so the pipeline, the units and the latency table above hold as they stand. The latency stays 268 cycles from the first key beat to the first output beat, two inside the bound of 270, and 268 cycles of 800 ps take 214.4 ns against 252.2 ns at 941 ps. The grade is closed by synthesis and layout alone, in kvc's outline with kvc's macro and pin places, so that it can take kvc's place in a top.
+
+Timing budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived as for the base grade, with the same 28 ps setup uncertainty, 5% late derate, flop figures and derated macro figures. A register-to-register stage has 800 - 28 = 772 ps between the clock edges at its registers. Taking off the 54 ps clock-to-output and 28 ps setup of an LVT SDFHx1 and then the derate leaves (772 - 54 - 28) / 1.05, about 657 ps, of nominal logic and wire, against about 790 ps at 941 ps. A stage into a macro has 772 - 57 - 55 = 660 ps, and a macro read 772 - 240 - 28 = 504 ps of wire and buffers.
+
+The neighbours close at the same clock, so each edge keeps the share of the period that it leaves outside in the base grade. That gives 319 ps outside on the west edge and 400 ps on the east edge (constraints/kvc_fast_func.sdc). A west input then has 800 - 319 - 28 = 453 ps from the pin to its first register, and an east output 800 - 400 - 28 = 372 ps from the clock at its register to the pin. out_ready stays the tight one. After the 60 ps enable setup of an ICGx1 it has about 310 ps for the input buffer and the wire to the packer. Scan shift keeps its 10 ns clock and 3,000 ps outside.
+
+==================  =========  =============  =======================================================
+port                direction  outside (ps)   budget inside the block
+==================  =========  =============  =======================================================
+in_data, in_tag,    in         319            453 ps from the pin to the input register
+in_valid
+in_ready            out        319            453 ps from the clock to the pin, through the reset gate
+out_data, out_addr  out        400            372 ps from the clock at the output register to the pin
+out_valid           out        400            372 ps, through the reset gate
+irq_ring_low        out        400            372 ps from its register in the page manager
+out_ready           in         400            372 ps to the packer, about 310 ps before the gate setup
+rst_n               in         none           400 ps from the pin to the first synchronizer flop
+scan_en, scan_in,   in, out    400 (func)     6,972 ps in shift (10,000 - 3,000 - 28), never binding
+scan_out                       3,000 (shift)
+==================  =========  =============  =======================================================
+
+Pipeline stages at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages are those of the base grade's table, with the registers outside the lane path added. Beside each budget is the worst setup slack that run 22 measured when it timed release 1.1.1's routed layout with the fast constraints (runs/fast_plan.rst). That is the base grade's implementation at the new clock, so it shows what each stage must gain, not what kvc_fast reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - budget
+     - run 22 (ps)
+     - closed by
+   * - 0
+     - west pin to the input register
+     - 453 ps (port budget)
+     - +8.9
+     - meets
+   * - 1
+     - input register to the parser, key register and sequencer
+     - about 657 ps
+     - +25.7
+     - meets
+   * - 2
+     - read address register to the four codebook macros
+     - 660 ps
+     - +327.1
+     - meets
+   * - 3
+     - codebook read data to the centroid registers
+     - 504 ps
+     - +512.5
+     - meets
+   * - 4
+     - lane difference
+     - about 657 ps
+     - -55.2
+     - buffer trees on the subvector nets from setup repair on placement estimates, and faster cells
+   * - 5
+     - lane square
+     - about 657 ps
+     - -76.6
+     - LVT and SLVT cells in the squarers from synthesis at maximum effort
+   * - 6
+     - lane sum of four
+     - about 657 ps
+     - -99.5
+     - LVT and SLVT cells in the adders of the four squares
+   * - 7
+     - lane outputs to the distance registers at the tree inputs
+     - about 657 ps, nearly all wire
+     - +568.5
+     - meets
+   * - 8
+     - argmin tree, 16 to 4
+     - about 657 ps for two levels
+     - -43.5
+     - LVT and SLVT cells in the comparators and selects
+   * - 9
+     - argmin tree, 4 to 1
+     - about 657 ps for two levels
+     - -49.2
+     - the same
+   * - 10
+     - running minimum
+     - about 657 ps
+     - +89.6
+     - meets
+   * -
+     - value quantizer
+     - about 657 ps
+     - +16.9
+     - meets
+   * -
+     - page manager registers
+     - about 657 ps
+     - -68.7
+     - faster cells in the carry of the malformed counter
+   * -
+     - page manager to the table macros
+     - 660 ps
+     - +48.1
+     - meets
+   * -
+     - table read data
+     - 504 ps
+     - +544.9
+     - meets
+   * -
+     - output packer registers
+     - about 657 ps
+     - -68.6
+     - setup repair on placement estimates and faster cells, from ring_available in the page manager to the entries' page_address
+   * - 267
+     - output register to the east pins
+     - 372 ps (port budget)
+     - +22.4
+     - meets
+   * -
+     - in_ready
+     - 453 ps (port budget)
+     - +104.8
+     - meets
+   * -
+     - out_ready to its registers and gates
+     - 372 ps (port budget)
+     - +25.1
+     - meets
+
+In run 22 every stage inside the block lost exactly the 141 ps between the two periods. The seven stages that miss do so by 43.5 to 99.5 ps, and each of them runs between registers, none from a port or a macro. Five more meet with less than 30 ps (the west inputs, the stage into the parser, key register and sequencer, the value quantizer, the east outputs and out_ready), and they get the same repair. The codebook stages, the table reads and the lane-to-tree wires keep over 300 ps.
+
+The routed kvc_fast of run 23 met every one of these stages (runs/fast_grade.rst). Its tightest are the lane sum of four (+32.8 ps), the lane square (+35.9 ps), the lane difference (+42.7 ps) and the tree's 16-to-4 stage (+44.0 ps), on the flow's parasitics, and sign-off gave the block +37.7 ps.
+
+A level of the argmin tree takes about 345 ps with RVT cells alone, more than the 330 ps or so a level that the stage now leaves, so both tree stages rely on LVT and SLVT cells.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The flops stay LVT, for the reasons given under Timing budgets. Synthesis maps the logic from the RVT, LVT and SLVT libraries as it does for kvc, but at maximum effort where kvc uses medium effort, so that it spends faster cells on the stages that miss above. SLVT is capped at 35% of the cells, as in the base grade, and LVT has no cap.
+
+The fast grade's synthesis in this release's build gave the figures below (``make fast-synth``, build/kvc_fast/synth/cells_by_unit.txt and the synthesis log). kvc's column is ``make synth`` in the same build, which gives the figures of run 1.
+
+================================  ===========================  ===========================
+figure                            kvc, 941 ps                  kvc_fast, 800 ps
+================================  ===========================  ===========================
+cells in the netlist              25,410                       25,508
+SLVT cells                        396 (1.6%)                   712 (2.8%)
+distance lanes                    11,520                       11,824
+value quantizer                   2,056                        2,132
+output packer                     5,235                        5,039
+clock, by synthesis's estimate    met with nothing to spare    missed by 4 ps
+================================  ===========================  ===========================
+
+Every other unit moved by 28 cells or fewer. The SLVT share stays far under its cap, and the count is well inside the 28,000 cells that the grade's limits plan and their ceiling of 56,000 (signoff/kvc_fast.limits.toml). The synthesis log puts the latest path in the lane square stage, from ``g_lane[0].u_lane.magnitude[17]`` to ``g_lane[0].u_lane.square[47]``, and the 4 ps that it misses by are left to setup repair in the layout.
+
+Floorplan and layout
+~~~~~~~~~~~~~~~~~~~~
+
+kvc_fast keeps kvc's die of 129.708 by 194.562 um. The floorplan stage takes the die width from the grade's settings (``fixed_die_width`` in flow/kvc_fast.tcl) instead of sizing the core from the netlist as the Outline section does, so the utilization follows from the fast netlist's area. The macros and pins are placed by the same rules as kvc's, so every macro and every pin stands where it does in kvc. The floorplan check is given kvc's die and holds the grade to it.
+
+Global placement differs in two ways, both set in flow/kvc_fast.tcl and acted on in flow/global_place.tcl. scan_en is kept from buffering until global placement ends. Timing-driven placement would otherwise buffer it, and once the chains and the enable tree are stitched those buffers are left without loads on a net that no mode times. Setup is also repaired on placement estimates at the end of global placement, ahead of the chain stitch so that no repair buffer splits a chain, where kvc repairs setup only after the clock tree. kvc keeps both off, so its layout stays as released. The static drop is judged with the macro powers scaled to 1.25 GHz (3.53 mW for a codebook macro, 1.18 mW for a table macro).
+
 RTL freeze
 ----------
 
