@@ -6,23 +6,25 @@ Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top lev
 Two packages
 ------------
 
-Release 1.2 gives the integrator a choice of two blocks with the same outline, pins, clock tree and placement of every kept cell:
+The integrator can choose from three blocks with the same outline and pin places. kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock:
 
-=====================  ==========================================  ==========================================
-block                  package                                     STATUS beat
-=====================  ==========================================  ==========================================
-kvc (release 1.1.1)    ``make handoff``, build/handoff/kvc/        bits 255:128 zero
-kvc_eco (release 1.2)  ``make eco-handoff``,                       PAGE_BASE, NOTIFY_ADDR and RING_LOW in
-                       build/kvc_eco/handoff/kvc/                  bits 216:128 (doc/interface.rst,
-                                                                   Register readback)
-=====================  ==========================================  ==========================================
+=====================  ==========================================  =========  ==========================================
+block                  package                                     clock      function, STATUS beat
+=====================  ==========================================  =========  ==========================================
+kvc (release 1.1.1)    ``make handoff``, build/handoff/kvc/        941 ps     release 1.1.1, bits 255:128 zero
+kvc_eco (release 1.2)  ``make eco-handoff``,                       941 ps     release 1.2, PAGE_BASE, NOTIFY_ADDR and
+                       build/kvc_eco/handoff/kvc/                             RING_LOW in bits 216:128
+                                                                              (doc/interface.rst, Register readback)
+kvc_fast (release      ``make fast-handoff``,                      800 ps     release 1.1.1, bits 255:128 zero
+1.3)                   build/kvc_fast/handoff/kvc/
+=====================  ==========================================  =========  ==========================================
 
-Only kvc_eco's package carries the readback. Both packages hold the same ten files under the same names, since the module is ``kvc`` in both, and each MANIFEST.txt names the commit and the routed DEF that made it; kvc_eco's views are also committed under views/kvc_eco/. What this page says of the package holds for both, with the figures of kvc unless the section "Release 1.2 package" below gives kvc_eco's.
+Only kvc_eco's package carries the readback. kvc_fast has release 1.1.1's function, so a top that reads the registers back through the STATUS beat must take kvc_eco at 941 ps. kvc and kvc_eco's packages hold the same ten files under the same names, since the module is ``kvc`` in both, and kvc_fast's holds the same files with its constraints named kvc_fast_func.sdc and kvc_fast_shift.sdc. Each MANIFEST.txt names the commit and the routed DEF that made it. kvc_eco's views are also committed under views/kvc_eco/, and kvc_fast's under views/kvc_fast/. What this page says of the package holds for all three, with the figures of kvc unless the sections "Release 1.2 package" and "Release 1.3 package" below give the others'.
 
 The package
 -----------
 
-``make handoff`` builds everything from a clean checkout and puts the package in build/handoff/kvc/. Its MANIFEST.txt gives each file's purpose and SHA-256, the commit, and the hashes of the flow run and of the routed DEF that made it. The same target then runs an arrival check on the folder, the one an integrator can repeat on receipt (``python3 scripts/check_handoff.py FOLDER``). It checks every pin of the abstract against the edges and layers of the plan, the outline of the frozen die, the supply pins, the ports and arcs of the three timing views, the SS port budgets, the netlist's ports against the abstract, that the SPEF names the netlist's nets, and that every port budget of the SDC files names the reference register of their header. Last, it runs the package timing check (Port budgets, below).
+``make handoff`` builds everything from a clean checkout and puts the package in build/handoff/kvc/. Its MANIFEST.txt gives each file's purpose and SHA-256, the commit, and the hashes of the flow run and of the routed DEF that made it. The same target then runs an arrival check on the folder, the one an integrator can repeat on receipt (``python3 scripts/check_handoff.py FOLDER``). It checks every pin of the abstract against the edges and layers of the plan, the outline of the frozen die, the supply pins, the ports and arcs of the three timing views, the SS port budgets, the netlist's ports against the abstract, that the SPEF names the netlist's nets, and that every port budget of the SDC files names the reference register of their header. Last, it runs the package timing check (Port budgets, below). The check takes each mode's period and the port budgets from the source constraints that the package was written from, which are kvc's unless others are named. kvc_fast's package (``make fast-handoff``, build/kvc_fast/handoff/kvc/) holds its constraints as kvc_fast_func.sdc and kvc_fast_shift.sdc and is checked with ``--func-sdc constraints/kvc_fast_func.sdc --shift-sdc constraints/kvc_fast_shift.sdc``.
 
 ==================  ===========================================================================
 file                use
@@ -159,3 +161,25 @@ GDS SHA-256                                     ad1929ba…                     
 ==============================================  ==========================================  ==========================================
 
 The table's slacks are each edge's worst port in the functional mode, from the package timing check; the other eight edges and checks lie within 0.2 ps of kvc's. A top that has taken its budgets, or its timing of the block, from kvc's package must read them again from kvc_eco's, since the SDC files name another reference register and the views, netlist and parasitics are the ECO'd block's.
+
+Release 1.3 package
+-------------------
+
+kvc_fast is the 1.25 GHz grade. It is a new implementation of release 1.1.1's RTL, closed at 800 ps at SS (doc/plan.rst, Fast grade), so its netlist, clock tree, placement and parasitics are its own, and only the outline, the pins and the supply pins are kvc's. ``make compare-pins`` compares the two abstracts pin by pin, and in run 23 all 610 pins (2 of them supply) had the same layer and rectangle in both, on the same 129.708 by 194.562 um die. The sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand, with the period and budgets below in place of kvc's. Sign-off gave it 54.32 mW at TT at the sustained workload and a static drop of 2.20%, with the macro powers scaled to 1.25 GHz (run 23; estimates, since the macros have typical views only).
+
+The top may use 319 ps of each 800 ps cycle outside the block on the west edge and 400 ps on the east edge, the same shares of the period as kvc's 375 and 470 ps. The scan ports take 400 ps in the functional mode and 3,000 ps of 10 ns in shift. ``make fast-handoff`` (run 23) passed the arrival check 24 of 24, and the package timing check with every port at 0.0000 ps, and ``make fast-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing:
+
+==========  =======================  ===========  ========================  ===========
+edge        worst setup, SS          less credit  worst hold, FF            less credit
+==========  =======================  ===========  ========================  ===========
+west, in    +86.4 ps (in_tag[8])     +86.4 ps     +9.6 ps (in_data[28])     +9.6 ps
+west, out   +194.5 ps (in_ready)     +181.0 ps    +64.7 ps (in_ready)       +57.9 ps
+east, in    +53.4 ps (out_ready)     +53.4 ps     +14.6 ps (out_ready)      +14.6 ps
+east, out   +105.1 ps (out_valid)    +91.5 ps     +33.2 ps (out_data[217])  +26.3 ps
+south, in   +150.4 ps (scan_in[1])   +150.4 ps    +10.1 ps (scan_in[6])     +10.1 ps
+south, out  +152.1 ps (scan_out[7])  +138.5 ps    +41.2 ps (scan_out[2])    +34.4 ps
+==========  =======================  ===========  ========================  ===========
+
+The output credit is 13.59 ps at SS and 6.84 ps at FF. The reference register is ``g_lane[7].u_lane.centroid[21]$_DFF_P_``, whose clock pin lies 0.021 ps before the registers' mean arrival of 234.302 ps at SS and 0.020 ps after the mean of 137.463 ps at FF. For the whole block the package timing gives setup +32.82 ps at SS and hold +5.43 ps at FF, where sign-off gave +37.69 and +3.03 ps (run 23).
+
+out_ready is the tightest port of the fast grade, with 53.4 ps at SS into the enable of the packer's clock gates, against 99.8 ps in kvc. The east outputs have +105.1 ps at SS, against kvc's +92.0 ps at its longer period and outside delay. A top that moves kvc_fast into kvc's place must time it with the fast package's own views and constraints, since every arc and budget differs from kvc's.

@@ -226,3 +226,23 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 4,935.9 (kvc), 4,956.6 (kvc_eco)
      - readback_eco.rst
+   * - 22
+     - release 1.1.1's routed layout (GDS 10f914ea…), fresh build at 4cdeef0
+     - make stage-slacks with kvc_fast's constraints (800 ps) and kvc's (941 ps), no change to the layout
+     - -99.5 (800 ps), +41.5 (941 ps)
+     - not reported
+     - n/a (setup only)
+     - 0 (release 1.1.1)
+     - 0 (release 1.1.1)
+     - 4,935.9
+     - fast_plan.rst
+   * - 23
+     - kvc_fast, release 1.1.1's RTL at 800 ps, 25,502 cells, fresh build at 4cdeef0
+     - make fast-gds, fast-signoff with --record (SIGNOFF PASS on the second run), compare-pins, fast-handoff, fast-handoff-bad
+     - +37.7 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 4,949.0
+     - fast_grade.rst

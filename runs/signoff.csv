@@ -37,3 +37,23 @@ kvc_eco,setup_slack_ns,0.045742
 kvc_eco,synth_cells,25382
 kvc_eco,timed_endpoints,32697
 kvc_eco,wire_length_um,223341
+kvc_fast,bench_cycles_per_token_head,256
+kvc_fast,bench_lanes,16
+kvc_fast,bench_latency_cycles,268
+kvc_fast,cell_area_um2,4949.02
+kvc_fast,core_area_um2,23833.8
+kvc_fast,die_area_um2,25236.2
+kvc_fast,die_aspect,1.5
+kvc_fast,energy_per_token_head_pj,11124.5
+kvc_fast,excepted_endpoints,2
+kvc_fast,exceptions,5
+kvc_fast,hold_slack_ns,0.003032
+kvc_fast,lane_cycles_per_token_head,4096
+kvc_fast,latency_over_pass_cycles,12
+kvc_fast,max_delays_ns,0.4
+kvc_fast,period_ns,0.8
+kvc_fast,power_mw,54.3191
+kvc_fast,setup_slack_ns,0.037694
+kvc_fast,synth_cells,25502
+kvc_fast,timed_endpoints,32697
+kvc_fast,wire_length_um,221320
