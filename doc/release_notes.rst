@@ -6,7 +6,31 @@ Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built a
 Release 1.3
 -----------
 
-Release 1.3 is in progress. It adds a second speed grade, ``kvc_fast``, with the function of release 1.1.1, so its STATUS beat carries no register readback. It is a new implementation for a clock of 800 ps (1.25 GHz) at SS, with kvc's outline and pin places, so that it drops into the base grade's place in a top. Its targets are in the README, and its figures are pending until it is signed off. kvc and kvc_eco stay as released and stay signed off.
+.. image:: kvc_fast_layout.png
+   :alt: kvc_fast, the routed 1.25 GHz grade, with kvc's floorplan
+   :width: 240
+
+Release 1.3 adds a second speed grade, ``kvc_fast``, with the function of release 1.1.1, so its STATUS beat carries no register readback. It is a new implementation for a clock of 800 ps (1.25 GHz) at SS, with kvc's outline and pin places, so that it drops into the base grade's place in a top. kvc and kvc_eco stay as released and stay signed off, and their GDS stay 10f914ea… and ad1929ba….
+
+- Release 1.1.1's routed layout, timed at 800 ps, missed seven register stages by 43.5 to 99.5 ps and no port or macro path (run 22, runs/fast_plan.rst). The RTL is therefore unchanged, and the grade closes by synthesis and layout (doc/plan.rst, Fast grade).
+- kvc_fast has its own constraints (800 ps, 319 ps outside on the west edge and 400 ps on the east edge, the base grade's shares), layout settings, sign-off configuration with the locked limits, views under views/kvc_fast/ and package. ``make fast-TARGET`` runs any target in its build folder.
+- Synthesis runs at maximum effort for the grade, and kvc keeps medium effort, so kvc's netlist is unchanged. Global placement keeps scan_en unbuffered and repairs setup on placement estimates, which kvc keeps off. Placed setup was +5.3 ps at SS.
+- The package scripts take the constraint files, periods and budgets of the grade they package. ``make compare-pins`` compares kvc_fast's LEF with kvc's pin by pin, and ``make signoff`` runs all three designs.
+
+In run 23 (runs/fast_grade.rst), ``make fast-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 30 checks passed and wrote kvc_fast's 20 figures to runs/signoff.csv. Its first run failed on two faults of the make files, which were fixed. Setup was +37.7 ps at SS and hold +3.0 ps at FF. Power at the sustained workload was 54.32 mW at TT, or 11,124.5 pJ a token-head against the limit of 12,200 pJ, and the static drop was 2.20% with the macro powers scaled to 1.25 GHz. Every one of its 610 pins matches kvc's, and ``make fast-handoff`` passed its arrival check 24 of 24 and its package timing check, with each edge's worst port in doc/integration.rst.
+
+=======================================  ==============================  ==============================
+figure                                   kvc_fast (run 23)               kvc (run 21)
+=======================================  ==============================  ==============================
+clock                                    800 ps                          941 ps
+cells after synthesis, routed            25,502, 27,869                  25,404, 27,741
+standard-cell area                       4,949.0 um²                     4,935.9 um²
+SLVT share, LVT share                    5.2%, 41.5%                     5.4%, not recorded
+lane-to-tree worst slack, longest net    +550.7 ps, 39.3 um              +709.6 ps, 40.5 um
+energy per token-head at TT              11,124.5 pJ                     11,093 pJ
+=======================================  ==============================  ==============================
+
+Weaknesses that release 1.3 adds: kvc_fast's hold at FF is +3.0 ps on a codebook macro's write data, whose hold rests on a typical-only view. The package's arrival check takes the budgets from the grade's own constraints, so it no longer holds them against the plan's figures by itself. kvc's and kvc_eco's layouts keep a scan_en buffer tree without loads, left by global placement, which breaks no limit and stays because those layouts are frozen.
 
 Release 1.2
 -----------
