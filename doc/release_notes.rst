@@ -10,7 +10,7 @@ Release 1.3
    :alt: kvc_fast, the routed 1.25 GHz grade, with kvc's floorplan
    :width: 240
 
-Release 1.3 adds a second speed grade, ``kvc_fast``, with the function of release 1.1.1, so its STATUS beat carries no register readback. It is a new implementation for a clock of 800 ps (1.25 GHz) at SS, with kvc's outline and pin places, so that it drops into the base grade's place in a top. kvc and kvc_eco stay as released and stay signed off, and their GDS stay 10f914ea… and ad1929ba….
+Release 1.3 is commit 55fdb4c. It adds a second speed grade, ``kvc_fast``, with the function of release 1.1.1, so its STATUS beat carries no register readback. It is a new implementation for a clock of 800 ps (1.25 GHz) at SS, with kvc's outline and pin places, so that it drops into the base grade's place in a top. kvc and kvc_eco stay as released and stay signed off, and their GDS stay 10f914ea… and ad1929ba….
 
 - Release 1.1.1's routed layout, timed at 800 ps, missed seven register stages by 43.5 to 99.5 ps and no port or macro path (run 22, runs/fast_plan.rst). The RTL is therefore unchanged, and the grade closes by synthesis and layout (doc/plan.rst, Fast grade).
 - kvc_fast has its own constraints (800 ps, 319 ps outside on the west edge and 400 ps on the east edge, the base grade's shares), layout settings, sign-off configuration with the locked limits, views under views/kvc_fast/ and package. ``make fast-TARGET`` runs any target in its build folder.
@@ -18,6 +18,8 @@ Release 1.3 adds a second speed grade, ``kvc_fast``, with the function of releas
 - The package scripts take the constraint files, periods and budgets of the grade they package. ``make compare-pins`` compares kvc_fast's LEF with kvc's pin by pin, and ``make signoff`` runs all three designs.
 
 In run 23 (runs/fast_grade.rst), ``make fast-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 30 checks passed and wrote kvc_fast's 20 figures to runs/signoff.csv. Its first run failed on two faults of the make files, which were fixed. Setup was +37.7 ps at SS and hold +3.0 ps at FF. Power at the sustained workload was 54.32 mW at TT, or 11,124.5 pJ a token-head against the limit of 12,200 pJ, and the static drop was 2.20% with the macro powers scaled to 1.25 GHz. Every one of its 610 pins matches kvc's, and ``make fast-handoff`` passed its arrival check 24 of 24 and its package timing check, with each edge's worst port in doc/integration.rst.
+
+In run 24 (runs/release_1_3.rst), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 55fdb4c ran all three designs in 65 minutes. Each gave SIGNOFF PASS with ``"release": true`` and nothing open (kvc and kvc_fast 31 checks passed, kvc_eco 32), the lock check passed, and the record check found every figure equal to runs/signoff.csv. The GDS were 10f914ea… for kvc, ad1929ba… for kvc_eco and 1226b903… for kvc_fast, so releases 1.1.1 and 1.2 still build as released. kvc_fast's 610 pins equalled kvc's, and ``make handoff``, ``make eco-handoff`` and ``make fast-handoff`` each passed 24 of 24 and the package timing check, with every ``-bad`` target failing as it must.
 
 =======================================  ==============================  ==============================
 figure                                   kvc_fast (run 23)               kvc (run 21)

@@ -246,3 +246,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 4,949.0
      - fast_grade.rst
+   * - 24
+     - release 1.3, clean checkout of 55fdb4c
+     - make signoff with the release bars: SIGNOFF PASS for kvc, kvc_eco and kvc_fast, nothing open, pins equal; the three packages and their -bad targets
+     - +37.7 (kvc_fast, sign-off)
+     - 0
+     - +3.0 (kvc_fast, sign-off)
+     - 0
+     - 0
+     - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast)
+     - release_1_3.rst
