@@ -70,3 +70,5 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.hash
 # Simulations of the project's own sign-off checks (signoff/checks.mk): four states, cell models
 # without their timing. Each check fills in {list}, a file of sources and plusargs, and {top}.
 SIM_CHECK := $(SIM) -nospecify -f {list} --top {top}
+# The same with the activity of every net written as SAIF to {saif}, for power
+SIM_POWER := $(SIM_CHECK) --activity {saif}
