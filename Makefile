@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/handoff.mk
 include eco/readback.mk
 include flow/kvc_fast.mk
+include flow/kvc_compact.mk
 include flow/pins.mk
 -include signoff/checks.mk
 

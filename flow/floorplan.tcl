@@ -169,12 +169,18 @@ proc place_edge_pins {names edge low high layers} {
     return $step
 }
 
+# The west and east spans run to the middle of the edge, or, in a grade whose codebook row reaches
+# below the middle, to the lower edge of the row's halo, since those macros obstruct M4 beside them.
+set pin_span_end [expr {$die_height / 2}]
+if {[info exists pins_below_codebook_halo] && $pins_below_codebook_halo} {
+    set pin_span_end [expr {min($pin_span_end, $codebook_y - $macro_halo)}]
+}
 set west_names [concat {*}[lmap base $pins_west { ports_of $base }]]
-set step [place_edge_pins $west_names west $pin_corner_margin [expr {$die_height / 2}] $pin_layers_west_east]
+set step [place_edge_pins $west_names west $pin_corner_margin $pin_span_end $pin_layers_west_east]
 puts [format "west edge: %d pins at %.3f um" [llength $west_names] $step]
 
 set east_names [concat {*}[lmap base $pins_east { ports_of $base }]]
-set step [place_edge_pins $east_names east $pin_corner_margin [expr {$die_height / 2}] $pin_layers_west_east]
+set step [place_edge_pins $east_names east $pin_corner_margin $pin_span_end $pin_layers_west_east]
 puts [format "east edge: %d pins at %.3f um" [llength $east_names] $step]
 
 # South pins run from the west corner to the first table macro, with the chain ports

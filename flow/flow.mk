@@ -85,6 +85,29 @@ check-floorplan-bad:
 	    grep -E '^(FAIL|Error)' $(BUILD)/check_floorplan/bad.log; echo "check-floorplan-bad: failed as it must"; \
 	fi
 
+# A grade's placed DEF with a pin and a macro moved (FLOORPLAN_DAMAGE, a sed script) must fail the
+# check, with each line of FLOORPLAN_DAMAGE_EXPECTED within one of its failures
+FLOORPLAN_DAMAGE ?=
+FLOORPLAN_DAMAGE_EXPECTED ?=
+.PHONY: check-floorplan-damaged
+check-floorplan-damaged: $(PLACED_DEF) $(BUILD)/scan_swap/$(TOP).def
+	@[ -n "$(FLOORPLAN_DAMAGE)" ] || { echo "check-floorplan-damaged: no FLOORPLAN_DAMAGE for this design"; exit 1; }
+	@mkdir -p $(BUILD)/check_floorplan
+	sed -f $(FLOORPLAN_DAMAGE) $(PLACED_DEF) > $(BUILD)/check_floorplan/damaged.def
+	@[ $$(cmp -l $(PLACED_DEF) $(BUILD)/check_floorplan/damaged.def 2>/dev/null | wc -l) -gt 0 ] \
+	    || { echo "check-floorplan-damaged: $(FLOORPLAN_DAMAGE) changed nothing"; exit 1; }
+	@if FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(BUILD)/check_floorplan/damaged.def CHECK_SCAN_DEF=$(BUILD)/scan_swap/$(TOP).def \
+	    CHECK_TARGET_DIE="$(CHECK_TARGET_DIE)" \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan/damaged.log 2>&1; then \
+	    cat $(BUILD)/check_floorplan/damaged.log; echo "check-floorplan-damaged: the damaged floorplan passed"; exit 1; \
+	fi
+	@grep -E '^(FAIL|Error)' $(BUILD)/check_floorplan/damaged.log
+	@while IFS= read -r expected; do \
+	    grep -E '^FAIL' $(BUILD)/check_floorplan/damaged.log | grep -qF -- "$$expected" \
+	        || { echo "check-floorplan-damaged: expected, not seen: $$expected"; exit 1; }; \
+	done < $(FLOORPLAN_DAMAGE_EXPECTED)
+	@echo "check-floorplan-damaged: failed as it must"
+
 # Clock tree, routing and hand-off. Timing repair after the tree also loads the shift
 # constraints, so that hold on the scan paths is repaired too.
 FLOW_SHIFT_SDC ?= constraints/kvc_shift.sdc
@@ -137,7 +160,11 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def scripts/layout_picture.tcl
 	    $(OPENROAD) scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL)/picture.log; exit 1; }
 
-.PHONY: route views update-views gds routed-picture
+.PHONY: global-route route views update-views gds routed-picture
+# Through global routing and its repair, where a layout is judged before detailed routing
+global-route: $(BUILD)/global_route/$(TOP).odb
+	grep -E '^(routed|repaired) ' $(BUILD)/global_route/global_route.log
+
 route: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
 	cat $(BUILD)/finish/summary.txt
 

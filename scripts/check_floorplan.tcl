@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets
 set target_utilization 0.46
+# A grade with a fixed die of its own gives its planned utilization
+if {[info exists ::env(CHECK_TARGET_UTILIZATION)] && $::env(CHECK_TARGET_UTILIZATION) ne ""} {
+    set target_utilization $::env(CHECK_TARGET_UTILIZATION)
+}
 set utilization_tolerance 0.005
 set target_aspect 1.5
 set aspect_tolerance 0.002
@@ -220,6 +224,31 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] \
     "in_ pins west, out_ and irq_ pins east, both on the south half, the rest south, on their layers [lrange $misplaced 0 4]"
+
+# No west or east pin beside a macro or its halo. A macro stands beside an edge when less than
+# a tapped row piece (macro_min_row) lies between its halo and the core edge; its obstruction
+# then takes the pin's layer, and a pin at the height of the macro or its halo has no way in.
+set beside {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set edge [edge_of $box]
+            if {$edge ni {west east}} continue
+            foreach inst $macros {
+                set macro_box [$inst getBBox]
+                set row_between [expr {$edge eq "west" ? [$macro_box xMin] - $halo - [$core xMin]
+                    : [$core xMax] - [$macro_box xMax] - $halo}]
+                if {$row_between < $least_row && [$box yMin] < [$macro_box yMax] + $halo &&
+                    [$macro_box yMin] - $halo < [$box yMax]} {
+                    lappend beside "[$bterm getName] beside [$inst getName]"
+                }
+            }
+        }
+    }
+}
+verdict [expr {[llength $beside] == 0}] \
+    "no west or east pin beside a macro or its halo ([llength $beside] found) [lrange $beside 0 4]"
 
 set disordered {}
 set interleaved {}
