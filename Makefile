@@ -87,3 +87,4 @@ equiv-placed:
 README_PICTURE ?= doc/kvc_layout.png
 readme-picture: $(FINAL)/$(TOP).png
 	convert $< -resize 360x -colors 64 -strip PNG8:$(README_PICTURE)
+include flow/power.mk
