@@ -1,4 +1,4 @@
-# Pins of the fast grade against the base grade's, from their abstract LEFs
+# Pins of the derivatives against the base grade's, from their abstract LEFs
 
 PINS := $(BUILD)/pins
 PINS_BASE ?= views/kvc.lef
@@ -30,7 +30,40 @@ compare-pins-bad: scripts/compare_pins.py tests/cases/pins_moved.sed tests/cases
 	fi
 	@echo "compare-pins-bad: failed as it must"
 
-# The committed LEFs and the damaged case, for CI, which builds no views
+# kvc_compact's pins on kvc's edges, in kvc's order and layers, none beside a macro or its halo. Its
+# macros come from its placed DEF, which CI builds too.
+COMPACT_PINS ?= $(BUILD)/kvc_compact/views/kvc.lef
+COMPACT_PINS_DEF ?= $(BUILD)/kvc_compact/detail_place/kvc.def
+pin_order = python3 scripts/pin_order.py $(PINS_BASE) $(1) --def $(COMPACT_PINS_DEF) \
+    --macro-lefs $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+PIN_ORDER_CASES := compact_pins_swapped compact_pin_beside_macro
+
+.PHONY: pin-order pin-order-bad
+pin-order: scripts/pin_order.py scripts/compare_pins.py
+	@mkdir -p $(PINS)
+	$(call pin_order,$(COMPACT_PINS)) 2>&1 | tee $(PINS)/order.txt
+
+# The check must fail on the LEF with two pins swapped, and on it with a pin moved beside a macro
+pin-order-bad: scripts/pin_order.py scripts/compare_pins.py
+	rm -rf $(PINS_BAD)/order
+	mkdir -p $(PINS_BAD)/order
+	@for case in $(PIN_ORDER_CASES); do \
+	    sed -f tests/cases/$$case.sed $(COMPACT_PINS) > $(PINS_BAD)/order/$$case.lef; \
+	    ! cmp -s $(COMPACT_PINS) $(PINS_BAD)/order/$$case.lef \
+	        || { echo "pin-order-bad: tests/cases/$$case.sed changed nothing"; exit 1; }; \
+	    if $(call pin_order,$(PINS_BAD)/order/$$case.lef) > $(PINS_BAD)/order/$$case.txt 2>&1; then \
+	        cat $(PINS_BAD)/order/$$case.txt; echo "pin-order-bad: $$case passed"; exit 1; \
+	    fi; \
+	    grep -E '^(FAIL|pin_order:)' $(PINS_BAD)/order/$$case.txt; \
+	    missing=$$(grep -vxF -f <(grep '^FAIL' $(PINS_BAD)/order/$$case.txt) tests/cases/$$case.expected || true); \
+	    if [ -n "$$missing" ]; then \
+	        echo "$$missing" | sed 's/^/pin-order-bad: expected, not seen: /'; exit 1; \
+	    fi; \
+	done
+	@echo "pin-order-bad: failed as it must, in $(words $(PIN_ORDER_CASES)) cases"
+
+# The committed LEFs and the damaged cases, for CI, which builds no views
 .PHONY: pins-committed
 pins-committed:
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad PINS_OTHER=views/kvc_fast/kvc.lef
+	$(MAKE) --no-print-directory pin-order pin-order-bad COMPACT_PINS=views/kvc_compact/kvc.lef
