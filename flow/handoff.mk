@@ -33,6 +33,8 @@ HANDOFF_SCRIPTS = scripts/assemble_handoff.py scripts/check_handoff.py
 # The scripts take the SDC files' names, each mode's period and the port budgets from the grade's
 # source constraints
 HANDOFF_SDC = --func-sdc $(FLOW_SDC) --shift-sdc $(FLOW_SHIFT_SDC)
+# The arrival check holds the package to the grade's own die where it has one
+HANDOFF_DIE = $(if $(CHECK_TARGET_DIE),--die $(CHECK_TARGET_DIE))
 
 # The package timed alone with its own constraints, against the source constraints
 PACKAGE_TIMING := $(BUILD)/handoff/timing
@@ -49,7 +51,7 @@ PACKAGE_TIMING_RUN = python3 scripts/check_package_timing.py $(HANDOFF_SDC) \
 
 handoff: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) $(PACKAGE_TIMING_SCRIPTS)
 	python3 scripts/assemble_handoff.py --out $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_SDC) $(HANDOFF_FILES)
-	python3 scripts/check_handoff.py $(HANDOFF_SDC) $(HANDOFF)
+	python3 scripts/check_handoff.py $(HANDOFF_SDC) $(HANDOFF_DIE) $(HANDOFF)
 	@$(PACKAGE_TIMING_RUN) --package $(HANDOFF) --out $(PACKAGE_TIMING) > $(PACKAGE_TIMING).log 2>&1 \
 	    || { grep -vE '^(note|edge):' $(PACKAGE_TIMING).log; exit 1; }
 	@grep -vE "^note:" $(PACKAGE_TIMING).log
@@ -87,7 +89,7 @@ handoff-bad: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) tests/cases
 	sed -f tests/cases/handoff_sdc.sed $(PACKAGE_SDC)/$(notdir $(FLOW_SDC)) > $(HANDOFF_BAD)/damaged/$(notdir $(FLOW_SDC))
 	python3 scripts/assemble_handoff.py --out $(HANDOFF_BAD)/$(TOP) $(HANDOFF_RUN) $(HANDOFF_SDC) $(HANDOFF_DAMAGED) \
 	    $(filter-out $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(PACKAGE_SDC)/$(notdir $(FLOW_SDC)),$(HANDOFF_FILES))
-	@if python3 scripts/check_handoff.py $(HANDOFF_SDC) $(HANDOFF_BAD)/$(TOP) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	@if python3 scripts/check_handoff.py $(HANDOFF_SDC) $(HANDOFF_DIE) $(HANDOFF_BAD)/$(TOP) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "handoff-bad: the damaged package passed"; exit 1; \
 	fi
 	@grep -E '^(FAIL|check_handoff:)' $(HANDOFF_BAD)/check.log

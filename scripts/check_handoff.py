@@ -34,7 +34,8 @@ EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}
 SOUTH_HALF_EDGES = {"west", "east"}
 SOUTH_HALF_START = 2.0
 
-# Die at RTL freeze, from the plan (RTL freeze), and the supply pins of the plan's Power grid
+# Die at RTL freeze, from the plan (RTL freeze), and the supply pins of the plan's Power grid. A grade
+# with a die of its own gives it with --die.
 DIE = (129.708, 194.562)
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
@@ -1157,13 +1158,17 @@ def period_text(period):
 
 
 def main():
+    global DIE
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
     parser = argparse.ArgumentParser(description="Arrival check of a kvc hand-off package")
     parser.add_argument("folder", metavar="PACKAGE_DIR")
     for mode, path in SOURCE_SDC.items():
         parser.add_argument(f"--{mode}-sdc", default=os.path.normpath(os.path.join(root, path)),
                             help=f"source constraints of the {mode} mode (default {path})")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), default=DIE,
+                        help=f"the grade's die in um (default {DIE[0]} by {DIE[1]})")
     options = parser.parse_args()
+    DIE = tuple(options.die)
     folder = options.folder
     paths = {mode: getattr(options, f"{mode}_sdc") for mode in MODES}
     resolved = [os.path.basename(paths[mode]) for mode in MODES]
