@@ -69,6 +69,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # Utilization at the start
 # The scan flops are in and the placer has added nothing yet.
 set start_target 46.0
+# A grade with a die of its own gives its planned utilization
+if {[info exists ::env(FIGURES_TARGET_UTILIZATION)] && $::env(FIGURES_TARGET_UTILIZATION) ne ""} {
+    set start_target [expr {100.0 * $::env(FIGURES_TARGET_UTILIZATION)}]
+}
 set start_tolerance 0.5
 read_def $start_def
 set start_utilization [utilization_percent [ord::get_db_block]]
@@ -89,6 +93,25 @@ read_spef $routed_spef
 set routed_utilization [utilization_percent $block]
 row RECORDED "utilization routed" [format "%.2f%%" $routed_utilization] \
     [format "%+.2f points over the start" [expr {$routed_utilization - $start_utilization}]]
+
+# Standard-cell density of the rows, taps and fill not counted
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![is_physical $master]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+if {$row_area == 0} {
+    stop "no rows in $routed_def"
+}
+row RECORDED "row density routed" [format "%.2f%%" [expr {100.0 * $cell_area / $row_area}]] \
+    [format "%.1f um2 of cells in %.1f um2 of rows" [expr {$cell_area / 1e6}] [expr {$row_area / 1e6}]]
 
 # SLVT share
 set max_slvt_percent 35.0

@@ -81,7 +81,7 @@ check-reset-bad:
 
 # Figures of the routed design
 FIGURES_ENV = FLOW_HOME=$(FLOW_HOME) FIGURES_START_DEF=$(START_DEF) FIGURES_DEF=$(CHECK_DEF) \
-    FIGURES_SPEF=$(CHECK_SPEF) FIGURES_SDC=$(FLOW_SDC)
+    FIGURES_SPEF=$(CHECK_SPEF) FIGURES_SDC=$(FLOW_SDC) FIGURES_TARGET_UTILIZATION=$(CHECK_TARGET_UTILIZATION)
 
 # Throughput and latency come from the workload run of the whole sign-off, or else from a
 # testbench run of the sign-off command alone.
@@ -140,8 +140,9 @@ checks-bad:
 	@$(call run_all,checks-bad,$(BAD_CASES))
 
 # Whole sign-off from the sources, of kvc, then of the ECO'd kvc of release 1.2 (eco/readback.mk),
-# then of the fast grade kvc_fast (flow/kvc_fast.mk), which runs this target in its own build, and
-# the comparison of kvc_fast's pins with kvc's.
+# then of the fast grade kvc_fast (flow/kvc_fast.mk) and the compact derivative kvc_compact
+# (flow/kvc_compact.mk), which run this target in their own builds, and the comparison of their pins
+# with kvc's.
 # The sign-off command takes 20 to 40 minutes a design and up to 36 GB.
 # Its verdict is kept in a file, so that the checks and the other designs run after a failed one too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -155,6 +156,8 @@ signoff: synth route gds views
 ifeq ($(GRADE),)
 	@$(MAKE) --no-print-directory signoff-eco || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory fast-signoff || touch $(CHECKS)/signoff.failed
+	@$(MAKE) --no-print-directory compact-signoff || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory compare-pins || touch $(CHECKS)/signoff.failed
+	@$(MAKE) --no-print-directory pin-order || touch $(CHECKS)/signoff.failed
 endif
 	@[ ! -f $(CHECKS)/signoff.failed ]
