@@ -3,7 +3,7 @@
 
 # Floorplan
 # The widest die that keeps the 1.5 aspect in steps of two sites and stays under 18,000 um2 is
-# 109.512 by 164.268 um (17,989.1 um2). Its width is fixed, and the utilization follows from the netlist.
+# 109.512 by 164.268 um (17,989.3 um2). Its width is fixed, and the utilization follows from the netlist.
 set fixed_die_width 109.512
 # The starting utilization that the plan derives for that die, which the floorplan check holds
 set core_utilization 0.652
@@ -15,7 +15,7 @@ set pins_below_codebook_halo 1
 set scan_enable_kept_in_placement 1
 
 # Global placement
-# Standard cells fill about 58% of the rows that the macros and halos leave. A target of 0.70
+# Standard cells fill about half of the rows that the macros and halos leave. A target of 0.70
 # leaves the placer room to keep the lanes next to their codebook pins and the tree between them.
 set place_density 0.70
 
