@@ -125,3 +125,58 @@ Findings
      - moderate
      - The beat waits until no pass issues reads.
      - codebook
+
+Compact derivative floorplan
+----------------------------
+
+The compact derivative's floorplan (doc/plan.rst, Compact derivative) was reviewed separately, once its section was written and before its first routed layout was judged. The review was given the requirements, the base floorplan and the compact section, with the compact's first placement (run 25), and worked concrete cases through it: channel widths against the lanes' cell area, the pin pitch on the west and east edges, the tap rows beside every macro, the lane-to-tree and read-data wires at the new distances, and the drop. Rows C1 to C8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan had the lanes' later stages spill out of the 19.156 um channels. The placement spills whole lanes instead (36% of the lane area below the macros' foot), and stacks the others up the channel, 30% of the lane area above the read-data pins against 15% in kvc.
+     - weakness
+     - The plan gives the measured split. A placement region that keeps the lanes at the channels' foot was not tried and is listed as a weakness.
+     - run 25 placement, measured on its DEF
+   * - C2
+     - The plan counted 14 west and 15 east pins that kvc's rule would place beside u_codebook[0] and u_codebook[3]. Beside the macros or their halos there would be 21 and 23.
+     - minor
+     - The plan quotes both counts. The compact's spans end at 76.0 um, under the halo, and its highest pins end at 75.872 and 75.912 um. On one layer the pins stand 0.45 to 0.58 um apart, 7 to 12 tracks.
+     - compact-check-floorplan, compact-check-floorplan-damaged, pin-order, pin-order-bad
+   * - C3
+     - Tap rows beside every macro: the lane channels keep row pieces of 15.12 um, the table channel 14.04 um, and the gap east of u_free_ring 14.094 um, each with a tap at both ends, at most 15 um apart. The floorplan check measures the widths, not the taps themselves.
+     - none
+     - None needed. The taps are judged by sign-off's tap rule on the placed layout.
+     - compact-early in CI, and the whole sign-off
+   * - C4
+     - The plan said the lane-to-tree wires get shorter or stay the same in the smaller outline. Routed, the longest is 42.5 um against kvc's 40.5 um, and the read-data nets average 12.8 um against 7.7 um, since the narrower channels push the lanes up and away from the tree.
+     - moderate
+     - The plan's reason for 65.2% now rests on the measured slack (over 700 ps on both kinds of path) and gives the longer read-data wires and their cost in switching power.
+     - run 27 (routed), the figure check of the whole sign-off (lane-to-tree slack and longest net)
+   * - C5
+     - The drop at placement was to be the placement report's estimate scaled by kvc's ratio to sign-off. That gave 2.03% and 2.21%, but the same method gave kvc_fast 1.37% where it measured 2.20%, and kvc_fast's ratios give the compact 3.26% and 3.50%. The grid has 10 M9 straps where kvc has 12.
+     - serious
+     - The go for the grid was taken from sign-off's drop check on the compact's first routed layout at the workload's power, 1.46% on the worst rail, instead of a calibrated estimate. A finer M5 and M6 pitch stays in hand.
+     - run 27, and the drop check of every whole sign-off
+   * - C6
+     - The specification's 46% starting utilization cannot be kept in an outline under 18,000 um², which holds this netlist at 65.2%, and the plan first argued the change from the shorter wires of C4.
+     - moderate
+     - The 46% stays the base grade's. The derivative's own limits fix its outline, and its plan takes 65.2% with the measured slack as its reason.
+     - compact-check-floorplan (65.2% within 0.5 points)
+   * - C7
+     - Small errors in the section and settings: a die area of 17,989.1 um² (it is 17,989.3 um²), cells filling "about 58%" of the free rows (50.2%), a run record that did not exist yet, and supply rings that the grid does not have.
+     - minor
+     - Corrected.
+     - reading
+   * - C8
+     - The compact's first placement missed setup by 13.4 ps in a lane's sum-of-four adder, where kvc's placement met with +11.4 ps. The compact's netlist has fewer SLVT cells (1.9% against 4.4% at placement).
+     - minor
+     - Within 5% of the period, so detailed placement went ahead. Setup repair after the clock tree and on the global routes closed it, and sign-off timing judges the routed layout.
+     - run 27 (+97.5 ps at SS after routing), the whole sign-off

@@ -480,6 +480,60 @@ kvc_fast keeps kvc's die of 129.708 by 194.562 um. The floorplan stage takes the
 
 Global placement differs in two ways, both set in flow/kvc_fast.tcl and acted on in flow/global_place.tcl. scan_en is kept from buffering until global placement ends. Timing-driven placement would otherwise buffer it, and once the chains and the enable tree are stitched those buffers are left without loads on a net that no mode times. Setup is also repaired on placement estimates at the end of global placement, ahead of the chain stitch so that no repair buffer splits a chain, where kvc repairs setup only after the clock tree. kvc keeps both off, so its layout stays as released. The static drop is judged with the macro powers scaled to 1.25 GHz (3.53 mW for a codebook macro, 1.18 mW for a table macro).
 
+Compact derivative (kvc_compact)
+--------------------------------
+
+kvc_compact is the block for a slot of at most 18,000 um², with the same 1.5 aspect and the stream still entering on the west edge and leaving on the east edge. It keeps the base grade's clock (941 ps at SS), its constraints and budgets, and release 1.2's function, the configuration readback in the STATUS beat. Its RTL and bench are kvc's sources with the readback ECO's RTL and bench patches applied to a copy (eco/readback.mk), so rtl/ and tb/ are unchanged and kvc's netlist stays as it is. The pipeline, the units, the latency table and the timing budgets above hold for it as they stand. Its own files are flow/kvc_compact.mk, flow/kvc_compact.tcl, constraints/kvc_compact_func.sdc and constraints/kvc_compact_shift.sdc, kvc_compact.json and signoff/kvc_compact.toml, and it builds under build/kvc_compact.
+
+Outline
+~~~~~~~
+
+The die keeps the 1.5 aspect exactly and steps by two sites (0.108 um), as kvc's does. The widest such die under 18,000 um² has w ≤ √(18,000 / 1.5) = 109.545 um, so w = 109.512 um (1,014 sites) and the die is 109.512 by 164.268 um, 17,989.3 um². The margins stay 2.16 um (eight rows) on every side, as in kvc, so that the pins' reach from the edge to the rows and the check's rules stay the same. The core is then 105.192 by 159.840 um, 1,948 sites by 592 rows, 16,813.9 um².
+
+Sizing from a utilization, as the Outline section does for kvc, does not land under the limit. The compact's first synthesis gives 4,086.9 um² of cells; scan insertion adds 560.2 um² and the macros take 6,320.2 um², 10,967.3 um² in all. A target of 65% would ask for a core of 16,872.8 um², a die width of 109.661 um rounded to 109.620 um, and a die of 18,024.8 um², over the limit. So the floorplan stage takes the die width from the grade's settings (``fixed_die_width``, as kvc_fast does), and the utilization follows from the netlist: 10,967.3 / 16,813.9 = 65.23%. The settings give 65.2% as the plan, and the floorplan check holds the netlist to it within 0.5 points.
+
+The specification's 46% starting utilization stays the base grade's, and no outline under 18,000 um² can hold it, since 46% of this netlist needs a core of 23,842 um². kvc was sized at 46% because the lane-to-tree wiring was expected to dominate, and the releases since have measured it: in kvc the lane-to-tree paths keep +709.6 ps of slack at 941 ps and their longest routed net is 40.5 um. The compact does not make those wires shorter. At placement its longest lane-to-tree net is 42.2 um against kvc's 40.7 um, with +728 ps of slack (run 25), because the narrower channels stack the lanes higher. What the 46% was meant to protect is slack, and the compact keeps over 700 ps of it on those paths, so the derivative starts at 65.2%.
+
+Macros and lane channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is kvc's, and so is the arrangement. Each cycle the four codebook macros give 512 read bits, 128 to each of the four lanes on either side of a macro's pin edge; the 16 distances converge on the argmin tree, and the stream crosses from the west edge to the east edge. The codebook macros stand in one row against the north edge, MY, R0, MY, R0 from west to east, u_codebook[0] and u_codebook[1] facing each other across the channel of lanes 0 to 7, and u_codebook[2] and u_codebook[3] across the channel of lanes 8 to 15. The read data leaves the lower 37 um of each pin edge, so the lanes sit at the foot of their channel and in the band below it, and the tree sits in the band between the two channels' feet. The table macros stand on the south edge facing each other, 16.102 um off the east edge, with the page manager between them, and the table channel is 18.144 um, as in kvc.
+
+At the compact's core the channels share (105.192 − 4 × 16.72) / 2 = 19.156 um each, against 29.254 um in kvc, and 19.156 um is more than the 18 um that a channel needs (14 um of tapped row and two 2 um halos). Between the halos a channel holds row pieces of 15.12 um (whole sites) by 84 um, about 1,270 um². The 16 lanes take 1,863.2 um² after scan insertion, 931.6 um² for the eight lanes of a channel, which would fill 73% of the channel if every lane cell stood in it, more than the placement density of 0.70 allows. So part of the lanes must stand in the band below. The codebook row stands at y = 78.000 um, a whole number of M4 pitches, and leaves a south band of 73.8 um between the core's south edge and the row's halo, against 104.1 um in kvc.
+
+The placement does not split the lanes by stage. On run 27's placement 36% of the lane area stands below the macros' foot (33% in kvc), made of whole lanes (lanes 0, 1, 4 and 8 almost entirely), and the lanes that stay in a channel stack higher, so that 30% of the lane area lies above the 37 um of the pin edge that the read data leaves, against 15% in kvc. The read-data nets are therefore longer than kvc's (routed, 12.8 um on average and 32.8 um at most, against 7.7 and 20.3 um), which costs switching power on 512 nets that toggle every cycle but leaves the read stage over 700 ps of slack. A region that keeps the lanes at the channels' foot was not tried, and this is listed among the weaknesses.
+
+Each rule of the Macros section stands: every macro has a 2 um halo, u_codebook[0] and u_codebook[3] are flush with the west and east core edges, u_codebook[1] and u_codebook[2] stand back to back, u_free_ring leaves a row piece of 14.094 um beyond its halo to the east edge, and the table channel leaves 14.04 um, and every macro's pins face the logic they feed.
+
+Pins
+~~~~
+
+The pins keep kvc's edges, order and layers. With kvc's rule, from 2 um above the south corner to the middle of the edge, the spans would end at y = 82.134 um, and 21 west and 23 east pins would stand beside u_codebook[0] and u_codebook[3] or their halos, which start at y = 76.0 um (14 and 15 of them beside the macros themselves, whose obstructions cover M4). So on the compact the west and east spans end at the lower edge of the codebook row's halo (``pins_below_codebook_halo`` in flow/kvc_compact.tcl): from y = 2.0 to 76.0 um.
+
+=====  ====  =========================================  ======  ========  ===========
+edge   pins  order from the south or west end           layers  pitch     kvc's pitch
+=====  ====  =========================================  ======  ========  ===========
+west   274   in_data, in_tag, in_valid, in_ready        M4, M6  0.270 um  0.348 um
+east   299   out_data, out_addr, out_valid, out_ready,  M4, M6  0.247 um  0.319 um
+             irq_ring_low
+south  35    chains 0 to 7, rst_n, clk, scan_en,        M5, M7  1.497 um  2.074 um
+             chains 8 to 15
+=====  ====  =========================================  ======  ========  ===========
+
+Neighbouring pins alternate between M4 and M6, so pins on one layer stand 0.540 um apart on the west edge and 0.495 um on the east edge. The south pins run from the south-west corner to the halo of u_page_table, now at x = 54.386 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid is kvc's, strap for strap: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 at 21.6 um, and M8 and M9 at 21.6 um with the block's supply pins on M9. On the smaller die that makes 10 M9 straps where kvc has 12, for about the same power. The drop follows the local density more than the total power: kvc's 1.20% scaled by power predicted 1.42% for kvc_fast, which measured 2.20%.
+
+The plan was to judge the drop at placement by the placement report's static drop (flow/place_report.tcl), scaled by kvc's ratio of sign-off to report. That does not carry from one layout to another. The report gave the compact 3.39% (VDD) and 3.48% (VSS). kvc's ratios (0.600 and 0.635) make that 2.03% and 2.21%, but kvc_fast's own ratios (0.961 and 1.005) make it 3.26% and 3.50%, and the two calibrations straddle the limit. So the go for the grid was taken from sign-off's own drop check on the compact's first routed layout, at the workload's power: 1.46% (10.3 mV) on the worst rail (run 27), with kvc's strap pitch. A finer M5 and M6 pitch stays in hand should a later layout come near 3%.
+
+Targets that the floorplan check holds for kvc_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check of the section above runs with the compact's own targets (``make compact-check-floorplan``): utilization 65.2% within 0.5 points, the die of 109.512 by 164.268 um, and every other row of that table as it stands. One rule was added for every design: no west or east pin stands beside a macro or its halo, where a macro stands beside an edge when less than 14 um of tapped row lies between its halo and that core edge. kvc's, kvc_eco's and kvc_fast's pins keep it too, since their spans end 9 um below the codebook row's halo.
+
 RTL freeze
 ----------
 
