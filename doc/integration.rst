@@ -3,23 +3,25 @@ Integration notes
 
 Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15, 16 and 18).
 
-Two packages
-------------
+Four packages
+-------------
 
-The integrator can choose from three blocks with the same outline and pin places. kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock:
+The integrator can choose from four blocks. kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers:
 
-=====================  ==========================================  =========  ==========================================
-block                  package                                     clock      function, STATUS beat
-=====================  ==========================================  =========  ==========================================
-kvc (release 1.1.1)    ``make handoff``, build/handoff/kvc/        941 ps     release 1.1.1, bits 255:128 zero
-kvc_eco (release 1.2)  ``make eco-handoff``,                       941 ps     release 1.2, PAGE_BASE, NOTIFY_ADDR and
-                       build/kvc_eco/handoff/kvc/                             RING_LOW in bits 216:128
-                                                                              (doc/interface.rst, Register readback)
-kvc_fast (release      ``make fast-handoff``,                      800 ps     release 1.1.1, bits 255:128 zero
-1.3)                   build/kvc_fast/handoff/kvc/
-=====================  ==========================================  =========  ==========================================
+=========================  ==========================================  =========  ==========================================
+block                      package                                     clock      function, STATUS beat
+=========================  ==========================================  =========  ==========================================
+kvc (release 1.1.1)        ``make handoff``, build/handoff/kvc/        941 ps     release 1.1.1, bits 255:128 zero
+kvc_eco (release 1.2)      ``make eco-handoff``,                       941 ps     release 1.2, PAGE_BASE, NOTIFY_ADDR and
+                           build/kvc_eco/handoff/kvc/                             RING_LOW in bits 216:128
+                                                                                  (doc/interface.rst, Register readback)
+kvc_fast (release 1.3)     ``make fast-handoff``,                      800 ps     release 1.1.1, bits 255:128 zero
+                           build/kvc_fast/handoff/kvc/
+kvc_compact (release 1.4)  ``make compact-handoff``,                   941 ps     release 1.2, as kvc_eco
+                           build/kvc_compact/handoff/kvc/
+=========================  ==========================================  =========  ==========================================
 
-Only kvc_eco's package carries the readback. kvc_fast has release 1.1.1's function, so a top that reads the registers back through the STATUS beat must take kvc_eco at 941 ps. kvc and kvc_eco's packages hold the same ten files under the same names, since the module is ``kvc`` in both, and kvc_fast's holds the same files with its constraints named kvc_fast_func.sdc and kvc_fast_shift.sdc. Each MANIFEST.txt names the commit and the routed DEF that made it. kvc_eco's views are also committed under views/kvc_eco/, and kvc_fast's under views/kvc_fast/. What this page says of the package holds for all three, with the figures of kvc unless the sections "Release 1.2 package" and "Release 1.3 package" below give the others'.
+kvc_eco's and kvc_compact's packages carry the readback. kvc_fast has release 1.1.1's function, so a top that reads the registers back through the STATUS beat must take kvc_eco or kvc_compact at 941 ps. kvc and kvc_eco's packages hold the same ten files under the same names, since the module is ``kvc`` in both. kvc_fast's holds the same files with its constraints named kvc_fast_func.sdc and kvc_fast_shift.sdc, and kvc_compact's with kvc_compact_func.sdc and kvc_compact_shift.sdc. Each MANIFEST.txt names the commit and the routed DEF that made it. The views of kvc_eco, kvc_fast and kvc_compact are also committed under views/. What this page says of the package holds for all four, with the figures of kvc unless the release sections below give the others'.
 
 The package
 -----------
@@ -183,3 +185,33 @@ south, out  +152.1 ps (scan_out[7])  +138.5 ps    +41.2 ps (scan_out[2])    +34.
 The output credit is 13.59 ps at SS and 6.84 ps at FF. The reference register is ``g_lane[7].u_lane.centroid[21]$_DFF_P_``, whose clock pin lies 0.021 ps before the registers' mean arrival of 234.302 ps at SS and 0.020 ps after the mean of 137.463 ps at FF. For the whole block the package timing gives setup +32.82 ps at SS and hold +5.43 ps at FF, where sign-off gave +37.69 and +3.03 ps (run 23).
 
 out_ready is the tightest port of the fast grade, with 53.4 ps at SS into the enable of the packer's clock gates, against 99.8 ps in kvc. The east outputs have +105.1 ps at SS, against kvc's +92.0 ps at its longer period and outside delay. A top that moves kvc_fast into kvc's place must time it with the fast package's own views and constraints, since every arc and budget differs from kvc's.
+
+Release 1.4 package
+-------------------
+
+kvc_compact is release 1.2's function at 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²) for a slot of at most 18,000 um² (doc/plan.rst, Compact derivative). Its netlist, clock tree, placement and parasitics are its own. The sections Clock, Reset, Test and Port budgets hold for it with kvc's period and budgets, and Power and Floorplan and routing hold with the die, pins and figures below. Sign-off gave it 45.94 mW at TT at the sustained workload (11,065.5 pJ a token-head) and a static drop of 1.46% with the specification's macro powers (run 29; estimates, since the macros have typical views only). Its supply pins are kvc's M9 straps at the same pitch, ten of them on the narrower die.
+
+The pins stand on kvc's edges, in kvc's order and on kvc's layers, but closer together, and the west and east spans end under the codebook row's halo, not at the middle of the edge. ``make pin-order`` checks this on the LEF, with no west or east pin beside a macro or its halo:
+
+=====  ====  ======  ========  =====================================
+edge   pins  layers  pitch     span
+=====  ====  ======  ========  =====================================
+west   274   M4, M6  0.270 um  y = 2.0 to 76.0 um
+east   299   M4, M6  0.247 um  y = 2.0 to 76.0 um
+south  35    M5, M7  1.497 um  x = 2.0 to 54.386 um (u_page_table's halo)
+=====  ====  ======  ========  =====================================
+
+The top may use 375 ps of each cycle outside the block on the west edge and 470 ps on the east edge, as with kvc. ``make compact-handoff`` (run 29) passed the arrival check 24 of 24, held to the compact's own die, and the package timing check with every port at 0.0000 ps, and ``make compact-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
+
+==========  =========================  ===========  ==========================  ===========
+edge        worst setup, SS            less credit  worst hold, FF              less credit
+==========  =========================  ===========  ==========================  ===========
+west, in    +114.0 ps (in_tag[10])     +114.0 ps    +7.2 ps (in_valid)          +7.2 ps
+west, out   +189.1 ps (in_ready)       +176.9 ps    +62.0 ps (in_ready)         +54.9 ps
+east, in    +112.1 ps (out_ready)      +112.1 ps    +16.2 ps (out_ready)        +16.2 ps
+east, out   +122.4 ps (irq_ring_low)   +110.2 ps    +31.0 ps (out_data[146])    +20.8 ps
+south, in   +210.8 ps (scan_in[2])     +210.8 ps    +8.6 ps (scan_in[0])        +8.6 ps
+south, out  +213.6 ps (scan_out[12])   +196.1 ps    +38.1 ps (scan_out[6])      +31.0 ps
+==========  =========================  ===========  ==========================  ===========
+
+The reference register is ``u_output_packer.g_entry[0].g_value[2].codes[35]$_DFF_P_``, whose clock pin lies 0.002 ps before the registers' mean arrival of 231.940 ps at SS and 0.105 ps after the mean of 137.915 ps at FF. For the whole block the package timing gives setup +97.49 ps at SS and hold +5.14 ps at FF, where sign-off gave +104.10 and +4.28 ps (run 29). A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.

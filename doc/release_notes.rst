@@ -3,6 +3,38 @@ Eranthis-KVC release notes
 
 Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built as one flat ASAP7 macro. Each release below, newest first, gives its commit, what changed, the runs in runs/ that signed it off, and what it leaves weak. The current targets and results of every grade are in the README.
 
+Release 1.4
+-----------
+
+.. image:: kvc_compact_layout.png
+   :alt: kvc_compact, the routed compact derivative, codebook macros along the north edge
+   :width: 200
+
+Release 1.4 adds ``kvc_compact``, release 1.2's function at the base grade's 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²), for a slot of at most 18,000 um², 29% less than kvc's 25,236.4 um². kvc, kvc_eco and kvc_fast stay as released and signed off, and their layouts keep their GDS.
+
+- The RTL and bench are kvc's with the readback ECO's patches applied to a copy, as for kvc_eco, so rtl/ and tb/ are unchanged. kvc_compact has its own constraints (kvc's budgets), layout settings, sign-off configuration with the locked limits, views under views/kvc_compact/ and package. ``make compact-TARGET`` runs any target in its build folder.
+- The die width is fixed at the widest that keeps the 1.5 aspect under 18,000 um², so the starting utilization follows from the netlist, 65.2%, with the measured lane-to-tree slack as its reason. The macros keep kvc's arrangement, with lane channels of 19.156 um, and the west and east pin spans end under the codebook row's halo (doc/plan.rst, Compact derivative). A separate review of that floorplan gave findings C1 to C8 (doc/design_review.rst).
+- ``make compact-route-power`` gives the power at global route at TT with the sustained workload's activity, split into macros, standard cells and clock tree, so that layouts are compared before detailed routing. With kvc's clock buffers the compact drew more than kvc and would have missed the energy limit. BUFx8 and BUFx6f beside BUFx12f took its tree from 3.16 to 2.74 mW at global route (runs/compact_grade.rst, runs 25 to 27).
+- The floorplan check holds each grade to its own die and utilization and now also fails on a west or east pin beside a macro or its halo. ``make pin-order`` checks the compact's LEF against kvc's by edge, order and layer, and fails on a copy with two pins swapped and on one with a pin beside a macro. CI places kvc_compact and runs its early sign-off, floorplan checks and the pin-order checks on its committed LEF.
+- The README is shorter. The full command list is in doc/commands.rst and each weakness in full in doc/weaknesses.rst.
+
+In run 29 (runs/compact_grade.rst), ``make compact-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 30 checks passed and wrote kvc_compact's 20 figures to runs/signoff.csv. Setup was +104.1 ps at SS and hold +4.3 ps at FF. Power at the sustained workload was 45.94 mW at TT, or 11,065.5 pJ a token-head against the limit of 11,100 pJ, and the static drop was 1.46%. Its pins passed the pin-order check, and ``make compact-handoff`` passed its arrival check 24 of 24 and its package timing check.
+
+==========================================  ==============================  ==============================
+figure                                      kvc_compact (run 29)            kvc (run 21)
+==========================================  ==============================  ==============================
+die                                         17,989.3 um²                    25,236.4 um²
+starting utilization, routed row density    65.23%, 53.68%                  46.02%, 30.31%
+cells after synthesis, routed               25,382, 28,130                  25,404, 27,741
+setup at SS, hold at FF                     +104.1 ps, +4.3 ps              +45.7 ps, +4.2 ps
+power, energy per token-head at TT          45.94 mW, 11,065.5 pJ           46.05 mW, 11,093 pJ
+static IR drop                              1.46%                           1.20%
+hold-repair cells                           584                             126
+lane-to-tree slack, longest net             +686.9 ps, 42.5 um              +709.6 ps, 40.5 um
+==========================================  ==============================  ==============================
+
+Weaknesses that this release adds, each in full in doc/weaknesses.rst: the energy is 0.3% under its limit, the compact has 584 hold-repair cells whose cause was not taken apart, its lanes spill out of the narrower channels and lengthen the read-data nets, its detailed routing started with one track of global-route overflow, and the drop could not be judged at placement.
+
 Release 1.3
 -----------
 

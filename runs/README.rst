@@ -256,3 +256,53 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0
      - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast)
      - release_1_3.rst
+   * - 25
+     - kvc_compact, release 1.2's patched RTL, 25,388 cells, in a die of 109.512 by 164.268 um, fresh build
+     - placement and global route, power at global route beside kvc's
+     - -13.4 (placed), +33.9 (global route)
+     - -54.5 (placed), 0
+     - +5.2 (global route)
+     - 1 track on 1 gcell edge
+     - not routed
+     - 4,945.3 (global route)
+     - compact_grade.rst
+   * - 26
+     - kvc_compact as run 25
+     - global route with fuller leaf clusters and power recovery, both without effect and taken out
+     - +27.9 (global route)
+     - 0
+     - +5.2 (global route)
+     - 3 tracks
+     - not routed
+     - not recorded
+     - compact_grade.rst
+   * - 27
+     - kvc_compact as run 25, with BUFx8 and BUFx6f beside BUFx12f in the clock tree
+     - GDS (fbb4154f…), sign-off's power and drop checks alone
+     - +97.5
+     - 0
+     - +5.1
+     - 1 track on 1 gcell edge before detailed routing
+     - 0 router violations
+     - 4,973.5
+     - compact_grade.rst
+   * - 28
+     - kvc_compact, run 27's layout
+     - make compact-signoff: 29 checks passed, rebuilt and record failed for want of committed views and figures
+     - +104.1 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - as run 27
+     - 0 beyond the stock markers
+     - 4,973.5
+     - compact_grade.rst
+   * - 29
+     - kvc_compact, run 27's layout rebuilt from the sources (GDS fbb4154f…)
+     - make compact-signoff with --record (SIGNOFF PASS), pin-order, compact-handoff, compact-handoff-bad
+     - +104.1 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - as run 27
+     - 0 beyond the stock markers
+     - 4,973.5
+     - compact_grade.rst

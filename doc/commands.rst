@@ -1,0 +1,37 @@
+Eranthis-KVC commands
+=====================
+
+The table gives every make target and script of the project with what it does, and the README lists the few that a normal build needs.
+
+=========================================  ==========================================================================
+command                                    what it does
+=========================================  ==========================================================================
+``make test``                              the CI suite: bench with mutants and coverage, synthesis, placement, equivalence of the placed netlist, early sign-off, the floorplan check, the ECO's bench, mutants and register proof with its failing case, and kvc_fast's synthesis, placement, early sign-off and floorplan check
+``make synth``                             synthesis at SS, with the cell count by unit and the SLVT share
+``make route gds views``                   the layout from floorplan to GDS, and the LEF and the SS, TT and FF timing views
+``make update-views``                      the committed copies of the LEF and timing views under views/, after a change that moves them
+``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco and kvc_fast, the project's own checks on each, and ``compare-pins``
+``make hold-census``                       hold-repair cells of each layout stage, by the stage that inserted them and the kind of end they protect
+``make hold-anatomy``                      hold before repair on the saved clock tree, each end's slack taken apart
+``make handoff``                           the integration package in build/handoff/kvc/ with its manifest, its arrival check and the package timing check (needs strace)
+``make handoff-bad``                       the arrival check on a damaged package and the package timing check on three damaged constraint files, each of which must fail
+``make handoff-signoff-spef``              a measurement after ``make signoff``: the package timed with sign-off's parasitics in place of its own
+``make eco-registers``                     release 1.2: the registers that the patched RTL changes, proved register by register (``eco-registers-bad`` must fail)
+``make eco-layout eco-gds``                release 1.2: the ECO and its repair on kvc's routed database, with its changed cells and rerouted nets, and the GDS of kvc_eco
+``make signoff-eco``                       release 1.2: sign-off of kvc_eco, the own checks on it, and ``eco-paths``, the worst paths through the patch
+``make eco-bench``                         release 1.2: the patched bench with sign-off's bench, coverage and mutant checks
+``make eco-mutants``                       release 1.2: the 16 mutants of the readback logic, each of which the patched bench must catch
+``make eco-scope-bad``                     release 1.2: the ECO stage with a short list of registers, which must fail
+``make eco-handoff``                       release 1.2: views and package of kvc_eco in build/kvc_eco/handoff/kvc/ (``eco-handoff-bad`` and ``eco-update-views`` as for kvc)
+``make eco-readme-picture``                release 1.2: the marked picture of kvc_eco in doc/
+``make fast-synth``                        release 1.3: synthesis of kvc_fast at SS for the 800 ps clock
+``make fast-place``                        release 1.3: floorplan and placement of kvc_fast in kvc's outline and pin places
+``make fast-route fast-gds fast-views``    release 1.3: the layout of kvc_fast to GDS, and its LEF and timing views
+``make fast-early``                        release 1.3: early sign-off (``fast-check-floorplan``: the floorplan and scan check) on kvc_fast's placement (any target runs for kvc_fast as ``make fast-TARGET``)
+``make fast-signoff``                      release 1.3: the whole sign-off of kvc_fast and the project's own checks on it
+``make fast-handoff``                      release 1.3: the package of kvc_fast in build/kvc_fast/handoff/kvc/, with its constraints as kvc_fast_func.sdc and kvc_fast_shift.sdc (``fast-handoff-bad`` as for kvc)
+``make compare-pins``                      release 1.3: kvc_fast's LEF against kvc's, pin by pin (``compare-pins-bad`` must fail)
+``make stage-slacks``                      each pipeline stage's worst setup slack at SS on the routed database (``STAGES_SDC`` names other constraints)
+``make model``                             the Murphi models of the paging protocol (outside CI; needs the rumur package)
+``scripts/run_lanes8.sh``                  the bench at the other legal lane count, 8
+=========================================  ==========================================================================
