@@ -10,7 +10,7 @@ command                                    what it does
 ``make synth``                             synthesis at SS, with the cell count by unit and the SLVT share
 ``make route gds views``                   the layout from floorplan to GDS, and the LEF and the SS, TT and FF timing views
 ``make update-views``                      the committed copies of the LEF and timing views under views/, after a change that moves them
-``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco and kvc_fast, the project's own checks on each, and ``compare-pins``
+``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco, kvc_fast and kvc_compact, the project's own checks on each, ``compare-pins`` and ``pin-order``
 ``make hold-census``                       hold-repair cells of each layout stage, by the stage that inserted them and the kind of end they protect
 ``make hold-anatomy``                      hold before repair on the saved clock tree, each end's slack taken apart
 ``make handoff``                           the integration package in build/handoff/kvc/ with its manifest, its arrival check and the package timing check (needs strace)
@@ -31,6 +31,17 @@ command                                    what it does
 ``make fast-signoff``                      release 1.3: the whole sign-off of kvc_fast and the project's own checks on it
 ``make fast-handoff``                      release 1.3: the package of kvc_fast in build/kvc_fast/handoff/kvc/, with its constraints as kvc_fast_func.sdc and kvc_fast_shift.sdc (``fast-handoff-bad`` as for kvc)
 ``make compare-pins``                      release 1.3: kvc_fast's LEF against kvc's, pin by pin (``compare-pins-bad`` must fail)
+``make compact-synth``                      release 1.4: synthesis of kvc_compact, from the readback ECO's patched copy of the sources
+``make compact-place``                      release 1.4: floorplan and placement of kvc_compact in its die of 109.512 by 164.268 um
+``make compact-global-route``               release 1.4: through global routing and its repair, where a layout is judged before detailed routing
+``make compact-route-power``                release 1.4: power and energy per token-head at global route, TT, with the workload's activity (``route-power`` for kvc)
+``make compact-route compact-gds``          release 1.4: the layout of kvc_compact to GDS (``compact-views``, ``compact-update-views``)
+``make compact-early``                      release 1.4: early sign-off on kvc_compact's placement
+``make compact-check-floorplan``            release 1.4: the floorplan and scan check with the compact's die and utilization (``compact-check-floorplan-damaged`` must fail)
+``make compact-signoff``                    release 1.4: the whole sign-off of kvc_compact and the project's own checks on it
+``make compact-handoff``                    release 1.4: the package of kvc_compact in build/kvc_compact/handoff/kvc/ (``compact-handoff-bad`` must fail)
+``make pin-order``                          release 1.4: kvc_compact's LEF against kvc's by edge, order and layer, no pin beside a macro (``pin-order-bad`` must fail)
+``make compact-hold-census``                release 1.4: the hold-repair cells of kvc_compact by stage and kind of end
 ``make stage-slacks``                      each pipeline stage's worst setup slack at SS on the routed database (``STAGES_SDC`` names other constraints)
 ``make model``                             the Murphi models of the paging protocol (outside CI; needs the rumur package)
 ``scripts/run_lanes8.sh``                  the bench at the other legal lane count, 8

@@ -10,7 +10,7 @@ Release 1.4
    :alt: kvc_compact, the routed compact derivative, codebook macros along the north edge
    :width: 200
 
-Release 1.4 adds ``kvc_compact``, release 1.2's function at the base grade's 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²), for a slot of at most 18,000 um², 29% less than kvc's 25,236.4 um². kvc, kvc_eco and kvc_fast stay as released and signed off, and their layouts keep their GDS.
+Release 1.4 is commit 23c92d4. It adds ``kvc_compact``, release 1.2's function at the base grade's 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²), for a slot of at most 18,000 um², 29% less than kvc's 25,236.4 um². kvc, kvc_eco and kvc_fast stay as released and signed off, and their layouts keep their GDS.
 
 - The RTL and bench are kvc's with the readback ECO's patches applied to a copy, as for kvc_eco, so rtl/ and tb/ are unchanged. kvc_compact has its own constraints (kvc's budgets), layout settings, sign-off configuration with the locked limits, views under views/kvc_compact/ and package. ``make compact-TARGET`` runs any target in its build folder.
 - The die width is fixed at the widest that keeps the 1.5 aspect under 18,000 um², so the starting utilization follows from the netlist, 65.2%, with the measured lane-to-tree slack as its reason. The macros keep kvc's arrangement, with lane channels of 19.156 um, and the west and east pin spans end under the codebook row's halo (doc/plan.rst, Compact derivative). A separate review of that floorplan gave findings C1 to C8 (doc/design_review.rst).
@@ -33,7 +33,9 @@ hold-repair cells                           584                             126
 lane-to-tree slack, longest net             +686.9 ps, 42.5 um              +709.6 ps, 40.5 um
 ==========================================  ==============================  ==============================
 
-Weaknesses that this release adds, each in full in doc/weaknesses.rst: the energy is 0.3% under its limit, the compact has 584 hold-repair cells whose cause was not taken apart, its lanes spill out of the narrower channels and lengthen the read-data nets, its detailed routing started with one track of global-route overflow, and the drop could not be judged at placement.
+In run 30 (runs/release_1_4.rst), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 23c92d4 ran all four designs in 85 minutes. Each gave SIGNOFF PASS with ``"release": true`` and nothing open, the lock check passed, and the record check found every figure equal. kvc's, kvc_eco's and kvc_fast's GDS were still 10f914ea…, ad1929ba… and 1226b903…, and kvc_compact's was fbb4154f…, as in run 29. The four packages passed their checks, and every ``-bad`` target and ``pin-order-bad`` failed as it must.
+
+Weaknesses that this release adds, each in full in doc/weaknesses.rst: the energy is 0.3% under its limit, the compact has 584 hold-repair cells, 422 of them from the setup repair after the clock tree, which also repaired hold on placement estimates, its lanes spill out of the narrower channels and lengthen the read-data nets, its detailed routing started with one track of global-route overflow, the drop could not be judged at placement, and its LVT and SLVT cells were not swapped by slack.
 
 Release 1.3
 -----------

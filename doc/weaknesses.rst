@@ -41,8 +41,9 @@ Release 1.4
 These hold for kvc_compact alone (runs/compact_grade.rst).
 
 - Its energy is 11,065.5 pJ a token-head against a limit of 11,100 pJ, 0.3% under it, and rests on typical-only macro views. The margin came from smaller clock buffers, which took the tree from 3.16 to 2.74 mW at global route.
-- It has 584 hold-repair cells (SI 84, D 80, SRAM 101, other 319) against kvc's 126, inside the limit of 1,190. Their cause has not been taken apart as release 1.1 did for kvc (runs/hold_recovery.rst).
+- It has 584 hold-repair cells (SI 84, D 80, SRAM 101, other 319) against kvc's 126, inside the limit of 1,190. ``make compact-hold-census`` puts 422 of them in the clock-tree stage, where the setup repair (18 ends, worst -25.7 ps on placement estimates) also repaired hold on those estimates, at 174 ends led by a codebook macro's ce_in at -36.5 ps; kvc's stage added 9. The flow defers hold repair to global routing because placement estimates misjudge macro hold (runs/hold_recovery.rst), and the compact's setup repair there undoes that. It was not changed in this release.
 - The lanes do not fit the 19.156 um channels at the placement density, and the placer moves whole lanes below the macros and stacks the rest up the channels. The read-data nets average 12.8 um against kvc's 7.7 um, which costs switching power. A placement region that keeps the lanes at the channels' foot was not tried.
 - Detailed routing started with one track of overflow on one gcell edge over u_page_table, where only M6 carries east-west wires, against the plan's rule of none. The router finished with no violation.
 - The placement report's drop estimate, scaled by kvc's ratio to sign-off, does not carry between layouts (kvc_fast's sign-off drop was 1.6 times its prediction), so the compact's grid was judged by sign-off's drop check on its routed layout (1.46%).
 - Its placement had 1.9% SLVT cells against kvc's 4.4% and missed setup by 13.4 ps before the clock tree; repair after the tree closed it.
+- LVT (36.7%) and SLVT (5.7%) cells stand where synthesis and repair put them. Power recovery by slack on the global routes resized no cell (run 26), and no other swap to RVT on paths with slack was tried.

@@ -306,3 +306,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0 beyond the stock markers
      - 4,973.5
      - compact_grade.rst
+   * - 30
+     - release 1.4, clean checkout of 23c92d4
+     - make signoff with the release bars: SIGNOFF PASS for kvc, kvc_eco, kvc_fast and kvc_compact, nothing open, pins equal and in order; the four packages and their -bad targets
+     - +104.1 (kvc_compact, sign-off)
+     - 0
+     - +4.3 (kvc_compact, sign-off)
+     - 1 track on 1 gcell edge before detailed routing (kvc_compact, as run 27)
+     - 0 beyond the stock markers
+     - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast), 4,973.5 (kvc_compact)
+     - release_1_4.rst

@@ -30,7 +30,7 @@ clock tree                         3.02 mW       3.16 mW
 clock buffers, leaf buffers        419, 365      451, 387
 =================================  ============  ==============
 
-The timer puts less in the macros than sign-off does (32.0 mW in kvc), so the estimate compares layouts and is not the energy figure. kvc_eco's sign-off gave 46.06 mW, 11,096 pJ a token-head, and the limit is 11,100 pJ, so a compact as power-hungry as kvc would not pass. The compact's tree was larger than kvc's for the same 7,693 sinks, and instance by instance its extra power was in the clock buffers (+0.05 mW), the hold cells (+0.02 mW) and the codebooks' read-data nets (+0.05 mW), which are longer because the narrower channels push the lanes up (doc/design_review.rst, C1 and C4).
+The power session holds the SAIF's time unit to the timer's by the clock's activity, and it stopped with an error as it must on a copy of the compact's SAIF whose duration was multiplied by ten. The timer puts less in the macros than sign-off does (32.0 mW in kvc), so the estimate compares layouts and is not the energy figure. kvc_eco's sign-off gave 46.06 mW, 11,096 pJ a token-head, and the limit is 11,100 pJ, so a compact as power-hungry as kvc would not pass. The compact's tree was larger than kvc's for the same 7,693 sinks, and instance by instance its extra power was in the clock buffers (+0.05 mW), the hold cells (+0.02 mW) and the codebooks' read-data nets (+0.05 mW), which are longer because the narrower channels push the lanes up (doc/design_review.rst, C1 and C4).
 
 Run 26, two settings that did nothing
 -------------------------------------
@@ -118,3 +118,4 @@ What failed or went unchecked
 - The drop could not be judged at placement, since the placement estimate's calibration does not carry between layouts. It was judged on the first routed layout.
 - The lanes spill out of the narrow channels as whole lanes and stack up the channels, which lengthens the read-data nets. A placement region to keep them at the channels' foot was not tried.
 - Power, energy and the drop rest on typical-only macro views, and the energy is 0.3% under its limit.
+- The layout has 584 hold-repair cells against kvc's 126. ``make compact-hold-census`` after run 29 put 422 of them in the clock-tree stage, where the setup repair (18 ends, worst -25.7 ps) also repaired hold on placement estimates at 174 ends, led by u_codebook[0]'s ce_in at -36.5 ps. kvc's clock-tree stage added 9. The flow was not changed for it in this release.
