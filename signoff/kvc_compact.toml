@@ -12,6 +12,16 @@ synth = "build/kvc_compact/synth/kvc.v"
 def = "build/kvc_compact/$stage/kvc.def"
 gds = "build/kvc_compact/final/kvc.gds"
 
+# Margins that a metal-only fix on this layout can spend: a spare gate and its wire take about
+# 35 ps of setup (doc/plan.rst, Compact derivative, Spare cells)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
 # Macros, simulated with the project's models, which write words as given
 [[macro]]
 name = "fakeram_256x128"
