@@ -56,7 +56,9 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 }
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {$cts_repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 # Hold is repaired from global routing on: placement estimates here put too much delay on the
 # wires into the macros and too little on the scan paths, so repair here fixed ends that routing
 # does not need and missed others.

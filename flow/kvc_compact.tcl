@@ -25,3 +25,14 @@ set place_density 0.70
 # energy limit leaves no margin over kvc_eco's power (runs/compact_grade.rst). Smaller buffers
 # beside it let the tree builder size each leaf by its load.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Timing repair
+# Setup repair after the tree also pads every end that misses hold on placement estimates, whatever
+# its options, and those estimates put too much delay on the wires into the macros. In release 1.4
+# that added 422 hold cells at 174 ends. The compact repairs setup from global routing on, as it
+# does hold (runs/compact_hold.rst).
+set cts_repair_setup 0
+# A later metal-only fix spends about 35 ps of setup, so sign-off must keep +50 ps. Extraction has
+# given back about 10 ps over global routes.
+set setup_margin 50
+

@@ -135,6 +135,7 @@ set macro_clock_advance 30
 # worst end; the ECO stage repairs what is left on extracted wires.
 set setup_margin 10
 set hold_margin 5
+set cts_repair_setup 1
 
 # Global route
 set route_adjustment 0.25
