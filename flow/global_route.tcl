@@ -10,6 +10,9 @@ read_stage_design cts {ss ff}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 # The hook adds the router's own options of hold repair (hold_options)
 set hold_options {}
 run_hook global_route

@@ -36,3 +36,9 @@ set cts_repair_setup 0
 # given back about 10 ps over global routes.
 set setup_margin 50
 
+# Global route
+# Over the table macros M6 is the only layer that runs east to west, and nets of the output packer
+# and of the tables' own logic cross u_page_table on both sides of its pin rows. Those gcells have
+# no pins to reach, so M6 keeps a smaller share back for detailed routing.
+set route_layer_adjustments {M6 0.10}
+

@@ -139,6 +139,8 @@ set cts_repair_setup 1
 
 # Global route
 set route_adjustment 0.25
+# Layers whose capacity is cut by another share than route_adjustment
+set route_layer_adjustments {}
 
 # Detailed route
 # M8 and M9 carry the supply straps alone.

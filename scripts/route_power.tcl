@@ -31,6 +31,9 @@ read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_propagated_clock [all_clocks]
 global_route
 estimate_parasitics -global_routing
