@@ -25,3 +25,20 @@ set place_density 0.70
 # energy limit leaves no margin over kvc_eco's power (runs/compact_grade.rst). Smaller buffers
 # beside it let the tree builder size each leaf by its load.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Timing repair
+# Setup repair after the tree also pads every end that misses hold on placement estimates, whatever
+# its options, and those estimates put too much delay on the wires into the macros. In release 1.4
+# that added 422 hold cells at 174 ends. The compact repairs setup from global routing on, as it
+# does hold (runs/compact_hold.rst).
+set cts_repair_setup 0
+# A later metal-only fix spends about 35 ps of setup, so sign-off must keep +50 ps. Extraction has
+# given back about 10 ps over global routes.
+set setup_margin 50
+
+# Global route
+# Over the table macros M6 is the only layer that runs east to west, and nets of the output packer
+# and of the tables' own logic cross u_page_table on both sides of its pin rows. Those gcells have
+# no pins to reach, so M6 keeps a smaller share back for detailed routing.
+set route_layer_adjustments {M6 0.10}
+
