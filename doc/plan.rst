@@ -534,6 +534,101 @@ Targets that the floorplan check holds for kvc_compact
 
 The check of the section above runs with the compact's own targets (``make compact-check-floorplan``): utilization 65.2% within 0.5 points, the die of 109.512 by 164.268 um, and every other row of that table as it stands. One rule was added for every design: no west or east pin stands beside a macro or its halo, where a macro stands beside an edge when less than 14 um of tapped row lies between its halo and that core edge. kvc's, kvc_eco's and kvc_fast's pins keep it too, since their spans end 9 um below the codebook row's halo.
 
+Spare cells
+~~~~~~~~~~~
+
+kvc_compact carries groups of spare gates and scan flops, so that a later fix of its function can be made in the metal layers alone. Release 1.2's readback ECO shows the size of change that spares cannot take. It added 69 NOR3x1, 65 INVx1, 65 AND2x2, 20 OA332x1 and 5 OR2x2 to kvc's output packer and no flip-flop, and its repair added a BUFx10, two BUFx5 and a BUFx4f for two nets of 74 and 71 loads (Register readback as a functional ECO on the routed layout, section 3). A change like that is a placement ECO again. A fix after the base layers is expected to be a few gates and a register or two, so each group holds the cells below. Each gate's inputs are tied low and its output is left open until a fix uses it.
+
+=========  =====================  ==========  ================  ==================
+kind       cell                   area (um²)  leakage, TT (nW)  delay, SS
+=========  =====================  ==========  ================  ==================
+inv, inv2  INVx1_ASAP7_75t_R      0.044       0.05              18.6 ps
+nand2      NAND2x1_ASAP7_75t_R    0.087       0.09              21.6 ps
+nand3      NAND3x1_ASAP7_75t_R    0.160       0.12              25.2 ps
+nor2       NOR2x1_ASAP7_75t_R     0.087       0.08              22.1 ps
+nor3       NOR3x1_ASAP7_75t_R     0.160       0.09              25.8 ps
+and2       AND2x2_ASAP7_75t_R     0.087       0.15              33.6 ps
+or2        OR2x2_ASAP7_75t_R      0.087       0.15              35.7 ps
+xor2       XOR2x1_ASAP7_75t_R     0.175       0.23              38.3 ps
+xnor2      XNOR2x1_ASAP7_75t_R    0.175       0.23              34.9 ps
+ao21       AO21x1_ASAP7_75t_R     0.087       0.12              36.0 ps
+oa21       OA21x2_ASAP7_75t_R     0.102       0.18              37.5 ps
+buf        BUFx4f_ASAP7_75t_R     0.117       0.27              30.1 ps
+tie        TIELOx1_ASAP7_75t_R    0.044       0.00
+flop       SDFHx1_ASAP7_75t_L     0.365       2.61              62.7 ps, CLK to QN
+=========  =====================  ==========  ================  ==================
+
+The figures come from the libraries that the flow reads. Leakage is the state-independent value, and the delay is the mean of rise and fall from the slowest input, for a 20 ps input slew and 1.44 fF of load. A group without its flop takes 1.458 um² and leaks 1.8 nW.
+
+The gates are RVT and have the smallest drive that repair may use, x1, or x2 where the kit has no x1. Their leakage is negligible beside the block's 0.81 mW. The timer warns about XOR2x1 and XNOR2x1. The RVT FF library gives each of their inputs an unconditional non-unate arc beside the two conditional arcs of the SS library, and the timer passes that arc by. The warning comes for every RVT size as soon as a cell is linked, XOR2xp5 included, and the FF corner still times A to Y through the FF library's own conditional arcs (13.4 to 23.3 ps for XOR2x1 at 20 ps and 2.88 fF). So it does not matter for a spare, whose output is open, or for a fix that uses one, and we take x1, the size the netlist itself uses. BUFx4f and BUFx5 have the same area. BUFx4f is faster up to about 30 fF and BUFx5 beyond it, and a net as wide as the readback ECO's would take the buffers of two groups in any case.
+
+The flop is LVT, as the design's own registers are. An RVT SDFHx1 takes 115 ps for clock to output and setup against 82 ps for LVT (Timing budgets), and a register that a fix adds must meet its stage's budget like any other. The LVT flop leaks 2.6 nW against 0.27 nW, about 55 nW for all the spare flops together.
+
+Number and spacing
+^^^^^^^^^^^^^^^^^^
+
+A spare in a path adds its own delay and the wire to it and back. Behind a BUFx2 at SS the delay grows by 3.0 to 3.5 ps per fF between 1.4 and 23 fF, and the flow's signal wire has 0.173 fF/um, so a wire costs about 0.5 ps/um. The distance from a cell to its group therefore sets what a fix spends. It is measured from the cell's centre to the centre of the nearest group's cells, in Manhattan distance.
+
+=================================================  ========  ====================  ===========================
+cells                                              distance  wire there and back   INVx1 or NAND2x1 in a path
+=================================================  ========  ====================  ===========================
+every standard cell and every signal pin           20 um     40 um, 20 ps          about 40 ps
+cells of u_output_packer, u_page_manager,          14 um     28 um, 14 ps          about 34 ps
+u_input_parser and u_sequencer
+=================================================  ========  ====================  ===========================
+
+The first row is the distance rule, which the check of the spares holds on every stage's layout. An XOR2x1 or a complex gate adds up to 20 ps more. Fixes are likeliest in the four control units, which decode, count, page and pack, so the groups stand closer there than among the lanes and the argmin tree. A fix that needs more of one kind than a group holds takes it from the next group, which is also near there. The port pins and the macros' pins count as cells, because the clock-tree stage puts a buffer beside every port pin and beside each macro's clock pin.
+
+The groups are placed by farthest-point clustering on the global placement. Each group's reach is 19 um, or 14 um for the cells of the control units. A new group goes to the cell that is farthest from every group in units of its reach. Every group then moves to the point that minimizes the largest such distance to the cells nearest it, and from there to the nearest site on a row, outside the macros and their halos. Groups are added until every cell is within reach of one. The reach stays a micron inside the rule, which leaves room for legalization. The groups are numbered from south to north, and from west to east at the same height.
+
+On the compact's placement this gives 41 groups. By the cells that each serves, 15 stand among the output packer, 5 among the value quantizer, 2 by the key register, 15 among the lanes and the tree, and 4 by the pins at the edges and the tops of the lane channels. The farthest standard cell stands 18.2 um from its group after global routing, and the farthest cell of a control unit 13.6 um.
+
+===================  =====  ==========
+cell                 count  area (um²)
+===================  =====  ==========
+INVx1_ASAP7_75t_R    82     3.59
+NAND2x1_ASAP7_75t_R  41     3.59
+NAND3x1_ASAP7_75t_R  41     6.58
+NOR2x1_ASAP7_75t_R   41     3.59
+NOR3x1_ASAP7_75t_R   41     6.58
+AND2x2_ASAP7_75t_R   41     3.59
+OR2x2_ASAP7_75t_R    41     3.59
+XOR2x1_ASAP7_75t_R   41     7.17
+XNOR2x1_ASAP7_75t_R  41     7.17
+AO21x1_ASAP7_75t_R   41     3.59
+OA21x2_ASAP7_75t_R   41     4.18
+BUFx4f_ASAP7_75t_R   41     4.78
+TIELOx1_ASAP7_75t_R  41     1.79
+SDFHx1_ASAP7_75t_L   21     7.65
+total                595    67.43
+===================  =====  ==========
+
+The 595 cells are 2.1% of the 28,130 cells of the routed compact of run 29, and they leak 0.13 µW at TT. Their area is 0.40% of the core, so they would raise the starting utilization from 65.23% to 65.63%. The floorplan check measures it before they are placed.
+
+Gates and flops
+^^^^^^^^^^^^^^^
+
+Each group's TIELOx1 drives every input of the group's gates and the D pin of its flop, on a net of its own. The gates, the tie cell and the tie net are dont_touch, so repair neither removes nor resizes them. The net's dont_touch also keeps the router's tie rule from buffering it, which would otherwise put buffers behind a tie cell of 27 or 28 loads (627 buffers at global route in a trial without it).
+
+A spare flop cannot be tied like a gate. The chain stitch takes every flop whose master is a scan twin, and the clock-tree stage restitches every flop whose SI has a net. With SE tied, the flop would load its tied D during shift and the chain would shift a constant. With its clock open or tied, the flop would stop the tree stage or never shift. So a spare flop is placed before the stitch with CLK on the ``clk`` net that the ungated registers share before the tree, SE and SI on ``scan_en`` as every scan flop's are until the stitch, and D alone on the tie net. The stitch then puts SI and QN on a chain and SE on the enable tree, so that full scan in 16 chains holds for every flop, spares included. With 21 spare flops the chains hold 481 or 482 flops. A dont_touch register stops the tree builder, so the flops are not dont_touch, and the check compares the spares of every stage with those placed, by name and master.
+
+A clocked flop costs power even with its D tied. At TT and 941 ps an SDFHx1 draws 1.25 µW inside, its clock pin 0.25 µW, and its share of the clock tree about 0.34 µW (2.62 mW over 7,693 sinks in run 29). That is about 1.8 µW, or 0.44 pJ a token-head. Release 1.4's energy margin is 34.5 pJ (11,065.5 against 11,100 pJ), so a flop goes in every other group, groups 0, 2, 4 and so on. The 21 flops take about 9.3 pJ of the margin, and the leakage of all the spares 0.03 pJ.
+
+Flow and names
+^^^^^^^^^^^^^^
+
+The spares are placed at the end of global placement (flow/spare_cells.tcl, which flow/global_place.tcl runs when ``place_spare_cells`` is set), and detailed placement legalizes them with the rest. flow/settings.tcl leaves the step off, so kvc, kvc_eco and kvc_fast are placed as before. flow/kvc_compact.tcl turns it on and gives the kinds and their masters, the tie and flop masters, the flop spacing, the reaches, the control units and the distance rule. The step writes its groups to build/kvc_compact/global_place/spares.txt, with each group's place, the unit it mostly serves and its cells, and it fails if a cell stands beyond the rule.
+
+=========================  =================================================================
+name                       instance or net
+=========================  =================================================================
+``spare_g<kk>_<kind>``     gate of group kk (two digits, from 00), kind one of inv, inv2,
+                           nand2, nand3, nor2, nor3, and2, or2, xor2, xnor2, ao21, oa21, buf
+``spare_g<kk>_tie``        the group's TIELOx1
+``spare_g<kk>_flop``       the group's SDFHx1, in groups of even kk
+``spare_g<kk>_tie_lo``     the tie net
+=========================  =================================================================
+
 RTL freeze
 ----------
 
