@@ -33,6 +33,7 @@ if {$place_repair_setup} {
 if {$scan_enable_kept_in_placement} {
     unset_dont_touch [get_nets $scan_enable_port]
 }
+if {$place_spare_cells} { source [file join [file dirname [info script]] spare_cells.tcl] }
 
 global_connect
 check_supply_pins

@@ -105,6 +105,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set place_repair_setup 0
 # Input ports are buffered with the kit's slowest delay cell, which the pattern above otherwise bars
 set input_buffer HB4xp67_ASAP7_75t_R
+# kvc has no spare cells
+set place_spare_cells 0
 
 # Reports
 # Static drop estimate at SS, with the macro power of the specification in W
