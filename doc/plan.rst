@@ -501,7 +501,7 @@ The data flow is kvc's, and so is the arrangement. Each cycle the four codebook 
 
 At the compact's core the channels share (105.192 − 4 × 16.72) / 2 = 19.156 um each, against 29.254 um in kvc, and 19.156 um is more than the 18 um that a channel needs (14 um of tapped row and two 2 um halos). Between the halos a channel holds row pieces of 15.12 um (whole sites) by 84 um, about 1,270 um². The 16 lanes take 1,863.2 um² after scan insertion, 931.6 um² for the eight lanes of a channel, which would fill 73% of the channel if every lane cell stood in it, more than the placement density of 0.70 allows. So part of the lanes must stand in the band below. The codebook row stands at y = 78.000 um, a whole number of M4 pitches, and leaves a south band of 73.8 um between the core's south edge and the row's halo, against 104.1 um in kvc.
 
-The placement does not split the lanes by stage. On run 27's placement 36% of the lane area stands below the macros' foot (33% in kvc), made of whole lanes (lanes 0, 1, 4 and 8 almost entirely), and the lanes that stay in a channel stack higher, so that 30% of the lane area lies above the 37 um of the pin edge that the read data leaves, against 15% in kvc. The read-data nets are therefore longer than kvc's (routed, 12.8 um on average and 32.8 um at most, against 7.7 and 20.3 um), which costs switching power on 512 nets that toggle every cycle but leaves the read stage over 700 ps of slack. A region that keeps the lanes at the channels' foot was not tried, and this is listed among the weaknesses.
+The placement does not split the lanes by stage. On run 27's placement 36% of the lane area stands below the macros' foot (33% in kvc), made of whole lanes (lanes 0, 1, 4 and 8 almost entirely), and the lanes that stay in a channel stack higher, so that 30% of the lane area lies above the 37 um of the pin edge that the read data leaves, against 15% in kvc. The read-data nets are therefore longer than kvc's (routed, 12.8 um on average and 32.8 um at most, against 7.7 and 20.3 um), which costs switching power on 512 nets that toggle every cycle but leaves the read stage over 700 ps of slack. Release 1.4 was placed so, and this is listed among its weaknesses. Lane regions now hold each lane beside the slice of the read port that feeds it (Lane regions, below).
 
 Each rule of the Macros section stands: every macro has a 2 um halo, u_codebook[0] and u_codebook[3] are flush with the west and east core edges, u_codebook[1] and u_codebook[2] stand back to back, u_free_ring leaves a row piece of 14.094 um beyond its halo to the east edge, and the table channel leaves 14.04 um, and every macro's pins face the logic they feed.
 
@@ -533,6 +533,44 @@ Targets that the floorplan check holds for kvc_compact
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The check of the section above runs with the compact's own targets (``make compact-check-floorplan``): utilization 65.2% within 0.5 points, the die of 109.512 by 164.268 um, and every other row of that table as it stands. One rule was added for every design: no west or east pin stands beside a macro or its halo, where a macro stands beside an edge when less than 14 um of tapped row lies between its halo and that core edge. kvc's, kvc_eco's and kvc_fast's pins keep it too, since their spans end 9 um below the codebook row's halo.
+
+Lane regions
+~~~~~~~~~~~~
+
+Global placement holds every lane, and the argmin tree, in boxes of its own (``lane_regions`` and ``argmin_tree_region`` in flow/kvc_compact.tcl, made into regions by flow/lane_regions.tcl). The target is a routed read-data net of at most 10 um on average and 25 um at the longest.
+
+Lane 4m + k reads bits 32k to 32k + 31 of u_codebook[m], and that slice of the pin edge lies 9.216k to 9.216k + 9.0 um above the macro's lower edge at y = 78.0 um. From the bottom the slices run 78.0 to 87.0, 87.3 to 96.2, 96.5 to 105.4 and 105.7 to 114.6 um. u_codebook[0] and u_codebook[2] have their pins on the west side of their channel and u_codebook[1] and u_codebook[3] on the east side, so each macro's lanes take the half of the channel on its own side, 7.56 um wide.
+
+Every lane has 105.81 um² of cells in the netlist and 116.45 um² after the scan swap, which needs 166 um² at the placement density of 0.70. The half channel beside the 37 um of read-data pins holds 7.56 × 38.9 × 0.70 = 206 um² of cells, or 1.8 lanes. A lane below the macros stands at least 11 um below the lowest pin of slice 1 and 21 um below that of slice 2. Our first regions put slices 0 and 1 below the macros and slices 2 and 3 in the foot, and on global routes the slice 1 lanes measured 19 to 21 um on average and up to 28 um. So only the slice 0 lanes stand below the macros, under their macro's corner, 2 to 11 um from their pins. The boxes of slices 1, 2 and 3 are stacked in the half channel, each reaching into its own slice. Slice 1 straddles the foot of the channel and ends 1.3 um inside its slice, slice 2 encloses its slice, and slice 3 starts 2.1 um below the top of its slice. More than half of the lane area could stand below the macros only with the slice 1 lanes there too.
+
+A stacked box is 89 rows (24.03 um) high and 181.7 um², and a corner box is 9.72 by 19.44 um, 189.0 um², so the lanes fill them to 0.64 and 0.62. The rest leaves room for the buffers that timing-driven placement adds, about 3% of the area. The argmin tree's box lies between the feet of the two channels and below the corner boxes of u_codebook[1] and u_codebook[2], filled to 0.35. Without it the placer put the tree above the stacks, at the top of the channels.
+
+=====  ====================  ================  =================  ===================================================
+lane   reads                 x (um)            y (um)             where and why
+=====  ====================  ================  =================  ===================================================
+0      u_codebook[0] 31:0    11.178-20.898     56.430-75.870      under its macro's corner, 2 to 11 um below its slice
+1      u_codebook[0] 63:32   20.898-28.458     64.530-88.560      across the channel's foot, its top in the slice
+2      u_codebook[0] 95:64   20.898-28.458     88.560-112.590     around its slice
+3      u_codebook[0] 127:96  20.898-28.458     112.590-136.620    upwards from the top of its slice
+4      u_codebook[1] 31:0    36.018-45.738     56.430-75.870      as lane 0, under u_codebook[1]
+5      u_codebook[1] 63:32   28.458-36.018     64.530-88.560      as lane 1, in the east half of the channel
+6      u_codebook[1] 95:64   28.458-36.018     88.560-112.590     as lane 2
+7      u_codebook[1] 127:96  28.458-36.018     112.590-136.620    as lane 3
+8      u_codebook[2] 31:0    63.774-73.494     56.430-75.870      as lane 0, under u_codebook[2]
+9      u_codebook[2] 63:32   73.494-81.054     64.530-88.560      as lane 1, in the west half of the east channel
+10     u_codebook[2] 95:64   73.494-81.054     88.560-112.590     as lane 2
+11     u_codebook[2] 127:96  73.494-81.054     112.590-136.620    as lane 3
+12     u_codebook[3] 31:0    88.614-98.334     56.430-75.870      as lane 0, under u_codebook[3]
+13     u_codebook[3] 63:32   81.054-88.614     64.530-88.560      as lane 1, in the east half of the east channel
+14     u_codebook[3] 95:64   81.054-88.614     88.560-112.590     as lane 2
+15     u_codebook[3] 127:96  81.054-88.614     112.590-136.620    as lane 3
+tree   all 16 distances      45.738-63.774     56.430-75.870      between the channels' feet, where the lanes' outputs
+                             36.018-73.494     45.630-56.430      meet
+=====  ====================  ================  =================  ===================================================
+
+The regions are inclusive, but the router's detailed placer keeps every cell out of a region that its group does not own, whatever the region's type. With the regions in place the clock tree builder put none of its buffers among the lanes, and the tree's skew rose from 18.5 to 100.7 ps. The regions therefore end with global placement, and the detailed placement stage removes them before it legalizes, so that scan, clock and repair buffers can stand among the lanes.
+
+On the global routes of this placement the read-data connections measure 10.9 um on average and 22.8 um at the longest, where release 1.4's layout measures 14.4 and 35.3 um in the same way (12.8 and 32.8 um routed). Of the lane area 36.9% stands below the codebook row, 40.4% beside the read-data pins and 22.7% above them (run record kvc_compact lane regions).
 
 RTL freeze
 ----------

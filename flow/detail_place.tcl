@@ -13,6 +13,15 @@ read_sdc $::env(FLOW_SDC)
 source $rc_script
 run_hook detail_place
 
+# Lane regions end with global placement (flow/lane_regions.tcl)
+foreach group [[ord::get_db_block] getGroups] {
+    if {[string match lanes_* [$group getName]]} {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -21,6 +21,7 @@ run_hook global_place
 if {$scan_enable_kept_in_placement} {
     set_dont_touch [get_nets $scan_enable_port]
 }
+if {[llength $lane_regions] > 0} { source [file join [file dirname [info script]] lane_regions.tcl] }
 global_placement -timing_driven -density $place_density
 
 # A grade with less room in its clock repairs setup on placement estimates before the tree, ahead

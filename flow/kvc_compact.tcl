@@ -19,6 +19,29 @@ set scan_enable_kept_in_placement 1
 # leaves the placer room to keep the lanes next to their codebook pins and the tree between them.
 set place_density 0.70
 
+# Lane regions
+# Boxes in um on the site and row grid, derived in doc/plan.rst (Lane regions). Each lane stands beside
+# the slice of its macro's read port that feeds it, and the argmin tree between the channels' feet.
+set lane_regions {
+    0  {{11.178 56.430 20.898 75.870}}
+    1  {{20.898 64.530 28.458 88.560}}
+    2  {{20.898 88.560 28.458 112.590}}
+    3  {{20.898 112.590 28.458 136.620}}
+    4  {{36.018 56.430 45.738 75.870}}
+    5  {{28.458 64.530 36.018 88.560}}
+    6  {{28.458 88.560 36.018 112.590}}
+    7  {{28.458 112.590 36.018 136.620}}
+    8  {{63.774 56.430 73.494 75.870}}
+    9  {{73.494 64.530 81.054 88.560}}
+    10 {{73.494 88.560 81.054 112.590}}
+    11 {{73.494 112.590 81.054 136.620}}
+    12 {{88.614 56.430 98.334 75.870}}
+    13 {{81.054 64.530 88.614 88.560}}
+    14 {{81.054 88.560 88.614 112.590}}
+    15 {{81.054 112.590 88.614 136.620}}
+}
+set argmin_tree_region {{45.738 56.430 63.774 75.870} {36.018 45.630 73.494 56.430}}
+
 # Clock tree
 # kvc builds its tree of BUFx12f alone. With the sustained workload at global route the compact's
 # 449 clock buffers drew 2.82 mW, nearly all in leaf buffers that drive about 20 flops each, and the

@@ -105,6 +105,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set place_repair_setup 0
 # Input ports are buffered with the kit's slowest delay cell, which the pattern above otherwise bars
 set input_buffer HB4xp67_ASAP7_75t_R
+# Regions for global placement, as lane and boxes {x0 y0 x1 y1} in um, and the argmin tree's boxes
+# (flow/lane_regions.tcl). kvc places its lanes without them.
+set lane_regions {}
+set argmin_tree_region {}
 
 # Reports
 # Static drop estimate at SS, with the macro power of the specification in W
