@@ -35,6 +35,7 @@ command                                    what it does
 ``make compact-place``                      release 1.4: floorplan and placement of kvc_compact in its die of 109.512 by 164.268 um
 ``make compact-global-route``               release 1.4: through global routing and its repair, where a layout is judged before detailed routing
 ``make compact-route-power``                release 1.4: power and energy per token-head at global route, TT, with the workload's activity (``route-power`` for kvc)
+``make compact-lane-figures``               where kvc_compact's lanes stand, and its read-data and lane-to-tree nets on the global routes (``LANES_STAGE`` names another stage, ``LANES_ROUTES=none`` before routing)
 ``make compact-route compact-gds``          release 1.4: the layout of kvc_compact to GDS (``compact-views``, ``compact-update-views``)
 ``make compact-early``                      release 1.4: early sign-off on kvc_compact's placement
 ``make compact-check-floorplan``            release 1.4: the floorplan and scan check with the compact's die and utilization (``compact-check-floorplan-damaged`` must fail)

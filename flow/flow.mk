@@ -214,3 +214,15 @@ stage-slacks:
 	    $(PNR) scripts/stage_slacks.tcl > $(BUILD)/stages/$(STAGES_NAME).log 2>&1 \
 	    || { tail -20 $(BUILD)/stages/$(STAGES_NAME).log; exit 1; }
 	cat $(BUILD)/stages/$(STAGES_NAME).txt
+
+# Where the lanes stand, and the length of the codebook read-data and lane-to-tree nets on the
+# global routes (LANES_ROUTES=none for a stage before routing)
+LANES_STAGE ?= global_route
+LANES_ROUTES ?= global_route
+.PHONY: lane-figures
+lane-figures: $(BUILD)/$(LANES_STAGE)/$(TOP).odb scripts/lane_figures.tcl
+	@mkdir -p $(BUILD)/lanes
+	$(FLOW_ENV) LANES_STAGE=$(LANES_STAGE) LANES_ROUTES=$(LANES_ROUTES) LANES_REPORT=$(BUILD)/lanes/$(LANES_STAGE).txt \
+	    $(PNR) scripts/lane_figures.tcl > $(BUILD)/lanes/$(LANES_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/lanes/$(LANES_STAGE).log; exit 1; }
+	cat $(BUILD)/lanes/$(LANES_STAGE).txt
