@@ -108,6 +108,11 @@ set input_buffer HB4xp67_ASAP7_75t_R
 # kvc has no spare cells
 set place_spare_cells 0
 
+# Regions for global placement, as lane and boxes {x0 y0 x1 y1} in um, and the argmin tree's boxes
+# (flow/lane_regions.tcl). kvc places its lanes without them.
+set lane_regions {}
+set argmin_tree_region {}
+
 # Reports
 # Static drop estimate at SS, with the macro power of the specification in W
 set slow_supply 0.63
