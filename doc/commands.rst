@@ -38,6 +38,7 @@ command                                    what it does
 ``make compact-route compact-gds``          release 1.4: the layout of kvc_compact to GDS (``compact-views``, ``compact-update-views``)
 ``make compact-early``                      release 1.4: early sign-off on kvc_compact's placement
 ``make compact-check-floorplan``            release 1.4: the floorplan and scan check with the compact's die and utilization (``compact-check-floorplan-damaged`` must fail)
+``make compact-check-spares``               the spare-cell groups of kvc_compact on its placed database, their mix, ties, flops on the chains, spacing and places (``compact-check-spares-routed`` on the routed one, ``compact-check-spares-bad`` must fail)
 ``make compact-signoff``                    release 1.4: the whole sign-off of kvc_compact and the project's own checks on it
 ``make compact-handoff``                    release 1.4: the package of kvc_compact in build/kvc_compact/handoff/kvc/ (``compact-handoff-bad`` must fail)
 ``make pin-order``                          release 1.4: kvc_compact's LEF against kvc's by edge, order and layer, no pin beside a macro (``pin-order-bad`` must fail)
