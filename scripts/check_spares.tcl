@@ -58,8 +58,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc microns {dbu} {
-    format %.2f [expr {$dbu / double($::dbu)}]
+proc microns {value} {
+    format %.2f [expr {$value / double($::dbu)}]
 }
 
 proc center {inst} {
@@ -234,7 +234,12 @@ dict for {group cells} $groups {
 }
 
 # Scan chains from their input ports
-# A chain may pass through buffers, those of the input port and of hold repair among them.
+# A chain may pass through buffers, those of the input port and of repair among them. Repair also
+# buffers with pairs of inverters, so inverters count as buffers on a chain.
+proc is_repeater {inst} {
+    expr {[is_buffer $inst] || [is_inverter $inst]}
+}
+
 set twin_masters [dict values $scan_twins]
 proc chain_loads {net depth} {
     set ends {}
@@ -250,7 +255,7 @@ proc chain_loads {net depth} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq $::scan_data_pin && [[$inst getMaster] getName] in $::twin_masters} {
             lappend ends [list flop $inst]
-        } elseif {$depth > 0 && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        } elseif {$depth > 0 && [is_repeater $inst] && [output_net $inst] ne "NULL"} {
             lappend ends {*}[chain_loads [output_net $inst] [expr {$depth - 1}]]
         } else {
             lappend ends [list other [$inst getName]/[[$iterm getMTerm] getName]]
@@ -302,7 +307,7 @@ proc trace_back {net port allowed depth} {
     return "[$net getName] is more than $depth cells from $port"
 }
 
-# What drives a scan input through buffers: a scan flop's output or a scan input port
+# What drives a scan input through buffers or inverters: a scan flop's output or a scan input port
 proc scan_source {net} {
     for {set level 0} {$level < 8} {incr level} {
         set port [has_port $net $::scan_in_port\\\[*]
@@ -318,7 +323,7 @@ proc scan_source {net} {
             return [$inst getName]
         }
         set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {![is_buffer $inst] || [[lindex $inputs 0] getNet] eq "NULL"} {
+        if {![is_repeater $inst] || [[lindex $inputs 0] getNet] eq "NULL"} {
             return ""
         }
         set net [[lindex $inputs 0] getNet]
