@@ -13,14 +13,13 @@ proc stop {text} {
 }
 
 # Settings
-foreach name {place_spare_cells spare_gates spare_tie_master spare_flop_master spare_flop_every
-              spare_distance_limit} {
+if {![info exists place_spare_cells] || !$place_spare_cells} {
+    stop "spare cells are off in the settings"
+}
+foreach name {spare_gates spare_tie_master spare_flop_master spare_flop_every spare_distance_limit} {
     if {![info exists $name]} {
         stop "no setting $name"
     }
-}
-if {!$place_spare_cells} {
-    stop "spare cells are off in the settings"
 }
 proc carries_flop {group} {
     expr {$group % $::spare_flop_every == 0}
