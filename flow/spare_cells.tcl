@@ -13,6 +13,35 @@ proc spare_unit_of {name} {
     return $unit
 }
 
+# Global placement may leave a cell over a macro or its halo, and legalization moves it out, so
+# each cell counts at the nearest edge of the halo.
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+            [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+    }
+}
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+proc spare_outside {keep_out core_box x y} {
+    lassign $core_box core_x_low core_y_low core_x_high core_y_high
+    foreach box $keep_out {
+        lassign $box x_low y_low x_high y_high
+        if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+            set moves {}
+            if {$x_low >= $core_x_low} { lappend moves [list [expr {$x - $x_low}] $x_low $y] }
+            if {$x_high <= $core_x_high} { lappend moves [list [expr {$x_high - $x}] $x_high $y] }
+            if {$y_low >= $core_y_low} { lappend moves [list [expr {$y - $y_low}] $x $y_low] }
+            if {$y_high <= $core_y_high} { lappend moves [list [expr {$y_high - $y}] $x $y_high] }
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    list $x $y
+}
+
 # Design cells
 set cells {}
 foreach inst [$block getInsts] {
@@ -29,8 +58,9 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-        $reach [spare_unit_of $name]]
+    lassign [spare_outside $keep_out $core_box [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+    lappend cells [list $x $y $reach [spare_unit_of $name]]
 }
 
 # Pins are served as cells are. The clock-tree stage buffers every port beside its pin and gives
@@ -179,7 +209,11 @@ proc spare_anchors {points rows} {
             error "spare cells: [llength $anchors] groups leave a cell at [format %.2f $worst_ratio] times its reach"
         }
         lassign $worst u_low u_high v_low v_high
-        lappend anchors [spare_snap $rows [list [expr {($u_low + $u_high) / 2}] [expr {($v_low + $v_high) / 2}]]]
+        set anchor [spare_snap $rows [list [expr {($u_low + $u_high) / 2}] [expr {($v_low + $v_high) / 2}]]]
+        if {[spare_ratio $worst $anchor] > 1.0} {
+            error "spare cells: no spot on a row is in reach of the cells at u [format %.2f $u_low], v [format %.2f $v_low]"
+        }
+        lappend anchors $anchor
 
         for {set pass 0} {$pass < 2} {incr pass} {
             set members [dict create]
