@@ -316,3 +316,73 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0 beyond the stock markers
      - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast), 4,973.5 (kvc_compact)
      - release_1_4.rst
+   * - 31
+     - release 1.4's kvc_compact, its tree before repair, setup repair again with one option changed at a time
+     - clock-tree stage
+     - +24.3 to +31.7 (placement estimates)
+     - 0
+     - -36.5 (422 hold cells in every case)
+     - n/a
+     - n/a
+     - not recorded
+     - compact_hold.rst
+   * - 32
+     - kvc_compact without setup repair after the tree
+     - global route
+     - +36.3
+     - 0
+     - +5.2
+     - 5 tracks, none after repair
+     - not routed
+     - not recorded
+     - compact_hold.rst
+   * - 33
+     - as run 32, setup margin 50 ps
+     - global route
+     - +59.7
+     - 0
+     - +5.2
+     - 5 tracks, 1 after repair
+     - not routed
+     - not recorded
+     - compact_hold.rst
+   * - 34
+     - as run 33, the output packer in a region east of u_page_table
+     - global route
+     - +65.2
+     - 0
+     - +5.2
+     - 138 tracks on 134 edges, 158 after repair
+     - not routed
+     - not recorded
+     - compact_hold.rst
+   * - 35
+     - as run 33, 10% of M6 held back at global routing
+     - global route
+     - +63.6
+     - 0
+     - +5.2
+     - none
+     - not routed
+     - not recorded
+     - compact_hold.rst
+   * - 36 to 40
+     - release 1.4's kvc_compact with five shapes of lane regions
+     - global route
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - not routed
+     - not recorded
+     - compact_lanes.rst
+   * - 41
+     - lane regions as run 39, removed before detailed placement
+     - global route
+     - +39.1
+     - 0
+     - +5.3
+     - 2 tracks on 2 edges
+     - not routed
+     - not recorded
+     - compact_lanes.rst

@@ -8,16 +8,16 @@ The fix holds each lane in a box beside its slice during global placement, and t
 How we got there
 ----------------
 
-We took six shapes through global routing, each in about a minute.
+Runs 36 to 41 took six shapes through global routing, each in about a minute.
 
-1. Slices 2 and 3 in the channel's foot, slices 0 and 1 below the macros, boxes filled to 0.68. The read data measured 13.2 um on average and 27.9 um at the longest. The slice 1 lanes measured 19 to 21 um and up to 28 um, because their pins start 11 um above the band. The tree went up to the empty channel tops above the lanes, the lane-to-tree nets grew from 5.8 to 30.4 um on average, and power rose by 0.33 mW.
-2. Each lane split into a box beside its slice and a box in the band below. The placer split the lanes at random, so that some centroid registers stood in the band (read data up to 65.5 um), and placement missed setup by 270.7 ps. We stopped it there.
-3. Slices 1 to 3 stacked in the half channel, each box reaching into its slice, and slice 0 under the macro's corner, filled to 0.64 and 0.62. The read data measured 11.4 and 26.8 um, but the tree again went to the channel tops, and power rose by 0.41 mW.
-4. As 3, with the argmin tree in a box of its own between the channels' feet. The read data measured 10.9 and 24.5 um, and power rose by 0.13 mW, still mostly in the clock tree.
-5. As 4, with the two lanes of a slice sharing one box across the channel. The placer put one lane of each pair low and the other high, and the read data grew to 11.7 and 27.9 um. We dropped it.
-6. As 4, with the regions removed before detailed placement. This is the layout in the table.
+- Run 36. Slices 2 and 3 in the channel's foot, slices 0 and 1 below the macros, boxes filled to 0.68. The read data measured 13.2 um on average and 27.9 um at the longest. The slice 1 lanes measured 19 to 21 um and up to 28 um, because their pins start 11 um above the band. The tree went up to the empty channel tops above the lanes, the lane-to-tree nets grew from 5.8 to 30.4 um on average, and power rose by 0.33 mW.
+- Run 37. Each lane split into a box beside its slice and a box in the band below. The placer split the lanes at random, so that some centroid registers stood in the band (read data up to 65.5 um), and placement missed setup by 270.7 ps. We stopped it there.
+- Run 38. Slices 1 to 3 stacked in the half channel, each box reaching into its slice, and slice 0 under the macro's corner, filled to 0.64 and 0.62. The read data measured 11.4 and 26.8 um, but the tree again went to the channel tops, and power rose by 0.41 mW.
+- Run 39. As run 38, with the argmin tree in a box of its own between the channels' feet. The read data measured 10.9 and 24.5 um, and power rose by 0.13 mW, still mostly in the clock tree.
+- Run 40. As run 39, with the two lanes of a slice sharing one box across the channel. The placer put one lane of each pair low and the other high, and the read data grew to 11.7 and 27.9 um. We dropped it.
+- Run 41. As run 39, with the regions removed before detailed placement. This is the layout in the table.
 
-In tries 1, 3 and 4 the clock tree came out with 85 to 122 ps of skew (41 ps in try 2), against 18.5 ps before. All 496 clock buffers of try 4 stood outside the lane boxes, and the detailed placer's displacement rose from 12.2 to 48.9 um. The router's detailed placer keeps every cell out of a region that its group does not own, whatever the region's type. On try 4's clock-tree database a clock buffer moved into lane 2's box was put back 38 um away, with the region inclusive, exclusive or suggested alike. So the regions now end with global placement (flow/detail_place.tcl removes them), and try 4's boxes without them gave a skew of 23.3 ps. Global placement prints each region as it is made:
+In runs 36, 38 and 39 the clock tree came out with 85 to 122 ps of skew (41 ps in run 37), against 18.5 ps before. All 496 clock buffers of run 39 stood outside the lane boxes, and the detailed placer's displacement rose from 12.2 to 48.9 um. The router's detailed placer keeps every cell out of a region that its group does not own, whatever the region's type. On run 39's clock-tree database a clock buffer moved into lane 2's box was put back 38 um away, with the region inclusive, exclusive or suggested alike. So the regions now end with global placement (flow/detail_place.tcl removes them), and run 39's boxes without them gave a skew of 23.3 ps. Global placement prints each region as it is made:
 
 ::
 
@@ -70,7 +70,7 @@ Setup up to global routing is better than before, but the repair on the routes n
 What failed or went unchecked
 -----------------------------
 
-- More than half of the lane area below the codebook row, as the first plan had it, was not reached (36.9%). With whole lanes at a density of 0.70 it would put the slice 1 lanes below the macros, and try 1 measured their read data at up to 28 um.
+- More than half of the lane area below the codebook row, as the first plan had it, was not reached (36.9%). With whole lanes at a density of 0.70 it would put the slice 1 lanes below the macros, and run 36 measured their read data at up to 28 um.
 - The layout was not routed, so the routed read-data lengths, the energy at sign-off and the drop were not measured. Release 1.4 had 34.5 pJ of margin to the energy limit at sign-off.
 - Setup at global route fell from +94.7 to +39.1 ps. The path and its skew were not looked into further.
 - Overflow after global routing is 2 tracks on 2 edges, where the plan asks for none and release 1.4 had 1.
