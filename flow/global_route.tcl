@@ -17,6 +17,8 @@ dict for {layer adjustment} $route_layer_adjustments {
 set hold_options {}
 run_hook global_route
 
+# The router writes its congestion reports only where a route overflows, so an old one would stay.
+file delete $stage_dir/congestion.rpt $stage_dir/congestion_repaired.rpt
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -11,7 +11,7 @@ COMPACT_VARIABLES = BUILD=$(COMPACT) SYNTH_DIR=$(COMPACT)/synth RTL_FILES='$(ECO
     SYNTH_SDC=constraints/kvc_compact_func.sdc FLOW_SDC=constraints/kvc_compact_func.sdc \
     FLOW_SHIFT_SDC=constraints/kvc_compact_shift.sdc FLOW_GRADE_SETTINGS=flow/kvc_compact.tcl \
     SIGNOFF_CONFIG=signoff/kvc_compact.toml COMMITTED_VIEWS=views/kvc_compact CHECK_TARGET_DIE="$(COMPACT_DIE)" \
-    CHECK_TARGET_UTILIZATION=0.652 RECORD_NAME=kvc_compact README_PICTURE=doc/kvc_compact_layout.png \
+    CHECK_TARGET_UTILIZATION=0.652 CHECK_MAX_HOLD_CELLS=250 RECORD_NAME=kvc_compact README_PICTURE=doc/kvc_compact_layout.png \
     ROUTE_POWER_BENCH='$(addprefix $(ECO_SRC)/,rtl/kvc_pkg.sv tb/kvc_model.sv tb/kvc_bench.sv tb/kvc_tb.sv)' \
     FLOORPLAN_DAMAGE=tests/cases/compact_floorplan_moved.sed \
     FLOORPLAN_DAMAGE_EXPECTED=tests/cases/compact_floorplan_moved.expected GRADE=kvc_compact

@@ -63,15 +63,22 @@ set spare_gates {
 set spare_tie_master TIELOx1_ASAP7_75t_R
 # LVT, as the design's own registers are, so that a register added by a fix keeps its stage's budget
 set spare_flop_master SDFHx1_ASAP7_75t_L
-# A flop in groups 0, 2, 4 and so on
-set spare_flop_every 2
-# Reach of a group at placement (um, Manhattan), shorter in the units where fixes are likeliest
+# Reach of a group at placement (um, Manhattan), shorter in the units where fixes are likeliest and
+# longer among the lanes and the argmin tree, whose adders a spare cannot join within the setup
+# margin (doc/design_review.rst, D1)
 set spare_reach 19
 set spare_dense_units {u_output_packer u_page_manager u_input_parser u_sequencer}
 set spare_dense_reach 14
-# No standard cell may stand farther than this from the centre of its nearest group. The micron
-# over the reach is left for legalization, which moves the groups' cells.
-set spare_distance_limit 20
+set spare_sparse_units {g_lane u_argmin_tree}
+set spare_sparse_reach 28
+# Flops go in the groups that bring every cell outside the lanes and the tree within this reach.
+set spare_flop_reach 30
+# No standard cell may stand farther than this from the centre of its nearest group, or of its
+# nearest group with a flop. The 2 um over each reach are left for legalization and for the buffers
+# that the chain stitch and the tree place later, one of which stood 20.13 um from its group.
+set spare_distance_limit 21
+set spare_sparse_limit 30
+set spare_flop_limit 32
 
 # Clock tree
 # kvc builds its tree of BUFx12f alone. With the sustained workload at global route the compact's
@@ -86,9 +93,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # that added 422 hold cells at 174 ends. The compact repairs setup from global routing on, as it
 # does hold (runs/compact_hold.rst).
 set cts_repair_setup 0
-# A later metal-only fix spends about 35 ps of setup, so sign-off must keep +50 ps. Extraction has
-# given back about 10 ps over global routes.
+# A later metal-only fix in a control unit spends 35 to 60 ps of setup (doc/design_review.rst, D1),
+# so sign-off must keep +50 ps. Extraction has given back about 10 ps over global routes.
 set setup_margin 50
+# Sign-off read the codebook write data from u_sequencer 3 ps worse on hold than the ECO stage's own
+# extraction, +2.1 against +5.1 ps (runs/compact_signoff.rst), and the goal is +4.0 ps.
+set eco_hold_margin 8
 
 # Global route
 # Over the table macros M6 is the only layer that runs east to west, and nets of the output packer

@@ -58,9 +58,13 @@ foreach inst [$block getInsts] {
             break
         }
     }
+    set unit [spare_unit_of $name]
+    if {$unit in $spare_sparse_units} {
+        set reach $spare_sparse_reach
+    }
     lassign [spare_outside $keep_out $core_box [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
-    lappend cells [list $x $y $reach [spare_unit_of $name]]
+    lappend cells [list $x $y $reach $unit]
 }
 
 # Pins are served as cells are. The clock-tree stage buffers every port beside its pin and gives
@@ -250,6 +254,55 @@ set sites [lmap anchor [spare_anchors $points $rows] {
 }]
 set sites [lsort -real -index 1 [lsort -real -index 0 $sites]]
 
+# Flop groups
+# A fix adds its registers in the units outside the lanes and the tree, so every cell there gets a
+# group with a flop within spare_flop_reach. The flops go one at a time to the group nearest the
+# cell that is then farthest from any flop.
+set flop_points [dict create]
+foreach cell $cells {
+    lassign $cell x y reach unit
+    if {$unit ni $spare_sparse_units && $unit ne "pins"} {
+        dict set flop_points [list [expr {round($x)}] [expr {round($y)}]] 1
+    }
+}
+set flop_groups {}
+while {1} {
+    set worst_point ""
+    set worst_distance -1.0
+    foreach point [dict keys $flop_points] {
+        lassign $point x y
+        set distance 1e9
+        foreach group $flop_groups {
+            lassign [lindex $sites $group] site_x site_y
+            set distance [expr {min($distance, abs($x - $site_x) + abs($y - $site_y))}]
+        }
+        if {$distance > $worst_distance} {
+            set worst_point $point
+            set worst_distance $distance
+        }
+    }
+    if {$worst_distance <= $spare_flop_reach} {
+        break
+    }
+    lassign $worst_point x y
+    set nearest ""
+    set nearest_distance 1e9
+    set index 0
+    foreach site $sites {
+        lassign $site site_x site_y
+        set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+        if {$index ni $flop_groups && $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+        incr index
+    }
+    if {$nearest eq "" || $nearest_distance > $spare_flop_reach} {
+        error "spare cells: no group within $spare_flop_reach um of the cell at ($x, $y) can take a flop"
+    }
+    lappend flop_groups $nearest
+}
+
 # Groups
 # Each group stands on two rows, centred on its anchor. Detailed placement legalizes them.
 set clock_net [[$block findBTerm $clock_port] getNet]
@@ -261,7 +314,7 @@ foreach site $sites {
     set prefix spare_g[format %02d $index]
     set kinds [dict keys $spare_gates]
     lappend kinds tie
-    if {$index % $spare_flop_every == 0} {
+    if {$index in $flop_groups} {
         lappend kinds flop
     }
 
@@ -342,11 +395,22 @@ set centres [lmap members $groups {
     }
     list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
 }]
+set flop_centres [lmap group [lsort -integer $flop_groups] { lindex $centres $group }]
 set worst 0.0
 set worst_dense 0.0
+set worst_sparse 0.0
+set worst_flop 0.0
 set served [dict create]
 foreach cell $cells {
     lassign $cell x y reach unit
+    if {$unit ni $spare_sparse_units && $unit ne "pins"} {
+        set flop_distance 1e9
+        foreach centre $flop_centres {
+            lassign $centre group_x group_y
+            set flop_distance [expr {min($flop_distance, abs($x - $group_x) + abs($y - $group_y))}]
+        }
+        set worst_flop [expr {max($worst_flop, $flop_distance)}]
+    }
     set nearest 0
     set distance 1e9
     set index 0
@@ -359,7 +423,11 @@ foreach cell $cells {
         }
         incr index
     }
-    set worst [expr {max($worst, $distance)}]
+    if {$unit in $spare_sparse_units} {
+        set worst_sparse [expr {max($worst_sparse, $distance)}]
+    } else {
+        set worst [expr {max($worst, $distance)}]
+    }
     if {$reach == $spare_dense_reach} {
         set worst_dense [expr {max($worst_dense, $distance)}]
     }
@@ -398,11 +466,18 @@ puts $report ""
 dict for {master number} $count {
     puts $report [format "%-24s %4d" $master $number]
 }
-set summary [format "spare cells: %d groups, %d cells, %.2f um2; farthest cell or pin %.2f um from a group (control units %.2f um)" \
-    [llength $groups] [tcl::mathop::+ {*}[dict values $count]] $area $worst $worst_dense]
+set summary [format "spare cells: %d groups, %d with a flop, %d cells, %.2f um2; farthest cell or pin %.2f um from a group\
+(control units %.2f um, lanes and tree %.2f um), farthest cell outside the lanes and tree %.2f um from a flop" \
+    [llength $groups] [llength $flop_groups] [tcl::mathop::+ {*}[dict values $count]] $area $worst $worst_dense $worst_sparse $worst_flop]
 puts $report $summary
 close $report
 puts $summary
 if {$worst > $spare_distance_limit} {
     error "spare cells: a cell or pin stands [format %.2f $worst] um from the nearest group, over $spare_distance_limit um"
+}
+if {$worst_sparse > $spare_sparse_limit} {
+    error "spare cells: a cell of the lanes or tree stands [format %.2f $worst_sparse] um from the nearest group, over $spare_sparse_limit um"
+}
+if {$worst_flop > $spare_flop_limit} {
+    error "spare cells: a cell stands [format %.2f $worst_flop] um from the nearest flop, over $spare_flop_limit um"
 }

@@ -16,13 +16,20 @@ proc stop {text} {
 if {![info exists place_spare_cells] || !$place_spare_cells} {
     stop "spare cells are off in the settings"
 }
-foreach name {spare_gates spare_tie_master spare_flop_master spare_flop_every spare_distance_limit} {
+foreach name {spare_gates spare_tie_master spare_flop_master spare_distance_limit spare_sparse_units spare_sparse_limit \
+        spare_flop_limit} {
     if {![info exists $name]} {
         stop "no setting $name"
     }
 }
 proc carries_flop {group} {
-    expr {$group % $::spare_flop_every == 0}
+    dict exists $::reference [format spare_g%02d_flop $group]
+}
+proc unit_of {name} {
+    if {![regexp {^([^.]+)\.} [string map {\\ {}} $name] -> unit]} {
+        return top
+    }
+    expr {[string match g_lane* $unit] ? "g_lane" : $unit}
 }
 
 foreach name {SPARES_DB SPARES_REFERENCE} {
@@ -414,18 +421,12 @@ dict for {group cells} $groups {
     dict set centres $group [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}] \
         [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]]
 }
-set limit [expr {$spare_distance_limit * $dbu}]
-set worst 0.0
-set worst_cell ""
-set worst_group ""
-set beyond 0
-set counted 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match spare_* [$inst getName]] ||
-        [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
-    incr counted
-    lassign [center $inst] x y
+# The lanes and the argmin tree have a rule of their own, and every other cell one to the nearest flop.
+set flop_centres [dict filter $centres script {group centre} { carries_flop $group }]
+if {[dict size $flop_centres] == 0} {
+    fail "no group carries a flop"
+}
+proc nearest {centres x y} {
     set nearest Inf
     set nearest_group ""
     dict for {group centre} $centres {
@@ -436,21 +437,57 @@ foreach inst [$block getInsts] {
             set nearest_group $group
         }
     }
-    if {$nearest > $limit} {
-        incr beyond
+    list $nearest $nearest_group
+}
+foreach rule {group sparse flop} {
+    set worst($rule) 0.0
+    set worst_cell($rule) ""
+    set worst_group($rule) ""
+    set beyond($rule) 0
+}
+set limit(group) [expr {$spare_distance_limit * $dbu}]
+set limit(sparse) [expr {$spare_sparse_limit * $dbu}]
+set limit(flop) [expr {$spare_flop_limit * $dbu}]
+set counted 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]] ||
+        [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
+    incr counted
+    lassign [center $inst] x y
+    set sparse [expr {[unit_of [$inst getName]] in $spare_sparse_units}]
+    set measures [list [expr {$sparse ? "sparse" : "group"}] [nearest $centres $x $y]]
+    if {!$sparse} {
+        lappend measures flop [nearest $flop_centres $x $y]
     }
-    if {$nearest > $worst} {
-        set worst $nearest
-        set worst_cell [$inst getName]
-        set worst_group $nearest_group
+    foreach {rule measure} $measures {
+        lassign $measure distance group
+        if {$distance > $limit($rule)} {
+            incr beyond($rule)
+        }
+        if {$distance > $worst($rule)} {
+            set worst($rule) $distance
+            set worst_cell($rule) [$inst getName]
+            set worst_group($rule) $group
+        }
     }
 }
 if {$counted == 0} {
     fail "no standard cell to measure"
 }
-set worst_text [format "%s um from %s to group %02d" [microns $worst] $worst_cell $worst_group]
-if {$beyond > 0} {
-    fail "$beyond cells lie farther than $spare_distance_limit um from every group centre, the worst $worst_text"
+foreach rule {group sparse flop} {
+    set worst_text($rule) [format "%s um from %s to group %02d" [microns $worst($rule)] $worst_cell($rule) \
+        [expr {$worst_group($rule) eq "" ? 0 : $worst_group($rule)}]]
+}
+if {$beyond(group) > 0} {
+    fail "$beyond(group) cells lie farther than $spare_distance_limit um from every group centre, the worst $worst_text(group)"
+}
+if {$beyond(sparse) > 0} {
+    fail "$beyond(sparse) cells of the lanes and tree lie farther than $spare_sparse_limit um from every group centre,\
+the worst $worst_text(sparse)"
+}
+if {$beyond(flop) > 0} {
+    fail "$beyond(flop) cells lie farther than $spare_flop_limit um from every group with a flop, the worst $worst_text(flop)"
 }
 
 if {$failures > 0} {
@@ -459,4 +496,5 @@ if {$failures > 0} {
 }
 set kinds [join [lmap {kind count} [dict remove $by_kind flop] { string cat "$kind $count" }] {, }]
 puts "check_spares: [dict size $groups] groups, cells by kind $kinds, $flop_count flops on the chains,\
-worst distance $worst_text (limit $spare_distance_limit um)"
+worst distance $worst_text(group) (limit $spare_distance_limit um), lanes and tree $worst_text(sparse)\
+(limit $spare_sparse_limit um), to a flop $worst_text(flop) (limit $spare_flop_limit um)"

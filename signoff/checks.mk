@@ -81,7 +81,8 @@ check-reset-bad:
 
 # Figures of the routed design
 FIGURES_ENV = FLOW_HOME=$(FLOW_HOME) FIGURES_START_DEF=$(START_DEF) FIGURES_DEF=$(CHECK_DEF) \
-    FIGURES_SPEF=$(CHECK_SPEF) FIGURES_SDC=$(FLOW_SDC) FIGURES_TARGET_UTILIZATION=$(CHECK_TARGET_UTILIZATION)
+    FIGURES_SPEF=$(CHECK_SPEF) FIGURES_SDC=$(FLOW_SDC) FIGURES_TARGET_UTILIZATION=$(CHECK_TARGET_UTILIZATION) \
+    FIGURES_MAX_HOLD_CELLS=$(CHECK_MAX_HOLD_CELLS)
 
 # Throughput and latency come from the workload run of the whole sign-off, or else from a
 # testbench run of the sign-off command alone.

@@ -12,8 +12,8 @@ synth = "build/kvc_compact/synth/kvc.v"
 def = "build/kvc_compact/$stage/kvc.def"
 gds = "build/kvc_compact/final/kvc.gds"
 
-# Margins that a metal-only fix on this layout can spend: a spare gate and its wire take about
-# 35 ps of setup (doc/plan.rst, Compact derivative, Spare cells)
+# Margins that a metal-only fix on this layout can spend: a spare gate and its wire take 35 to
+# 60 ps of setup in a control unit (doc/design_review.rst, D1)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
