@@ -180,3 +180,58 @@ The compact derivative's floorplan (doc/plan.rst, Compact derivative) was review
      - minor
      - Within 5% of the period, so detailed placement went ahead. Setup repair after the clock tree and on the global routes closed it, and sign-off timing judges the routed layout.
      - run 27 (+97.5 ps at SS after routing), the whole sign-off
+
+Spare cells and lane regions of the compact
+-------------------------------------------
+
+Release 1.5 gave kvc_compact spare cells, placement regions for its lanes, and setup repair from global routing on, which change its floorplan. A fresh review was given the requirements, the Compact derivative section of doc/plan.rst with its Spare cells and Lane regions subsections, and the compact's first placement with all three (run 42, 42 groups and 609 spare cells), with its global-route figures and the routed layout of the same build. It timed the placed layout at SS with the nearest spare wired into real paths, and measured power at TT. Rows D1 to D8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A spare's cost at the worst setup ends. The routed worst ends are the lanes' sum-of-four adders (+86.9 and +89.8 ps), which end in an FAx1 that slows by about 3.9 ps per um of wire, against the plan's 0.5 ps/um behind a BUFx2. A spare gate wired in there cost 106 to 162 ps, an inverter 64 ps. In the control units an AND2 cost 44 ps behind the packer's page address and 61 ps on the skid gate's enable. The sign-off configuration's comment gave 35 ps.
+     - serious
+     - The plan gives the cost by driver and says that a fix in the lanes' arithmetic is a placement change, not a metal fix. The lanes and the argmin tree get a longer reach (28 um) and no flops, and the control units keep 14 um. The comments of the setup goal and margin give 35 to 60 ps. A script that wires the nearest spare into the worst ends at global route was not written.
+     - the review's timing of run 42's placement; sign-off's setup goal (+50 ps)
+   * - D2
+     - The mix fits a bit select or a qualifying term in the packer (one group a bit) and a registered 4-bit off-by-one in the page manager (13 gates and a flop over two groups). But flops went in the even-numbered groups, numbered south to north, so 13 to 24% of the control units' cells stood over 20 um from a spare flop, up to 29.7 um in the packer and 40.4 um in the lanes.
+     - moderate
+     - Flop groups are chosen by place. flow/spare_cells.tcl gives a flop to the group nearest the cell outside the lanes and tree that is farthest from any flop, until every such cell is within 30 um. The check holds 32 um on the placed and routed layouts.
+     - compact-check-spares (placed, in CI) and compact-check-spares-routed
+   * - D3
+     - The 21 spare flops through the flow: each has CLK on a leaf of the tree, SE on the enable tree, SI and QN on one of the 16 chains (481 or 482 flops), and D alone on its tie net. The restitch by leaf broke no chain, and a hold buffer on one spare's SI is followed by the check. Equivalence of the routed netlist with the RTL passed.
+     - none
+     - The integration notes say that the chains hold spare flops that always capture 0. The scan shift and four-state checks ran on the routed netlist with spares in every whole sign-off of this release.
+     - compact-signoff's checks (check-scan, check-reset-netlist), compact-equiv on the routed netlist
+   * - D4
+     - The lane boxes hold their lanes at 0.63 to 0.68 with taps and other cells, under 0.70, and the tree sits between the channels' feet. But the lane-to-tree nets now average 33.3 um and reach 84.9 um on global routes (5.8 and 45.0 before), with +638 ps of slack, and the Outline section still gives over 700 ps and 42.2 um. The emptied channel tops hold packer and sequencer cells, which were not timed.
+     - minor
+     - The Outline section gives the routed lane-to-tree slack and longest net of the release's layout. The figure check records both.
+     - the figure check of the whole sign-off (lane-to-tree slack and longest net)
+   * - D5
+     - The hold-repair reasoning holds. The routed layout had no hold cell from the tree stage, 152 from global routing and 17 from the ECO stage, 169 in all. But the cap of 250 was enforced nowhere (the figure check allowed 1,190), and the flow ended at +5.1 ps at FF, which release 1.4 saw become +4.28 ps at sign-off.
+     - minor
+     - The figure check holds the compact to 250 hold-repair cells (CHECK_MAX_HOLD_CELLS). Sign-off of run 42 then read +2.07 ps of hold, under the goal, so the compact's ECO hold margin is 8 ps.
+     - sign-off's hold goal (+4.0 ps), the figure check's hold-cell row, make compact-hold-census
+   * - D6
+     - Each spare flop draws 1.22 µW at TT, but the four among the east lanes had a leaf buffer of their own drawing 8.3 µW, so the spares cost about 11 pJ a token-head. The block's power at global route (32.22 mW) was back at release 1.4's (32.19 mW), about 11,073 pJ if it carried to sign-off, 27 pJ under the limit. The 609 cells were 2.1% of the routed cells, above the aim of about 1.5%.
+     - moderate
+     - No flop stands among the lanes since D2, and the lanes' groups have a longer reach. The group count stayed at 41, because the control units' 14 um reach sets it, and the plan gives the share as measured. Sign-off's energy goal judges the power.
+     - sign-off's energy goal with --record
+   * - D7
+     - The plan's Spare cells section gave 41 groups and 595 cells from an earlier placement, where run 42 had 42 and 609, and no group served the page manager or the parser first, although all their cells were within 12.8 um of one.
+     - minor
+     - The section gives the release's figures from the step's group list.
+     - reading, against build/kvc_compact/global_place/spares.txt
+   * - D8
+     - Global routing was read as ending with 2 tracks of overflow on 2 gcell edges. Those lines came from congestion reports of an earlier run: the router writes them only where a route overflows, and run 42's global route ended with none (its final congestion table shows 0 on every layer).
+     - minor
+     - The global-route stage deletes the old reports before it routes.
+     - the global-route log of each run (final congestion table)

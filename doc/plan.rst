@@ -569,19 +569,24 @@ Number and spacing
 
 A spare in a path adds its own delay and the wire to it and back. Behind a BUFx2 at SS the delay grows by 3.0 to 3.5 ps per fF between 1.4 and 23 fF, and the flow's signal wire has 0.173 fF/um, so a wire costs about 0.5 ps/um. The distance from a cell to its group therefore sets what a fix spends. It is measured from the cell's centre to the centre of the nearest group's cells, in Manhattan distance.
 
-=================================================  ========  ====================  ===========================
-cells                                              distance  wire there and back   INVx1 or NAND2x1 in a path
-=================================================  ========  ====================  ===========================
-every standard cell and every signal pin           20 um     40 um, 20 ps          about 40 ps
-cells of u_output_packer, u_page_manager,          14 um     28 um, 14 ps          about 34 ps
-u_input_parser and u_sequencer
-=================================================  ========  ====================  ===========================
+The driver matters as much as the distance. The design review timed spares wired into real paths of the first placement (doc/design_review.rst, D1). In the control units an AND2 cost 44 ps behind the packer's page-address logic (12.7 um there and back) and 61 ps on the skid gate's enable (23.4 um). The lanes' sum-of-four adders end in an FAx1, which slows by about 3.9 ps per um of wire, and a spare there cost 106 to 162 ps, more than the routed slack of those ends. A fix in the lanes' arithmetic is therefore a placement change, and the groups among the lanes and the argmin tree serve rewiring and their control bits.
 
-The first row is the distance rule, which the check of the spares holds on every stage's layout. An XOR2x1 or a complex gate adds up to 20 ps more. Fixes are likeliest in the four control units, which decode, count, page and pack, so the groups stand closer there than among the lanes and the argmin tree. A fix that needs more of one kind than a group holds takes it from the next group, which is also near there. The port pins and the macros' pins count as cells, because the clock-tree stage puts a buffer beside every port pin and beside each macro's clock pin.
+=====================================================  ========  ====================  ===========================
+cells                                                  reach     wire there and back   INVx1 or NAND2x1 in a path
+=====================================================  ========  ====================  ===========================
+u_output_packer, u_page_manager, u_input_parser and    14 um     28 um, 14 ps          about 34 ps behind a BUFx2
+u_sequencer
+other units, and every signal pin                      19 um     38 um, 19 ps          about 40 ps behind a BUFx2
+lanes and argmin tree                                  28 um     56 um                 a placement change
+=====================================================  ========  ====================  ===========================
 
-The groups are placed by farthest-point clustering on the global placement. Each group's reach is 19 um, or 14 um for the cells of the control units. A new group goes to the cell that is farthest from every group in units of its reach. Every group then moves to the point that minimizes the largest such distance to the cells nearest it, and from there to the nearest site on a row, outside the macros and their halos. Groups are added until every cell is within reach of one. The reach stays a micron inside the rule, which leaves room for legalization. The groups are numbered from south to north, and from west to east at the same height.
+An XOR2x1 or a complex gate adds up to 20 ps more. Fixes are likeliest in the four control units, which decode, count, page and pack, so the groups stand closest there. A fix that needs more of one kind than a group holds takes it from the next group, which is also near there. The port pins and the macros' pins count as cells, because the clock-tree stage puts a buffer beside every port pin and beside each macro's clock pin.
 
-On the compact's placement this gives 41 groups. By the cells that each serves, 15 stand among the output packer, 5 among the value quantizer, 2 by the key register, 15 among the lanes and the tree, and 4 by the pins at the edges and the tops of the lane channels. The farthest standard cell stands 18.2 um from its group after global routing, and the farthest cell of a control unit 13.6 um.
+The groups are placed by farthest-point clustering on the global placement. A new group goes to the cell that is farthest from every group in units of its reach. Every group then moves to the point that minimizes the largest such distance to the cells nearest it, and from there to the nearest site on a row, outside the macros and their halos. Groups are added until every cell is within reach of one. A cell that global placement left over a macro counts at the edge of the macro's halo, where legalization will put it. The groups are numbered from south to north, and from west to east at the same height.
+
+The check of the spares holds three distance rules on the placed and routed layouts, each 2 um over its reach: 21 um from every standard cell to a group, 30 um for the cells of the lanes and the tree, and 32 um from every cell outside the lanes and the tree to a group with a flop (below). The 2 um cover legalization and the buffers that the chain stitch and the tree place after the groups. On the first placement of this kind a scan-enable buffer stood 20.13 um from its group.
+
+On the release's placement this gives 41 groups. By the cells that each serves, 12 stand among the output packer, 6 among the value quantizer, 1 by the key register, 2 by the top level's own cells at the channel tops, 16 among the lanes and the tree, and 4 by the pins. Every cell of u_page_manager and u_input_parser is within 14 um of a group, although none of the groups serves them first. The farthest cell or pin stands 18.45 um from a group at global placement, the farthest cell of a control unit 13.60 um and of the lanes and tree 20.43 um.
 
 ===================  =====  ==========
 cell                 count  area (um²)
@@ -599,25 +604,25 @@ AO21x1_ASAP7_75t_R   41     3.59
 OA21x2_ASAP7_75t_R   41     4.18
 BUFx4f_ASAP7_75t_R   41     4.78
 TIELOx1_ASAP7_75t_R  41     1.79
-SDFHx1_ASAP7_75t_L   21     7.65
-total                595    67.43
+SDFHx1_ASAP7_75t_L   20     7.29
+total                594    67.07
 ===================  =====  ==========
 
-The 595 cells are 2.1% of the 28,130 cells of the routed compact of run 29, and they leak 0.13 µW at TT. Their area is 0.40% of the core, so they would raise the starting utilization from 65.23% to 65.63%. The floorplan check measures it before they are placed.
+The 594 cells are 2.1% of the release's 28,521 routed cells, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups. They leak 0.13 µW at TT. Their area is 0.40% of the core, so they raise the starting utilization from 65.23% to 65.63%. The floorplan check measures it before they are placed.
 
 Gates and flops
 ^^^^^^^^^^^^^^^
 
 Each group's TIELOx1 drives every input of the group's gates and the D pin of its flop, on a net of its own. The gates, the tie cell and the tie net are dont_touch, so repair neither removes nor resizes them. The net's dont_touch also keeps the router's tie rule from buffering it, which would otherwise put buffers behind a tie cell of 27 or 28 loads (627 buffers at global route in a trial without it).
 
-A spare flop cannot be tied like a gate. The chain stitch takes every flop whose master is a scan twin, and the clock-tree stage restitches every flop whose SI has a net. With SE tied, the flop would load its tied D during shift and the chain would shift a constant. With its clock open or tied, the flop would stop the tree stage or never shift. So a spare flop is placed before the stitch with CLK on the ``clk`` net that the ungated registers share before the tree, SE and SI on ``scan_en`` as every scan flop's are until the stitch, and D alone on the tie net. The stitch then puts SI and QN on a chain and SE on the enable tree, so that full scan in 16 chains holds for every flop, spares included. With 21 spare flops the chains hold 481 or 482 flops. A dont_touch register stops the tree builder, so the flops are not dont_touch, and the check compares the spares of every stage with those placed, by name and master.
+A spare flop cannot be tied like a gate. The chain stitch takes every flop whose master is a scan twin, and the clock-tree stage restitches every flop whose SI has a net. With SE tied, the flop would load its tied D during shift and the chain would shift a constant. With its clock open or tied, the flop would stop the tree stage or never shift. So a spare flop is placed before the stitch with CLK on the ``clk`` net that the ungated registers share before the tree, SE and SI on ``scan_en`` as every scan flop's are until the stitch, and D alone on the tie net. The stitch then puts SI and QN on a chain and SE on the enable tree, so that full scan in 16 chains holds for every flop, spares included. With 20 spare flops the chains hold 481 or 482 flops. A dont_touch register stops the tree builder, so the flops are not dont_touch, and the check compares the spares of every stage with those placed, by name and master.
 
-A clocked flop costs power even with its D tied. At TT and 941 ps an SDFHx1 draws 1.25 µW inside, its clock pin 0.25 µW, and its share of the clock tree about 0.34 µW (2.62 mW over 7,693 sinks in run 29). That is about 1.8 µW, or 0.44 pJ a token-head. Release 1.4's energy margin is 34.5 pJ (11,065.5 against 11,100 pJ), so a flop goes in every other group, groups 0, 2, 4 and so on. The 21 flops take about 9.3 pJ of the margin, and the leakage of all the spares 0.03 pJ.
+A clocked flop costs power even with its D tied. At TT and 941 ps an SDFHx1 draws 1.25 µW inside, its clock pin 0.25 µW, and its share of the clock tree about 0.34 µW (2.62 mW over 7,693 sinks in run 29). That is about 1.8 µW, or 0.44 pJ a token-head. Release 1.4's energy margin is 34.5 pJ (11,065.5 against 11,100 pJ), so the flops go where a fix will add its registers, not into every group. A fix adds registers in the units outside the lanes and the tree, so the step gives a flop to the group nearest the cell outside them that is farthest from any flop, until every such cell is within 30 um of one. A register that a fix adds starts a new path with the whole period, so it can stand farther off than a gate. On the release's placement this gives 20 flops, none among the lanes, where four spare flops of the first placement had a leaf buffer of their own (8.3 µW, doc/design_review.rst, D6). The 20 flops take about 9 pJ of the margin, and the leakage of all the spares 0.03 pJ.
 
 Flow and names
 ^^^^^^^^^^^^^^
 
-The spares are placed at the end of global placement (flow/spare_cells.tcl, which flow/global_place.tcl runs when ``place_spare_cells`` is set), and detailed placement legalizes them with the rest. flow/settings.tcl leaves the step off, so kvc, kvc_eco and kvc_fast are placed as before. flow/kvc_compact.tcl turns it on and gives the kinds and their masters, the tie and flop masters, the flop spacing, the reaches, the control units and the distance rule. The step writes its groups to build/kvc_compact/global_place/spares.txt, with each group's place, the unit it mostly serves and its cells, and it fails if a cell stands beyond the rule.
+The spares are placed at the end of global placement (flow/spare_cells.tcl, which flow/global_place.tcl runs when ``place_spare_cells`` is set), and detailed placement legalizes them with the rest. flow/settings.tcl leaves the step off, so kvc, kvc_eco and kvc_fast are placed as before. flow/kvc_compact.tcl turns it on and gives the kinds and their masters, the tie and flop masters, the reaches of each kind of cell and of the flops, and the distance rules. The step writes its groups to build/kvc_compact/global_place/spares.txt, with each group's place, the unit it mostly serves and its cells, and it fails if a cell stands beyond a rule.
 
 =========================  =================================================================
 name                       instance or net
@@ -625,7 +630,7 @@ name                       instance or net
 ``spare_g<kk>_<kind>``     gate of group kk (two digits, from 00), kind one of inv, inv2,
                            nand2, nand3, nor2, nor3, and2, or2, xor2, xnor2, ao21, oa21, buf
 ``spare_g<kk>_tie``        the group's TIELOx1
-``spare_g<kk>_flop``       the group's SDFHx1, in groups of even kk
+``spare_g<kk>_flop``       the group's SDFHx1, in the groups chosen for flops
 ``spare_g<kk>_tie_lo``     the tie net
 =========================  =================================================================
 
