@@ -21,23 +21,23 @@ kvc,wire_length_um,219460
 kvc_compact,bench_cycles_per_token_head,256
 kvc_compact,bench_lanes,16
 kvc_compact,bench_latency_cycles,268
-kvc_compact,cell_area_um2,4973.53
+kvc_compact,cell_area_um2,5009.47
 kvc_compact,core_area_um2,16813.9
 kvc_compact,die_area_um2,17989.3
 kvc_compact,die_aspect,1.5
-kvc_compact,energy_per_token_head_pj,11065.5
+kvc_compact,energy_per_token_head_pj,11063.6
 kvc_compact,excepted_endpoints,2
 kvc_compact,exceptions,5
-kvc_compact,hold_slack_ns,0.004283
+kvc_compact,hold_slack_ns,0.006868
 kvc_compact,lane_cycles_per_token_head,4096
 kvc_compact,latency_over_pass_cycles,12
 kvc_compact,max_delays_ns,0.47
 kvc_compact,period_ns,0.941
-kvc_compact,power_mw,45.935
-kvc_compact,setup_slack_ns,0.104101
+kvc_compact,power_mw,45.927
+kvc_compact,setup_slack_ns,0.10989
 kvc_compact,synth_cells,25382
-kvc_compact,timed_endpoints,32697
-kvc_compact,wire_length_um,214552
+kvc_compact,timed_endpoints,32737
+kvc_compact,wire_length_um,232914
 kvc_eco,bench_cycles_per_token_head,256
 kvc_eco,bench_lanes,16
 kvc_eco,bench_latency_cycles,268
