@@ -35,15 +35,16 @@ command                                    what it does
 ``make compact-place``                      release 1.4: floorplan and placement of kvc_compact in its die of 109.512 by 164.268 um
 ``make compact-global-route``               release 1.4: through global routing and its repair, where a layout is judged before detailed routing
 ``make compact-route-power``                release 1.4: power and energy per token-head at global route, TT, with the workload's activity (``route-power`` for kvc)
-``make compact-lane-figures``               where kvc_compact's lanes stand, and its read-data and lane-to-tree nets on the global routes (``LANES_STAGE`` names another stage, ``LANES_ROUTES=none`` before routing)
+``make compact-lane-figures``               release 1.5: where kvc_compact's lanes stand, and its read-data and lane-to-tree nets on the global routes (``LANES_STAGE`` names another stage, ``LANES_ROUTES=none`` before routing)
 ``make compact-route compact-gds``          release 1.4: the layout of kvc_compact to GDS (``compact-views``, ``compact-update-views``)
 ``make compact-early``                      release 1.4: early sign-off on kvc_compact's placement
 ``make compact-check-floorplan``            release 1.4: the floorplan and scan check with the compact's die and utilization (``compact-check-floorplan-damaged`` must fail)
-``make compact-check-spares``               the spare-cell groups of kvc_compact on its placed database, their mix, ties, flops on the chains, spacing and places (``compact-check-spares-routed`` on the routed one, ``compact-check-spares-bad`` must fail)
+``make compact-check-spares``               release 1.5: the spare-cell groups of kvc_compact on its placed database, their mix, ties, flops on the chains, spacing and places (``compact-check-spares-routed`` on the routed one, ``compact-check-spares-bad`` must fail)
 ``make compact-signoff``                    release 1.4: the whole sign-off of kvc_compact and the project's own checks on it
 ``make compact-handoff``                    release 1.4: the package of kvc_compact in build/kvc_compact/handoff/kvc/ (``compact-handoff-bad`` must fail)
 ``make pin-order``                          release 1.4: kvc_compact's LEF against kvc's by edge, order and layer, no pin beside a macro (``pin-order-bad`` must fail)
 ``make compact-hold-census``                release 1.4: the hold-repair cells of kvc_compact by stage and kind of end
+``scripts/drc_windows.py DIR...``           release 1.5: how many of the die's 10 um windows the DRC draws in sign-off's folders covered, alone and together
 ``make stage-slacks``                      each pipeline stage's worst setup slack at SS on the routed database (``STAGES_SDC`` names other constraints)
 ``make model``                             the Murphi models of the paging protocol (outside CI; needs the rumur package)
 ``scripts/run_lanes8.sh``                  the bench at the other legal lane count, 8

@@ -189,7 +189,7 @@ out_ready is the tightest port of the fast grade, with 53.4 ps at SS into the en
 Release 1.4 package
 -------------------
 
-kvc_compact is release 1.2's function at 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²) for a slot of at most 18,000 um² (doc/plan.rst, Compact derivative). Its netlist, clock tree, placement and parasitics are its own. The sections Clock, Reset, Test and Port budgets hold for it with kvc's period and budgets, and Power and Floorplan and routing hold with the die, pins and figures below. Sign-off gave it 45.94 mW at TT at the sustained workload (11,065.5 pJ a token-head) and a static drop of 1.46% with the specification's macro powers (run 29; estimates, since the macros have typical views only). Its supply pins are kvc's M9 straps at the same pitch, ten of them on the narrower die.
+kvc_compact is release 1.2's function at 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²) for a slot of at most 18,000 um² (doc/plan.rst, Compact derivative). Its netlist, clock tree, placement and parasitics are its own. The sections Clock, Reset, Test and Port budgets hold for it with kvc's period and budgets, and Power and Floorplan and routing hold with the die, pins and figures below. Sign-off gave it 45.93 mW at TT at the sustained workload (11,063.6 pJ a token-head) and a static drop of 1.41% with the specification's macro powers (run 43; estimates, since the macros have typical views only). Its supply pins are kvc's M9 straps at the same pitch, ten of them on the narrower die.
 
 The pins stand on kvc's edges, in kvc's order and on kvc's layers, but closer together, and the west and east spans end under the codebook row's halo, not at the middle of the edge. ``make pin-order`` checks this on the LEF, with no west or east pin beside a macro or its halo:
 
@@ -201,17 +201,19 @@ east   299   M4, M6  0.247 um  y = 2.0 to 76.0 um
 south  35    M5, M7  1.497 um  x = 2.0 to 54.386 um (u_page_table's halo)
 =====  ====  ======  ========  =====================================
 
-The top may use 375 ps of each cycle outside the block on the west edge and 470 ps on the east edge, as with kvc. ``make compact-handoff`` (run 29) passed the arrival check 24 of 24, held to the compact's own die, and the package timing check with every port at 0.0000 ps, and ``make compact-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
+Since release 1.5 the layout carries 41 groups of spare cells for a metal-only fix (doc/plan.rst, Spare cells), named ``spare_g<kk>_<kind>``. Their gates have every input on a TIELO of their group and no output net, and they are dont_touch. The 20 spare flops are scan flops on the chains, clocked by the tree, with D tied low, so the 16 chains hold 481 or 482 flops (7,705 in all), and 20 chain positions always capture 0. The equivalence check of the routed netlist holds scan_en at 0, where the spares are unobservable.
+
+The top may use 375 ps of each cycle outside the block on the west edge and 470 ps on the east edge, as with kvc. ``make compact-handoff`` (run 45) passed the arrival check 24 of 24, held to the compact's own die, and the package timing check with every port at 0.0000 ps, and ``make compact-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
 
 ==========  =========================  ===========  ==========================  ===========
 edge        worst setup, SS            less credit  worst hold, FF              less credit
 ==========  =========================  ===========  ==========================  ===========
-west, in    +114.0 ps (in_tag[10])     +114.0 ps    +7.2 ps (in_valid)          +7.2 ps
-west, out   +189.1 ps (in_ready)       +176.9 ps    +62.0 ps (in_ready)         +54.9 ps
-east, in    +112.1 ps (out_ready)      +112.1 ps    +16.2 ps (out_ready)        +16.2 ps
-east, out   +122.4 ps (irq_ring_low)   +110.2 ps    +31.0 ps (out_data[146])    +20.8 ps
-south, in   +210.8 ps (scan_in[2])     +210.8 ps    +8.6 ps (scan_in[0])        +8.6 ps
-south, out  +213.6 ps (scan_out[12])   +196.1 ps    +38.1 ps (scan_out[6])      +31.0 ps
+west, in    +113.6 ps (in_tag[10])     +113.6 ps    +11.8 ps (in_tag[0])        +11.8 ps
+west, out   +173.8 ps (in_ready)       +162.1 ps    +63.4 ps (in_ready)         +57.4 ps
+east, in    +122.3 ps (out_ready)      +122.3 ps    +13.9 ps (out_ready)        +13.9 ps
+east, out   +117.0 ps (irq_ring_low)   +105.4 ps    +24.9 ps (out_data[134])    +18.8 ps
+south, in   +192.0 ps (scan_in[14])    +192.0 ps    +11.8 ps (scan_in[0])       +11.8 ps
+south, out  +208.8 ps (scan_out[11])   +197.1 ps    +33.7 ps (scan_out[7])      +27.7 ps
 ==========  =========================  ===========  ==========================  ===========
 
-The reference register is ``u_output_packer.g_entry[0].g_value[2].codes[35]$_DFF_P_``, whose clock pin lies 0.002 ps before the registers' mean arrival of 231.940 ps at SS and 0.105 ps after the mean of 137.915 ps at FF. For the whole block the package timing gives setup +97.49 ps at SS and hold +5.14 ps at FF, where sign-off gave +104.10 and +4.28 ps (run 29). A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.
+The reference register is ``u_output_packer.g_entry[0].g_value[1].codes[74]$_DFF_P_``, whose clock pin lies 0.001 ps before the registers' mean arrival of 223.603 ps at SS and 0.026 ps after the mean of 130.319 ps at FF. For the whole block the package timing gives setup +103.20 ps at SS and hold +8.16 ps at FF, where sign-off gave +109.89 and +6.87 ps (run 43). A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.

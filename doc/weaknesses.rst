@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC is released as four blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3) and kvc_compact (release 1.4), and none of the weaknesses below fails a check. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
+Eranthis-KVC is released as four blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3) and kvc_compact (release 1.5), and none of the weaknesses below fails a check. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -38,12 +38,24 @@ Release 1.3
 Release 1.4
 -----------
 
-These hold for kvc_compact alone (runs/compact_grade.rst).
+These hold for kvc_compact alone (runs/compact_grade.rst). Release 1.5 fixed three others of release 1.4: the 422 hold cells of the tree stage, the lanes that spilled out of their channels, and the overflow over u_page_table (runs/compact_hold.rst, runs/compact_lanes.rst).
 
-- Its energy is 11,065.5 pJ a token-head against a limit of 11,100 pJ, 0.3% under it, and rests on typical-only macro views. The margin came from smaller clock buffers, which took the tree from 3.16 to 2.74 mW at global route.
-- It has 584 hold-repair cells (SI 84, D 80, SRAM 101, other 319) against kvc's 126, inside the limit of 1,190. ``make compact-hold-census`` puts 422 of them in the clock-tree stage, where the setup repair (18 ends, worst -25.7 ps on placement estimates) also repaired hold on those estimates, at 174 ends led by a codebook macro's ce_in at -36.5 ps; kvc's stage added 9. The flow defers hold repair to global routing because placement estimates misjudge macro hold (runs/hold_recovery.rst), and the compact's setup repair there undoes that. It was not changed in this release.
-- The lanes do not fit the 19.156 um channels at the placement density, and the placer moves whole lanes below the macros and stacks the rest up the channels. The read-data nets average 12.8 um against kvc's 7.7 um, which costs switching power. A placement region that keeps the lanes at the channels' foot was not tried.
-- Detailed routing started with one track of overflow on one gcell edge over u_page_table, where only M6 carries east-west wires, against the plan's rule of none. The router finished with no violation.
-- The placement report's drop estimate, scaled by kvc's ratio to sign-off, does not carry between layouts (kvc_fast's sign-off drop was 1.6 times its prediction), so the compact's grid was judged by sign-off's drop check on its routed layout (1.46%).
-- Its placement had 1.9% SLVT cells against kvc's 4.4% and missed setup by 13.4 ps before the clock tree; repair after the tree closed it.
-- LVT (36.7%) and SLVT (5.7%) cells stand where synthesis and repair put them. Power recovery by slack on the global routes resized no cell (run 26), and no other swap to RVT on paths with slack was tried.
+- The placement report's drop estimate, scaled by kvc's ratio to sign-off, does not carry between layouts (kvc_fast's sign-off drop was 1.6 times its prediction), so the compact's grid was judged by sign-off's drop check on its routed layout (1.41% in release 1.5).
+- LVT (38.0%) and SLVT (6.1%) cells stand where synthesis and repair put them. Power recovery by slack on the global routes resized no cell (run 26), and no other swap to RVT on paths with slack was tried.
+
+Release 1.5
+-----------
+
+These hold for kvc_compact alone (runs/compact_signoff.rst, run 43).
+
+- Its energy is 11,063.6 pJ a token-head against a limit of 11,100 pJ, 0.3% under it, and rests on typical-only macro views. The 20 spare flops take about 9 pJ of it.
+- A spare cannot join the lanes' sum-of-four adders within the setup margin: behind their FAx1 outputs a spare cost 106 to 162 ps in the review's timing (doc/design_review.rst, D1). A fix there is a placement change. No trial fix was made with the spares, and the script that would time the nearest spare at the worst ends was not written.
+- The 594 spare cells are 2.1% of the routed cells in 41 groups, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups.
+- The spare flops sit on the scan chains and always capture 0, so 20 chain positions carry no test of the logic.
+- The spare check measures standard cells against the distance rules. The spare step also measures the port and macro pins, at global placement only.
+- 37.0% of the lane area stands below the codebook row, not the half first planned, because the slice 1 lanes would stand too far below their pins there. The lane regions hold only through global placement, since the router's detailed placer keeps every other cell out of a region of any type, which pushed the clock tree out and raised its skew to 100.7 ps. After legalization 73 lane and tree cells stand up to 7.3 um outside their boxes.
+- The lane-to-tree nets are longer (82.3 um at the longest against 42.5 um in release 1.4), since the tree stands between the channels' feet. Their slack fell from +686.9 to +617.4 ps, and the routed wire grew by 8.6%.
+- The router's setup repair pads every end that misses hold, whatever its options (run 31). The compact therefore repairs setup only from global routing on. kvc's tree stage keeps the repair and its 9 hold cells, since its layout is frozen.
+- Global routing holds back 10% of M6 in the compact against 25% on the other layers. The detailed router finished with no violation, but the smaller reserve has been routed on this layout alone.
+- Sign-off read hold at the codebooks' write data about 3 ps worse than the ECO stage's own extraction (run 42). An 8 ps ECO margin gives +6.9 ps at sign-off.
+- The project's own equivalence run proved run 42's routed netlist. Run 43's was proved by sign-off's equivalence check alone. ``make compact-route-power`` was not run on run 43's layout.

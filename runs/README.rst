@@ -386,3 +386,43 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - not routed
      - not recorded
      - compact_lanes.rst
+   * - 42
+     - kvc_compact with spare cells (42 groups), lane regions, setup repair from global routing, the M6 reserve
+     - make compact-signoff with --record: failed the hold goal (+2.07 ps); record not kept
+     - +80.8 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,012.1
+     - compact_signoff.rst
+   * - 43
+     - as run 42, spare flops by place, 28 um reach among the lanes, ECO hold margin 8 ps (GDS 53fc38ad…)
+     - make compact-signoff with --record (SIGNOFF PASS), compact-check-spares, placed and routed
+     - +109.9 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,009.5
+     - compact_signoff.rst
+   * - 44
+     - run 43's GDS
+     - sign-off's DRC with --seed 2 and --seed 3: 73 of 187 windows covered by the three draws
+     - as run 43
+     - 0
+     - as run 43
+     - none
+     - 0 beyond the stock markers
+     - 5,009.5
+     - compact_signoff.rst
+   * - 45
+     - run 43's layout
+     - views, make compact-handoff and compact-handoff-bad, pin-order; kvc, kvc_eco and kvc_fast rebuilt with their GDS
+     - +103.2 (package timing)
+     - 0
+     - +8.2 (package timing)
+     - none
+     - n/a
+     - 5,009.5
+     - compact_signoff.rst

@@ -3,11 +3,7 @@ kvc_compact, the base grade in a smaller outline
 
 kvc_compact is release 1.2's function at the base grade's 941 ps in a die of 109.512 by 164.268 um, 17,989.3 um² against kvc's 25,236.4 um² (doc/plan.rst, Compact derivative). Runs 25 to 27 built it from the sources in a fresh build folder and decided its settings at placement and global route, run 28 was its first whole sign-off, and run 29 signed it off with ``--record``.
 
-.. image:: ../doc/kvc_compact_layout.png
-   :alt: routed kvc_compact, codebook macros along the north edge, table macros at the south-east corner
-   :width: 240
-
-The picture is ``make compact-readme-picture``. The arrangement is kvc's: four codebook macros along the north edge with the lanes in their two channels, the table macros near the south-east corner, the stream in on the west edge and out on the east edge.
+The picture of this layout is doc/kvc_compact_layout.png as committed in release 1.4 (23c92d4), from ``make compact-readme-picture``; release 1.5 replaced it with its own layout. The arrangement is kvc's: four codebook macros along the north edge with the lanes in their two channels, the table macros near the south-east corner, the stream in on the west edge and out on the east edge.
 
 Run 25, first placement and global route
 ----------------------------------------

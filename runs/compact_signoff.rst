@@ -87,6 +87,25 @@ The hold-repair cells of release 1.4 by stage are from ``make compact-hold-censu
 
 The setup path is a lane's sum-of-four adder, where a spare cannot help (doc/design_review.rst, D1). The lane-to-tree nets are longer because the tree now stands between the channels' feet and the slice 3 lanes stand up the channels. Their slack fell by 69 ps and stays over 600 ps. The routed wire grew by 8.6% for the same reason.
 
+Run 44, two more draws of DRC
+------------------------------
+
+Sign-off's DRC runs the flow's deck on 38 of the die's 187 windows of 10 um, drawn with a bias to those that hold more wires. Two more draws on run 43's GDS, ``signoff run signoff/kvc_compact.toml --only drc --seed 2`` and ``--seed 3``, each with its own ``--out``, passed with no marker beyond the stock rules (20,375 and 19,160 stock markers, which are not judged). ``scripts/drc_windows.py`` places each draw's window clips on the die:
+
+::
+
+    build/kvc_compact/signoff/kvc/drc: 38 windows
+    build/signoff/compact_drc_seed2/drc: 38 windows
+    build/signoff/compact_drc_seed3/drc: 38 windows
+    together: 73 windows
+
+The three draws covered 73 of the 187 windows together and found no marker. The other 114 windows were not checked.
+
+Run 45, views and package
+-------------------------
+
+The views of run 43's layout were committed under views/kvc_compact/, and sign-off's rebuilt check held them equal to a fresh build. ``make compact-handoff`` passed the arrival check 24 of 24 and the package timing check with 0 faults, every port within 0.0000 ps of the source constraints (whole block +103.20 ps setup at SS and +8.16 ps hold at FF). ``make compact-handoff-bad`` failed on both its cases as it must, and ``make pin-order`` passed 610 pins with none beside a macro or its halo. doc/integration.rst gives the worst port of each edge. kvc's, kvc_eco's and kvc_fast's layouts, rebuilt in the same build with the changed shared scripts, kept their GDS (10f914ea…, ad1929ba…, 1226b903…), and their views changed only in the commit that their first line names.
+
 What was not checked
 --------------------
 
