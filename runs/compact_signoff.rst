@@ -36,7 +36,7 @@ The spare check passed on the placed and the routed layout, and its two bad case
     u_argmin_tree.quad_distance\[65\]$_DFF_P_ to group 23 (limit 30 um), to a flop 29.34 um from
     u_output_packer.out_addr\[25\]$_DFF_P_ to group 29 (limit 32 um)
 
-The first reading of that check, with a 20 um rule, failed on that scan-enable buffer, which the chain stitch places after the groups. The rules now leave 2 um over each reach. ``make compact-equiv NETLIST=build/kvc_compact/final/kvc.v`` proved run 42's routed netlist, spares included, equal to the RTL. It was not run again on run 43's netlist, and sign-off's own equivalence check passed on it. Sign-off with ``--record``:
+The first reading of that check, with a 20 um rule, failed on that scan-enable buffer, which the chain stitch places after the groups. The rules now leave 2 um over each reach. ``make compact-equiv NETLIST=build/kvc_compact/final/kvc.v`` proved the routed netlists of runs 42 and 43, spares included, equal to the RTL with scan_en held at 0 (verdict EQUIVALENT, exit 0). Sign-off with ``--record``:
 
 ::
 
@@ -110,6 +110,5 @@ What was not checked
 --------------------
 
 - The energy is 36.4 pJ under the limit, on typical-only macro views, as in release 1.4.
-- Run 43's routed netlist was proved equal to the RTL by sign-off's own check only. The project's own equivalence run was on run 42's.
 - The spare cells were not used in a trial fix on this layout. Their cost in a path comes from the review's timing of run 42's placement.
 - ``make compact-route-power`` was not run on run 43's layout. Run 41 and run 42 measured 31.97 and 32.22 mW at global route.
