@@ -58,4 +58,3 @@ These hold for kvc_compact alone (runs/compact_signoff.rst, run 43).
 - The router's setup repair pads every end that misses hold, whatever its options (run 31). The compact therefore repairs setup only from global routing on. kvc's tree stage keeps the repair and its 9 hold cells, since its layout is frozen.
 - Global routing holds back 10% of M6 in the compact against 25% on the other layers. The detailed router finished with no violation, but the smaller reserve has been routed on this layout alone.
 - Sign-off read hold at the codebooks' write data about 3 ps worse than the ECO stage's own extraction (run 42). An 8 ps ECO margin gives +6.9 ps at sign-off.
-- ``make compact-route-power`` was not run on run 43's layout.

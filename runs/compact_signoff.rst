@@ -45,7 +45,7 @@ The first reading of that check, with a 20 um rule, failed on that scan-enable b
     routed_figures: 6 passed, 0 failed
     checks: 4 passed, 0 failed
 
-Only kvc_compact's rows of runs/signoff.csv changed. The GDS is 53fc38ad….
+Only kvc_compact's rows of runs/signoff.csv changed. The GDS is 53fc38ad…. ``make compact-route-power`` on its global routes gave 32.18 mW (clock tree 2.70 mW), against 32.19 mW for release 1.4's layout, 31.97 mW for run 41's lane regions alone and 32.22 mW for run 42.
 
 ==========================================  ==============================  ==============================
 figure                                      release 1.4 (run 29)            release 1.5 (run 43)
@@ -111,4 +111,3 @@ What was not checked
 
 - The energy is 36.4 pJ under the limit, on typical-only macro views, as in release 1.4.
 - The spare cells were not used in a trial fix on this layout. Their cost in a path comes from the review's timing of run 42's placement.
-- ``make compact-route-power`` was not run on run 43's layout. Run 41 and run 42 measured 31.97 and 32.22 mW at global route.
