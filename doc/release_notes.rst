@@ -3,12 +3,44 @@ Eranthis-KVC release notes
 
 Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built as one flat ASAP7 macro. Each release below, newest first, gives its commit, what changed, the runs in runs/ that signed it off, and what it leaves weak. The current targets and results of every grade are in the README.
 
-Release 1.4
+Release 1.5
 -----------
 
 .. image:: kvc_compact_layout.png
-   :alt: kvc_compact, the routed compact derivative, codebook macros along the north edge
+   :alt: kvc_compact of release 1.5, the routed compact derivative with spare cells, codebook macros along the north edge
    :width: 200
+
+Release 1.5 is the commit that adds this section. It lays kvc_compact out again with spare cells designed in, so that a later functional fix can be made in the metal layers alone, and takes out at their cause the three layout faults that release 1.4 listed. kvc_compact keeps release 1.2's function, the 941 ps clock, its outline, pin places and locked limits. kvc, kvc_eco and kvc_fast stay as released, with their GDS.
+
+- Spare cells (doc/plan.rst, Spare cells). Global placement ends by placing 41 groups of 13 tied gates (two INVx1, NAND2, NAND3, NOR2, NOR3, AND2x2, OR2x2, XOR2, XNOR2, AO21, OA21, BUFx4f) and a TIELO, with a scan flop in the 20 groups that bring every cell outside the lanes and tree within 30 um of one. The gates and tie nets are dont_touch, and the flops are clocked, on the chains and on the enable tree, with only D tied. ``make compact-check-spares`` holds the groups, mix, tie-offs, open outputs, flops and three distance rules on the placed and routed layouts, and CI runs it with two damaged copies that must fail.
+- Hold cells. The router's setup repair also pads every end that misses hold on placement estimates, whatever its options, which gave release 1.4's 422 hold cells in the tree stage. The compact now repairs setup from global routing on, with a 50 ps margin, and none come from the tree stage (runs/compact_hold.rst).
+- Lanes. Each lane is held in a box beside the slice of its macro's read port, and the argmin tree between the channels' feet, during global placement (doc/plan.rst, Lane regions, runs/compact_lanes.rst). The routed read-data nets average 9.4 um and reach 19.2 um (12.8 and 32.8 um in release 1.4).
+- Global-route overflow. Nets of the output packer and of the tables' own logic cross u_page_table beside its pin rows on M6, the only east-west layer there. The compact holds back 10% of M6 at global routing instead of 25%, and global routing ends with no overflow. A region that moved the packer east of the macro made it far worse and was dropped.
+- A fresh review of the spare cells and lane regions gave findings D1 to D8 (doc/design_review.rst). Its fixes: flops chosen by place, a longer reach among the lanes, whose adders a spare cannot join within the margin, the figure check's limit of 250 hold cells for the compact, an 8 ps ECO hold margin after sign-off read +2.07 ps of hold, and old congestion reports cleared before global routing.
+- signoff/kvc_compact.toml adds goals of +50 ps setup and +4.0 ps hold, the margin that a later fix can spend.
+
+In run 43 (runs/compact_signoff.rst), ``make compact-signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 30 checks passed, and only kvc_compact's rows of runs/signoff.csv changed.
+
+==========================================  ==============================  ==============================
+figure                                      release 1.4 (run 29)            release 1.5 (run 43)
+==========================================  ==============================  ==============================
+setup at SS, hold at FF                     +104.1 ps, +4.3 ps              +109.9 ps, +6.9 ps
+power, energy per token-head at TT          45.94 mW, 11,065.5 pJ           45.93 mW, 11,063.6 pJ
+static IR drop                              1.46%                           1.41%
+hold-repair cells (tree stage)              584 (422)                       191 (0)
+read-data nets, mean and longest            12.8 um, 32.8 um                9.4 um, 19.2 um
+global-route overflow                       1 track                         none
+spare groups, cells, flops                  none                            41, 594, 20
+cells routed, routed wire                   28,130, 214,552 um              28,521, 232,914 um
+lane-to-tree slack, longest net             +686.9 ps, 42.5 um              +617.4 ps, 82.3 um
+==========================================  ==============================  ==============================
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of this commit, is recorded after it in runs/.
+
+Weaknesses that this release adds, each in full in doc/weaknesses.rst: a spare cannot join the lanes' adders within the setup margin, the spare cells are 2.1% of the cells and their flops shift a constant on the chains, the lane regions hold through global placement only and the lane-to-tree nets are longer, the router's setup repair forces the compact to repair setup from global routing on, M6 keeps a smaller reserve, and the energy is still 0.3% under its limit.
+
+Release 1.4
+-----------
 
 Release 1.4 is commit 23c92d4. It adds ``kvc_compact``, release 1.2's function at the base grade's 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²), for a slot of at most 18,000 um², 29% less than kvc's 25,236.4 um². kvc, kvc_eco and kvc_fast stay as released and signed off, and their layouts keep their GDS.
 
