@@ -10,7 +10,7 @@ Release 1.5
    :alt: kvc_compact of release 1.5, the routed compact derivative with spare cells, codebook macros along the north edge
    :width: 200
 
-Release 1.5 is the commit that adds this section. It lays kvc_compact out again with spare cells designed in, so that a later functional fix can be made in the metal layers alone, and takes out at their cause the three layout faults that release 1.4 listed. kvc_compact keeps release 1.2's function, the 941 ps clock, its outline, pin places and locked limits. kvc, kvc_eco and kvc_fast stay as released, with their GDS.
+Release 1.5 is commit 7b8f7cb. It lays kvc_compact out again with spare cells designed in, so that a later functional fix can be made in the metal layers alone, and takes out at their cause the three layout faults that release 1.4 listed. kvc_compact keeps release 1.2's function, the 941 ps clock, its outline, pin places and locked limits. kvc, kvc_eco and kvc_fast stay as released, with their GDS.
 
 - Spare cells (doc/plan.rst, Spare cells). Global placement ends by placing 41 groups of 13 tied gates (two INVx1, NAND2, NAND3, NOR2, NOR3, AND2x2, OR2x2, XOR2, XNOR2, AO21, OA21, BUFx4f) and a TIELO, with a scan flop in the 20 groups that bring every cell outside the lanes and tree within 30 um of one. The gates and tie nets are dont_touch, and the flops are clocked, on the chains and on the enable tree, with only D tied. ``make compact-check-spares`` holds the groups, mix, tie-offs, open outputs, flops and three distance rules on the placed and routed layouts, and CI runs it with two damaged copies that must fail.
 - Hold cells. The router's setup repair also pads every end that misses hold on placement estimates, whatever its options, which gave release 1.4's 422 hold cells in the tree stage. The compact now repairs setup from global routing on, with a 50 ps margin, and none come from the tree stage (runs/compact_hold.rst).
@@ -35,7 +35,7 @@ cells routed, routed wire                   28,130, 214,552 um              28,5
 lane-to-tree slack, longest net             +686.9 ps, 42.5 um              +617.4 ps, 82.3 um
 ==========================================  ==============================  ==============================
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of this commit, is recorded after it in runs/.
+In run 46 (runs/release_1_5.rst), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 7b8f7cb ran all four designs in 84 minutes. Each gave SIGNOFF PASS with ``"release": true`` and nothing open, the lock check passed, and the record check found every figure equal. kvc's, kvc_eco's and kvc_fast's GDS were still 10f914ea…, ad1929ba… and 1226b903…, and kvc_compact's was 53fc38ad…, as in run 43. The four packages passed their checks, and every ``-bad`` target and ``pin-order-bad`` failed as it must.
 
 Weaknesses that this release adds, each in full in doc/weaknesses.rst: a spare cannot join the lanes' adders within the setup margin, the spare cells are 2.1% of the cells and their flops shift a constant on the chains, the lane regions hold through global placement only and the lane-to-tree nets are longer, the router's setup repair forces the compact to repair setup from global routing on, M6 keeps a smaller reserve, and the energy is still 0.3% under its limit.
 

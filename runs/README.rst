@@ -426,3 +426,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - n/a
      - 5,009.5
      - compact_signoff.rst
+   * - 46
+     - release 1.5, clean checkout of 7b8f7cb
+     - make signoff with the release bars: SIGNOFF PASS for kvc, kvc_eco, kvc_fast and kvc_compact, nothing open, pins equal and in order; the four packages and their -bad targets
+     - +109.9 (kvc_compact, sign-off)
+     - 0
+     - +6.9 (kvc_compact, sign-off)
+     - none (kvc_compact)
+     - 0 beyond the stock markers
+     - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast), 5,009.5 (kvc_compact)
+     - release_1_5.rst
