@@ -28,6 +28,7 @@ include flow/handoff.mk
 include eco/readback.mk
 include flow/kvc_fast.mk
 include flow/kvc_compact.mk
+include eco/ring_low.mk
 include flow/pins.mk
 include flow/spares.mk
 -include signoff/checks.mk
