@@ -3,7 +3,8 @@
 # RTL and bench are the compact's (the readback copy, eco/readback.mk) with the patches below applied,
 # in a copy under $(A1).
 
-A1 := $(BUILD)/kvc_compact_a1
+# A make inside the compact's build (GRADE set) is given A1 by the top
+A1 ?= $(BUILD)/kvc_compact_a1
 A1_SRC := $(A1)/src
 A1_RTL_PATCH := eco/ring_low_rtl.patch
 A1_TB_PATCH := eco/ring_low_tb.patch
@@ -32,4 +33,34 @@ a1-synth: $(A1)/synth/$(TOP).v
 ifneq ($(SYNTH_DIR),$(A1)/synth)
 $(A1)/synth/$(TOP).v: $(A1_SRC)/applied FORCE
 	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) SYNTH_DIR=$(A1)/synth RTL_FILES="$(A1_RTL_FILES)" $@
+endif
+
+# Layout targets run in a make with the compact's variables, in which BUILD is the compact's folder
+A1_START_GDS_SHA256 := 53fc38adb76473d1fc70c2447ebf983b8de5e1f3a68a3fdb18b801de232ce624
+A1_LAYOUT_TARGETS := a1-start a1-estimate
+.PHONY: $(A1_LAYOUT_TARGETS)
+
+ifeq ($(GRADE),)
+$(A1_LAYOUT_TARGETS): FORCE
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) A1=$(A1) $@
+else
+A1_ENV = $(FLOW_ENV) A1_START_ODB=$(BUILD)/final/$(TOP).odb
+
+a1-start: $(A1)/start/checked
+
+# The start must be release 1.5's layout, revision A0
+$(A1)/start/checked: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	@echo "$(A1_START_GDS_SHA256)  $<" | sha256sum --check --status \
+	    || { echo "a1: $< is not the GDS of revision A0"; sha256sum $<; exit 1; }
+	@echo "a1: $< is the GDS of revision A0"
+	touch $@
+
+# The fix's slack on placement estimates, before it is routed (doc/plan.rst, Revision A1)
+a1-estimate: $(A1)/start/checked
+	@mkdir -p $(A1)/estimate
+	$(A1_ENV) A1_ESTIMATE_REPORT=$(A1)/estimate/estimate.txt $(PNR) eco/ring_low_estimate.tcl \
+	    > $(A1)/estimate/estimate.log 2>&1 || { tail -20 $(A1)/estimate/estimate.log; exit 1; }
+	cat $(A1)/estimate/estimate.txt
 endif
