@@ -672,6 +672,110 @@ The regions are inclusive, but the router's detailed placer keeps every cell out
 
 On the global routes of this placement the read-data connections measure 10.9 um on average and 22.8 um at the longest, where release 1.4's layout measures 14.4 and 35.3 um in the same way (12.8 and 32.8 um routed). Of the lane area 36.9% stands below the codebook row, 40.4% beside the read-data pins and 22.7% above them (run record kvc_compact lane regions).
 
+Revision A1 of kvc_compact
+--------------------------
+
+kvc_compact goes to the chip first, and release 1.5's layout (GDS 53fc38ad…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
+
+The cone on A0's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring-low level is the register `u_page_manager.ring_low_level$_DFF_P_`, an SDFHx1 at (90.45, 49.41). Its D net, `u_page_manager._0583_`, is driven by the inverter `u_page_manager._1112_` from the AO32 `u_page_manager._1111_`, and the two compute reset | (ring_count < ring_low), the true next state. Synthesis kept the register's polarity, so D carries the level itself.
+
+The flops have only a QN output. Each count bit is read either from its flop's QN net, which carries ~count[k], or from the inverter after it, which carries count[k]. RING_LOW is read only as QN, ~low[k], since no inverted copy exists. The count flops stand at x = 84 to 88 um, y = 46 to 51 um, and so do the comparator's gates. RING_LOW's bits 0 to 6 stand at x = 44 to 46 um and bits 7 and 8 at x = 69 to 70 um, so their QN nets already run 40 um or so to the comparator, on M2 to M7.
+
+===  ==============  ======================  ===============
+bit  ~count (QN)     count (inverter)        ~low (QN)
+===  ==============  ======================  ===============
+0    _0820_          _2314_                  _0811_
+1    _0821_          _2313_                  _0812_
+2    _0822_          _2316_                  _0813_
+3    _0823_          u_page_manager._0056_   _0814_
+4    _0824_          _2317_                  _0815_
+5    _0825_          _2323_                  _0816_
+6    _0826_          u_page_manager._0333_   _0817_
+7    _0827_          u_page_manager._0335_   _0818_
+8    _0828_          _2312_                  _0819_
+===  ==============  ======================  ===============
+
+The comparator is a carry chain of AO221, OA331, OA332 and AO32 gates, each of which takes count[k] and ~low[k] of one or two bits together with the result of the bits below. It holds no net that is the equality of a bit pair or of a group of bits. Its first net, `u_page_manager._0574_`, is ~low[0] | count[0] | (count[1] & ~low[1]), which is 1 at count = 1 and low = 0, where the bits differ, and each later net mixes the order of the lower bits into its own. So the fix builds the whole equality from spares.
+
+The logic
+~~~~~~~~~
+
+The register's next state becomes the old one ORed with ring_count == ring_low over all nine bits. In reset the old next state is 1, so the OR keeps reset as it is. For each bit we take whichever form of the count suits the spare, since XOR2(count, ~low) and XNOR2(~count, ~low) both equal (count[k] == low[k]), and XOR2(~count, ~low) is its inverse. A group has one XOR2 and one XNOR2, so nine comparisons take five groups. Four groups compare two bits each and combine them in their own NAND2, and the fifth compares one bit and gives its inequality directly. The register's own group, g19, takes the rest.
+
+=================  ==========================================  ==================
+gate               inputs                                      output
+=================  ==========================================  ==================
+spare_g15_xor2     u_page_manager._0335_ (count[7]), _0818_    a1_eq7
+spare_g15_xnor2    _0828_ (~count[8]), _0819_                  a1_eq8
+spare_g15_nand2    a1_eq7, a1_eq8                              a1_ne78
+spare_g23_xor2     _2323_ (count[5]), _0816_                   a1_eq5
+spare_g23_xnor2    _0826_ (~count[6]), _0817_                  a1_eq6
+spare_g23_nand2    a1_eq5, a1_eq6                              a1_ne56
+spare_g12_xor2     _2313_ (count[1]), _0812_                   a1_eq1
+spare_g12_xnor2    _0820_ (~count[0]), _0811_                  a1_eq0
+spare_g12_nand2    a1_eq0, a1_eq1                              a1_ne01
+spare_g13_xor2     _0822_ (~count[2]), _0813_                  a1_ne2
+spare_g19_xor2     _2317_ (count[4]), _0815_                   a1_eq4
+spare_g19_xnor2    _0823_ (~count[3]), _0814_                  a1_eq3
+spare_g19_nand2    a1_eq3, a1_eq4                              a1_ne34
+spare_g19_nor3     a1_ne78, a1_ne56, a1_ne01                   a1_eq_high
+spare_g19_nor2     a1_ne2, a1_ne34                             a1_eq_low
+spare_g19_ao21     A1 a1_eq_high, A2 a1_eq_low, B _0583_       a1_ring_low_next
+=================  ==========================================  ==================
+
+The register's D moves from `u_page_manager._0583_` to `a1_ring_low_next`, and `_0583_` goes on to the AO21's B input. The fix uses 16 gates: five XOR2, four XNOR2, four NAND2, a NOR3, a NOR2 and an AO21. The five groups keep 49 gates, their ties and their flops, and the other 36 groups are untouched. eco/ring_low_fix.tcl holds this table, and the layout stage applies it.
+
+Places, wire and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+g19 stands beside the register, 1 to 3 um from it, and within 8 um of every count and RING_LOW pin that its gates read. The four other groups are the nearest that remain. g15 (x = 70 um) stands on RING_LOW's bits 7 and 8, g23 (y = 63 um) above the packer's readback gates, and g12 and g13 (y = 34 to 40 um) south-east of the count flops. The table gives Manhattan distances between cell origins. A branch runs from a gate's input to the nearest pin already on the net that it reads.
+
+=====  =================  ===============  ==========================  ===========
+group  bits               from register    branches (um)               output (um)
+=====  =================  ===============  ==========================  ===========
+g15    7, 8               24 um            17.2, 0.4, 18.4, 1.0        25.4
+g23    5, 6               27 um            21.8, 14.7, 17.7, 16.5      25.9
+g12    0, 1               18 to 19 um      18.4, 16.4, 20.2, 21.5      20.0
+g13    2                  21 um            21.3, 24.6                  22.1
+g19    3, 4, and the OR   1 to 3 um        3.5, 7.3, 5.1, 8.3          local
+=====  =================  ===============  ==========================  ===========
+
+The fix adds about 360 um of wire in this measure, 18 branches of up to 25 um onto existing nets and 14 new nets. The four group outputs of 20 to 26 um are driven by NAND2x1 and XOR2x1 into one input each, about 5 fF of M2 and M3, so none of them needs a spare BUFx4f. The routed slews are in the run record.
+
+We timed A0 and the fix on placement estimates at SS for setup and FF for hold (make a1-estimate). Both layouts are estimated the same way, so the differences hold though the figures are not sign-off's.
+
+=========================================  ===================  ===================
+path                                       setup, SS            hold, FF
+=========================================  ===================  ===================
+fix paths into the register                at least 498.6 ps    at least 59.8 ps
+old next state into the register (B)       378.2 → 300.5 ps     51.4 → 59.8 ps
+worst path through a loaded count bit      183.9 → 156.2 ps     rises on every bit
+worst path through a RING_LOW bit          390.0 → 300.5 ps     at least 33.9 ps
+=========================================  ===================  ===================
+
+The largest loss on a count bit is 43.9 ps on _2323_ (332.0 → 288.1 ps), which feeds the free ring's address. Every figure stays far above the goals of +50 ps setup and +4 ps hold.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring nets and clock trunks during an ECO whatever their wire type. So the changed nets are routed in a scratch session read from A0's DEF with the netlist change, in which every other net is held as special wiring, and their wiring is spliced into a copy of A0's DEF.
+
+A net that only gains a load keeps its wiring whole. In the scratch session its new input and its nearest existing pin become a net of their own, which the router connects, and the splice adds that branch to the net's old wiring. RING_LOW's nets run on M4 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0583_`, which loses the register's D. Its old route hops 1.7 um on M4, and that shape goes with it, so M4 and V3 change in any case.
+
+The scratch routes are held to M2 to M4, with the cells' pins on M1 reached through V1. The fix therefore changes V1, M2, V2, M3, V3 and M4, and M1 only if the router draws a patch at a pin. The frozen table holds V4 to M9, and the record names the layers that changed. No cell is added, removed, moved or resized, and no repair command runs.
+
+Faults
+~~~~~~
+
+signoff/kvc_compact_a1.toml holds three faults, each of which must fail for its own reason.
+
+- A0's rule in A1's source (the RTL patch with `<` again) fails the bench.
+- A layout in which one gate of the fix keeps an input on its tie net fails equivalence.
+- A layout in which the ECO stage moved one cell, with its wires left as they were, fails frozen on base_layers.
+
 RTL freeze
 ----------
 
