@@ -21,7 +21,7 @@ out_valid               out   1      E     output beat is valid, driven from a r
 out_ready               in    1      E     the network accepts the beat
 out_data                out   256    E     output beat
 out_addr                out   40     E     byte address of the output beat
-irq_ring_low            out   1      E     level, high while the free ring holds fewer pages than RING_LOW
+irq_ring_low            out   1      E     level, high while the free ring is low on pages, see Pages and the free ring
 scan_en                 in    1      S     scan shift enable, 0 in functional operation
 scan_in                 in    16     S     scan chain inputs
 scan_out                out   16     S     scan chain outputs
@@ -79,14 +79,14 @@ A codebook beat waits until every token-head admitted before it has issued its l
 Registers
 ---------
 
-======  =============  =====  ======  ===========================================================
+======  =============  =====  ======  ======================================================================================
 number  name           bits   reset   use
-======  =============  =====  ======  ===========================================================
+======  =============  =====  ======  ======================================================================================
 0       PAGE_BASE      40     0       base byte address of the page region; bits 4:0 read as 0
 1       NOTIFY_ADDR    40     0       byte address of every notification beat; bits 4:0 read as 0
-2       RING_LOW       9      16      irq_ring_low is high while the ring holds fewer pages
+2       RING_LOW       9      16      irq_ring_low is high while the ring holds fewer pages, in revision A1 at most this many
 3       none                          writes are ignored
-======  =============  =====  ======  ===========================================================
+======  =============  =====  ======  ======================================================================================
 
 Register writes, page-table clears and status requests wait until every earlier token-head has sent its last beat and the page manager has finished all earlier requests. They then take effect in one cycle (register, status) or in one walk (clear).
 
@@ -103,9 +103,29 @@ When the eighth beat of a token-head is accepted, its page is decided in stream 
 
 When a token-head takes slot 15, its page is closed after it: the layer-head has no open page, and a PAGE_FULL notification follows the token-head's three beats.
 
-A refill pushes its pages in order, one per cycle, after every earlier request. A page pushed into a full ring (256 pages) is discarded and counted by the ring overflow counter. The discarded pages are always the last pages of the refill that do not fit, and they stay with the host. Because pushes and pops follow stream order, the host can tell from the stream alone which pages were discarded. A host that never has more than 256 pages in the block, counting every page given in a refill and not yet returned in a PAGE_FULL or PAGE_CLEARED notification, never overflows the ring. Pages in the ring are returned only by a reset. ``irq_ring_low`` is the registered result of comparing the ring's count with RING_LOW, and follows a push or pop by one cycle.
+A refill pushes its pages in order, one per cycle, after every earlier request. A page pushed into a full ring (256 pages) is discarded and counted by the ring overflow counter. The discarded pages are always the last pages of the refill that do not fit, and they stay with the host. Because pushes and pops follow stream order, the host can tell from the stream alone which pages were discarded. A host that never has more than 256 pages in the block, counting every page given in a refill and not yet returned in a PAGE_FULL or PAGE_CLEARED notification, never overflows the ring. Pages in the ring are returned only by a reset.
+
+``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push or pop by one cycle. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
 
 A clear walks the layer-heads from 0 to 255. For each one with an open page it sends a PAGE_CLEARED notification with the page and its fill count and closes the page. Pages are never lost by a clear, only by a reset, and a clear leaves the ring as it is.
+
+Inclusive ring-low level (revision A1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block of release 1.6, kvc_compact_a1, is revision A1 of kvc_compact. It is the routed layout of kvc_compact in release 1.5 (revision A0) with spare cells rewired in the metal layers alone. Its one change is the comparison behind ``irq_ring_low``, which now also raises the line while the ring holds exactly RING_LOW pages. The ports, the registers, every beat and the timing of every other output are kvc_compact's.
+
+The host driver treats RING_LOW as the last level at which it must refill. Under the other designs' comparison the line rises only once the ring has fallen one page below that level, and A1 raises it while the ring still holds RING_LOW pages. The change also moves the line at the ends of the register's range:
+
+==============  =============================================  =============================================
+RING_LOW        ring counts with the line high, other designs  ring counts with the line high, revision A1
+==============  =============================================  =============================================
+0               none                                           0
+16 (reset)      0 to 15                                        0 to 16
+256             0 to 255                                       every count (0 to 256)
+257 to 511      every count (0 to 256)                         every count (0 to 256)
+==============  =============================================  =============================================
+
+Note that A1 has no setting that keeps the line low, since an empty ring raises it at every RING_LOW. Reset is unchanged. The line is high from the edge at which the block enters reset and stays high after it, because the ring is then empty, which raises the line at RING_LOW's reset value under either rule. The line still follows a push or a pop by one cycle, because only the logic in front of its register has changed.
 
 Output beats
 ------------
