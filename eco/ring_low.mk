@@ -37,7 +37,7 @@ endif
 
 # Layout targets run in a make with the compact's variables, in which BUILD is the compact's folder
 A1_START_GDS_SHA256 := 53fc38adb76473d1fc70c2447ebf983b8de5e1f3a68a3fdb18b801de232ce624
-A1_LAYOUT_TARGETS := a1-start a1-estimate
+A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds
 .PHONY: $(A1_LAYOUT_TARGETS)
 
 ifeq ($(GRADE),)
@@ -63,4 +63,50 @@ a1-estimate: $(A1)/start/checked
 	$(A1_ENV) A1_ESTIMATE_REPORT=$(A1)/estimate/estimate.txt $(PNR) eco/ring_low_estimate.tcl \
 	    > $(A1)/estimate/estimate.log 2>&1 || { tail -20 $(A1)/estimate/estimate.log; exit 1; }
 	cat $(A1)/estimate/estimate.txt
+
+# The ECO stage: the netlist change on A0's database, the routes in a scratch session, and their
+# splice into a copy of A0's DEF
+A1_ECO := $(A1)/eco
+
+$(A1_ECO)/inputs.hash: $(A1)/start/checked FORCE
+	$(call hash,$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def eco/ring_low_fix.tcl eco/ring_low_eco.tcl \
+	    eco/ring_low_route.tcl $(FLOW_COMMON) $(FLOW_HOOKS)/ring_low_eco.tcl $(FLOW_HOOKS)/ring_low_route.tcl tools/tools.mk)
+
+$(A1_ECO)/patched.def: $(A1_ECO)/inputs.hash
+	$(A1_ENV) A1_STAGE=$(A1_ECO) $(PNR) eco/ring_low_eco.tcl > $(A1_ECO)/eco.log 2>&1 \
+	    || { tail -20 $(A1_ECO)/eco.log; exit 1; }
+
+$(A1_ECO)/routed.def: $(A1_ECO)/patched.def
+	$(A1_ENV) A1_STAGE=$(A1_ECO) $(PNR) eco/ring_low_route.tcl > $(A1_ECO)/route.log 2>&1 \
+	    || { tail -30 $(A1_ECO)/route.log; exit 1; }
+
+a1-route: $(A1_ECO)/routed.def
+
+$(A1_ECO)/spliced.def: $(A1_ECO)/routed.def scripts/splice_routes.py
+	python3 scripts/splice_routes.py $(BUILD)/final/$(TOP).def $(A1_ECO)/patched.def $(A1_ECO)/routed.def \
+	    $(A1_ECO)/nets.txt $(A1_ECO)/branches.txt $@.new
+	mv $@.new $@
+
+# The final database, its netlist and parasitics, and the GDS
+A1_FINAL := $(A1)/final
+
+$(A1_FINAL)/inputs.hash: $(A1_ECO)/spliced.def FORCE
+	$(call hash,$(A1_ECO)/spliced.def eco/ring_low_finish.tcl $(FLOW_COMMON) $(FLOW_HOOKS)/ring_low_finish.tcl \
+	    $(FLOW_SDC) $(FLOW_SHIFT_SDC))
+
+$(A1_FINAL)/$(TOP).odb: $(A1_FINAL)/inputs.hash
+	$(A1_ENV) A1_STAGE=$(A1_ECO) A1_FINAL=$(A1_FINAL) $(PNR) eco/ring_low_finish.tcl > $(A1_ECO)/finish.log 2>&1 \
+	    || { tail -30 $(A1_ECO)/finish.log; exit 1; }
+
+$(A1_FINAL)/$(TOP).def $(A1_FINAL)/$(TOP).v $(A1_FINAL)/$(TOP).spef: $(A1_FINAL)/$(TOP).odb
+
+$(A1_FINAL)/$(TOP).gds: $(A1_FINAL)/$(TOP).def scripts/merge_gds.py
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/merge_gds.py $< $@ > $(A1_FINAL)/merge_gds.log 2>&1 \
+	    || { tail -20 $(A1_FINAL)/merge_gds.log; exit 1; }
+
+a1-layout: $(A1_FINAL)/$(TOP).odb
+	cat $(A1_ECO)/summary.txt
+	python3 scripts/rerouted_nets.py $(BUILD)/final/$(TOP).def $(A1_FINAL)/$(TOP).def
+
+a1-gds: $(A1_FINAL)/$(TOP).gds
 endif
