@@ -37,7 +37,7 @@ endif
 
 # Layout targets run in a make with the compact's variables, in which BUILD is the compact's folder
 A1_START_GDS_SHA256 := 53fc38adb76473d1fc70c2447ebf983b8de5e1f3a68a3fdb18b801de232ce624
-A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds
+A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-moved
 .PHONY: $(A1_LAYOUT_TARGETS)
 
 ifeq ($(GRADE),)
@@ -109,4 +109,22 @@ a1-layout: $(A1_FINAL)/$(TOP).odb
 	python3 scripts/rerouted_nets.py $(BUILD)/final/$(TOP).def $(A1_FINAL)/$(TOP).def
 
 a1-gds: $(A1_FINAL)/$(TOP).gds
+
+# Wrong layouts for sign-off's fault list. Each runs the ECO stage's steps on files already built with
+# A1_FAULT set, and puts its DEF where sign-off reads A1's.
+a1_fault_steps = mkdir -p $(A1)/fault_$(1) $(A1_FINAL) \
+    && $(A1_ENV) A1_STAGE=$(A1)/fault_$(1) A1_FAULT='$(2)' $(PNR) eco/ring_low_eco.tcl > $(A1)/fault_$(1)/eco.log 2>&1 \
+    && $(A1_ENV) A1_STAGE=$(A1)/fault_$(1) $(PNR) eco/ring_low_route.tcl > $(A1)/fault_$(1)/route.log 2>&1 \
+    && python3 scripts/splice_routes.py $(3) $(BUILD)/final/$(TOP).def $(A1)/fault_$(1)/patched.def \
+        $(A1)/fault_$(1)/routed.def $(A1)/fault_$(1)/nets.txt $(A1)/fault_$(1)/branches.txt $(A1)/fault_$(1)/spliced.def \
+    && grep -h 'a1: fault' $(A1)/fault_$(1)/eco.log \
+    && cp $(A1)/fault_$(1)/spliced.def $(A1_FINAL)/$(TOP).def
+
+# One comparison input of the fix stays on its tie net
+a1-fault-tie:
+	$(call a1_fault_steps,tie,tie spare_g13_xor2 A,)
+
+# The netlist step moves one cell that the fix reads beside, whose wires stay as they were
+a1-fault-moved:
+	$(call a1_fault_steps,moved,moved u_page_manager._1103_,--patched-sections)
 endif

@@ -34,7 +34,8 @@ foreach name $whole_nets {
 }
 foreach {inst pins} $a1_gates {
     foreach {pin name} $pins {
-        if {$name in $branch_nets} {
+        set iterm [[$block findInst $inst] findITerm $pin]
+        if {$name in $branch_nets && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $name} {
             lappend lines "branch $name $inst $pin"
         }
     }

@@ -47,7 +47,10 @@ proc a1_groups {} {
 }
 
 # The netlist change on a database. Every name must exist as expected, or the stage stops.
+# A1_FAULT makes the wrong layouts of sign-off's fault list: "tie INST PIN" leaves that input on its
+# tie net, and "moved INST" moves that cell by one site.
 proc a1_apply_fix {block} {
+    set fault [expr {[info exists ::env(A1_FAULT)] ? $::env(A1_FAULT) : ""}]
     set changed {}
     foreach group [a1_groups] {
         set tie [$block findNet ${group}_tie_lo]
@@ -64,6 +67,10 @@ proc a1_apply_fix {block} {
         }
         $inst setDoNotTouch 0
         foreach {pin net_name} $pins {
+            if {$fault eq "tie $name $pin"} {
+                puts "a1: fault, $name/$pin stays on its tie net"
+                continue
+            }
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} {
                 error "$name has no pin $pin"
@@ -100,5 +107,11 @@ proc a1_apply_fix {block} {
     }
     $iterm disconnect
     $iterm connect [$block findNet $::a1_new_next]
+    if {[lindex $fault 0] eq "moved"} {
+        set inst [$block findInst [lindex $fault 1]]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+        puts "a1: fault, [lindex $fault 1] moved by one site"
+    }
     return [lsort -unique $changed]
 }

@@ -94,6 +94,9 @@ def main():
     parser.add_argument('nets', help='nets.txt of the netlist step: whole NAME or branch NAME INST PIN')
     parser.add_argument('branches', help='branches.txt of the route step: BRANCH NET ...')
     parser.add_argument('output')
+    parser.add_argument('--patched-sections', action='store_true',
+                        help='take every section but NETS from the patched DEF, unchecked: only for the wrong '
+                             'layout of a fault, in which the netlist step moved a cell')
     args = parser.parse_args()
 
     start_text = open(args.start).read()
@@ -124,6 +127,9 @@ def main():
     changed = set(whole) | set(branch_of.values())
 
     # Every section but NETS, and every unchanged net, must be the start's
+    if args.patched_sections:
+        print('splice: every section but NETS is taken from the patched DEF, unchecked')
+        start_text, start_match = patched_text, patched_match
     if start_text[:start_match.start()] != patched_text[:patched_match.start()]:
         sys.exit('splice: the patched DEF differs from the start ahead of NETS')
     if start_text[start_match.end():] != patched_text[patched_match.end():]:

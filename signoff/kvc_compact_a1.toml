@@ -11,6 +11,14 @@ synth = "build/kvc_compact_a1/synth/kvc.v"
 def = "build/kvc_compact_a1/$stage/kvc.def"
 gds = "build/kvc_compact_a1/final/kvc.gds"
 
+# A0's routed layout, of which A1 changes wires and vias alone. The fix needs V1 to M4 (doc/plan.rst,
+# Revision A1). Sign-off counts a via with both of its metals, so M1 is not held, though the M1 mask
+# itself does not change (runs/compact_a1.rst).
+[frozen]
+start = "build/kvc_compact/final/kvc.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
 # The same margins as the compact's
 [[goal]]
 figure = "setup_slack_ns"
@@ -57,6 +65,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by the layout flow, and scan_en is 0 in functional operation"
+
+# Faults of A1: A0's rule in A1's source, a comparison input left on its tie net, and a cell that the
+# ECO stage moved. The layouts are made from A0's database by A1's ECO steps (eco/ring_low.mk).
+[[fault]]
+patch = "tests/faults/ring_low_exclusive.patch"
+build = "make a1-src"
+fails = "bench"
+says = "irq_ring_low"
+
+[[fault]]
+name = "comparison_input_tied"
+build = "make a1-fault-tie"
+fails = "equiv:registers"
+says = "ring_low_level"
+needs = ["build/kvc_compact/final/kvc.odb", "build/kvc_compact/final/kvc.def", "build/kvc_compact/final/kvc.gds",
+    "build/kvc_compact_a1/start/checked", "build/kvc_compact_a1/synth/kvc.v"]
+
+[[fault]]
+name = "cell_moved"
+build = "make a1-fault-moved"
+fails = "frozen:base_layers"
+says = "u_page_manager._1103_"
+needs = ["build/kvc_compact/final/kvc.odb", "build/kvc_compact/final/kvc.def", "build/kvc_compact/final/kvc.gds",
+    "build/kvc_compact_a1/start/checked", "build/kvc_compact_a1/synth/kvc.v"]
 
 # Views that the integrator diffs from release to release
 [[rebuilt]]
