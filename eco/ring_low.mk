@@ -37,7 +37,7 @@ endif
 
 # Layout targets run in a make with the compact's variables, in which BUILD is the compact's folder
 A1_START_GDS_SHA256 := 53fc38adb76473d1fc70c2447ebf983b8de5e1f3a68a3fdb18b801de232ce624
-A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-moved
+A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-resized
 .PHONY: $(A1_LAYOUT_TARGETS)
 
 ifeq ($(GRADE),)
@@ -111,20 +111,74 @@ a1-layout: $(A1_FINAL)/$(TOP).odb
 a1-gds: $(A1_FINAL)/$(TOP).gds
 
 # Wrong layouts for sign-off's fault list. Each runs the ECO stage's steps on files already built with
-# A1_FAULT set, and puts its DEF where sign-off reads A1's.
+# A1_FAULT set, and puts its DEF and GDS where sign-off reads A1's.
 a1_fault_steps = mkdir -p $(A1)/fault_$(1) $(A1_FINAL) \
     && $(A1_ENV) A1_STAGE=$(A1)/fault_$(1) A1_FAULT='$(2)' $(PNR) eco/ring_low_eco.tcl > $(A1)/fault_$(1)/eco.log 2>&1 \
     && $(A1_ENV) A1_STAGE=$(A1)/fault_$(1) $(PNR) eco/ring_low_route.tcl > $(A1)/fault_$(1)/route.log 2>&1 \
     && python3 scripts/splice_routes.py $(3) $(BUILD)/final/$(TOP).def $(A1)/fault_$(1)/patched.def \
         $(A1)/fault_$(1)/routed.def $(A1)/fault_$(1)/nets.txt $(A1)/fault_$(1)/branches.txt $(A1)/fault_$(1)/spliced.def \
     && grep -h 'a1: fault' $(A1)/fault_$(1)/eco.log \
-    && cp $(A1)/fault_$(1)/spliced.def $(A1_FINAL)/$(TOP).def
+    && cp $(A1)/fault_$(1)/spliced.def $(A1_FINAL)/$(TOP).def \
+    && FLOW_HOME=$(FLOW_HOME) python3 scripts/merge_gds.py $(A1_FINAL)/$(TOP).def $(A1_FINAL)/$(TOP).gds \
+        > $(A1)/fault_$(1)/merge_gds.log 2>&1
 
 # One comparison input of the fix stays on its tie net
 a1-fault-tie:
 	$(call a1_fault_steps,tie,tie spare_g13_xor2 A,)
 
-# The netlist step moves one cell that the fix reads beside, whose wires stay as they were
-a1-fault-moved:
-	$(call a1_fault_steps,moved,moved u_page_manager._1103_,--patched-sections)
+# The netlist step gives an unused spare another size of the same outline, and its wires stay as they were
+a1-fault-resized:
+	$(call a1_fault_steps,resized,resized spare_g26_inv INVxp67_ASAP7_75t_R,--patched-sections)
+endif
+
+# Views, hand-off package, equivalence and sign-off of A1: the compact's rules in a make of their own
+# on A1's build folder, with the final files taken as they are
+ifeq ($(GRADE),)
+A1_VIEW_SOURCES = $(VIEW_SOURCES) eco kvc_compact.json kvc_compact_a1.json scripts/splice_routes.py
+A1_SUBMAKE = $(MAKE) --no-print-directory $(COMPACT_VARIABLES) BUILD=$(A1) A1=$(A1) SYNTH_DIR=$(A1)/synth \
+    RTL_FILES="$(A1_RTL_FILES)" SIGNOFF_CONFIG=$(A1_CONFIG) COMMITTED_VIEWS=views/kvc_compact_a1 \
+    RECORD_NAME=kvc_compact_a1 README_PICTURE=doc/kvc_compact_a1_layout.png VIEW_SOURCES='$(A1_VIEW_SOURCES)' \
+    HANDOFF_RUN='--def $(A1)/final/$(TOP).def --layout-hash $(A1)/final/inputs.hash --views-hash $(A1)/views/inputs.hash' \
+    $(foreach file,odb def v spef gds,-o $(A1)/final/$(TOP).$(file))
+
+.PHONY: a1-views a1-update-views a1-handoff a1-handoff-bad a1-equiv a1-changed-layers a1-signoff
+
+a1-views: a1-gds
+	$(A1_SUBMAKE) views
+
+a1-update-views: a1-views
+	$(A1_SUBMAKE) update-views
+
+a1-handoff: a1-views
+	$(A1_SUBMAKE) handoff
+
+a1-handoff-bad: a1-handoff
+	$(A1_SUBMAKE) handoff-bad
+
+# The project's own proof of A1's routed netlist against A1's RTL
+a1-equiv: a1-layout a1-synth
+	$(A1_SUBMAKE) NETLIST=$(A1)/final/$(TOP).v equiv
+
+# The masks that differ between A0's GDS and A1's
+a1-changed-layers: a1-gds
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/changed_layers.py $(COMPACT)/final/$(TOP).gds $(A1)/final/$(TOP).gds \
+	    $(A1)/final/changed_layers.txt | grep -v ' same '
+
+# Whole sign-off of A1 with the project's own checks on its netlist and layout, on A0's scan chains.
+# A1_SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv alone.
+A1_SIGNOFF_OUT := $(BUILD)/signoff/kvc_compact_a1
+A1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+A1_CHECKS := $(A1)/checks
+
+a1-signoff: a1-views a1-src a1-synth
+	@mkdir -p $(A1_CHECKS)
+	@rm -f $(A1_CHECKS)/signoff.failed
+	$(SIGNOFF) $(A1_CONFIG) $(A1_SIGNOFF_FLAGS) --out $(A1_SIGNOFF_OUT) 2>&1 | tee $(A1_CHECKS)/signoff.log \
+	    || touch $(A1_CHECKS)/signoff.failed
+	@$(A1_SUBMAKE) checks CHECKS=$(A1_CHECKS) CHECK_NETLIST=$(A1)/final/$(TOP).v CHAIN_REPORT=$(COMPACT)/cts/chains.txt \
+	    CHECK_DEF=$(A1)/final/$(TOP).def CHECK_SPEF=$(A1)/final/$(TOP).spef START_DEF=$(COMPACT)/scan_swap/$(TOP).def \
+	    WORKLOAD_LOG=$(A1_SIGNOFF_OUT)/$(WORKLOAD_RUN) || touch $(A1_CHECKS)/signoff.failed
+	@$(MAKE) --no-print-directory a1-equiv || touch $(A1_CHECKS)/signoff.failed
+	@echo "a1-signoff: $$(tail -n 1 $(A1_CHECKS)/signoff.log)"
+	@[ ! -f $(A1_CHECKS)/signoff.failed ]
 endif

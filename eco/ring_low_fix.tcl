@@ -48,7 +48,7 @@ proc a1_groups {} {
 
 # The netlist change on a database. Every name must exist as expected, or the stage stops.
 # A1_FAULT makes the wrong layouts of sign-off's fault list: "tie INST PIN" leaves that input on its
-# tie net, and "moved INST" moves that cell by one site.
+# tie net, and "resized INST MASTER" gives that cell another size.
 proc a1_apply_fix {block} {
     set fault [expr {[info exists ::env(A1_FAULT)] ? $::env(A1_FAULT) : ""}]
     set changed {}
@@ -107,11 +107,13 @@ proc a1_apply_fix {block} {
     }
     $iterm disconnect
     $iterm connect [$block findNet $::a1_new_next]
-    if {[lindex $fault 0] eq "moved"} {
+    if {[lindex $fault 0] eq "resized"} {
         set inst [$block findInst [lindex $fault 1]]
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
-        puts "a1: fault, [lindex $fault 1] moved by one site"
+        set master [[ord::get_db] findMaster [lindex $fault 2]]
+        if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+            error "fault: [lindex $fault 1] cannot become [lindex $fault 2]"
+        }
+        puts "a1: fault, [lindex $fault 1] resized to [lindex $fault 2]"
     }
     return [lsort -unique $changed]
 }

@@ -67,7 +67,7 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched by the layout flow, and scan_en is 0 in functional operation"
 
 # Faults of A1: A0's rule in A1's source, a comparison input left on its tie net, and a cell that the
-# ECO stage moved. The layouts are made from A0's database by A1's ECO steps (eco/ring_low.mk).
+# ECO stage resized. The layouts are made from A0's database by A1's ECO steps (eco/ring_low.mk).
 [[fault]]
 patch = "tests/faults/ring_low_exclusive.patch"
 build = "make a1-src"
@@ -83,10 +83,10 @@ needs = ["build/kvc_compact/final/kvc.odb", "build/kvc_compact/final/kvc.def", "
     "build/kvc_compact_a1/start/checked", "build/kvc_compact_a1/synth/kvc.v"]
 
 [[fault]]
-name = "cell_moved"
-build = "make a1-fault-moved"
+name = "cell_resized"
+build = "make a1-fault-resized"
 fails = "frozen:base_layers"
-says = "u_page_manager._1103_"
+says = "spare_g26_inv"
 needs = ["build/kvc_compact/final/kvc.odb", "build/kvc_compact/final/kvc.def", "build/kvc_compact/final/kvc.gds",
     "build/kvc_compact_a1/start/checked", "build/kvc_compact_a1/synth/kvc.v"]
 
