@@ -141,7 +141,22 @@ A1_SUBMAKE = $(MAKE) --no-print-directory $(COMPACT_VARIABLES) BUILD=$(A1) A1=$(
     HANDOFF_RUN='--def $(A1)/final/$(TOP).def --layout-hash $(A1)/final/inputs.hash --views-hash $(A1)/views/inputs.hash' \
     $(foreach file,odb def v spef gds,-o $(A1)/final/$(TOP).$(file))
 
-.PHONY: a1-views a1-update-views a1-handoff a1-handoff-bad a1-equiv a1-changed-layers a1-signoff
+.PHONY: a1-views a1-update-views a1-handoff a1-handoff-bad a1-equiv a1-changed-layers a1-signoff a1-bench a1-drc-windows \
+    a1-picture a1-readme-picture
+
+# A1's bench with sign-off's checks on the sources, for CI
+a1-bench: a1-src
+	$(SIGNOFF) $(A1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/a1_bench
+
+# The layout with the fix's new wires drawn over it, and the committed copy of that picture
+A1_PICTURE_LEFS := $(foreach master,fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
+a1-picture: a1-gds
+	python3 eco/ring_low_picture.py $(A1)/final/$(TOP).gds $(COMPACT)/final/$(TOP).def $(A1)/final/$(TOP).def \
+	    $(A1)/final/$(TOP).png $(A1_PICTURE_LEFS)
+
+a1-readme-picture: a1-picture
+	convert $(A1)/final/$(TOP).png -resize 480x -colors 64 -strip PNG8:doc/kvc_compact_a1_layout.png
 
 a1-views: a1-gds
 	$(A1_SUBMAKE) views
@@ -159,10 +174,16 @@ a1-handoff-bad: a1-handoff
 a1-equiv: a1-layout a1-synth
 	$(A1_SUBMAKE) NETLIST=$(A1)/final/$(TOP).v equiv
 
-# The masks that differ between A0's GDS and A1's
+# The masks that differ between A0's GDS and A1's, and the die's windows that hold a change
 a1-changed-layers: a1-gds
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/changed_layers.py $(COMPACT)/final/$(TOP).gds $(A1)/final/$(TOP).gds \
-	    $(A1)/final/changed_layers.txt | grep -v ' same '
+	    $(A1)/final/changed_layers.txt $(A1)/final/changed_windows.txt | grep -v ' same '
+
+# Sign-off's DRC draws (A1_DRC_DRAWS, each a folder of a run with --only drc) against those windows
+A1_DRC_DRAWS ?= $(A1_SIGNOFF_OUT)/drc
+a1-drc-windows:
+	@test -s $(A1)/final/changed_windows.txt || { echo "a1-drc-windows: make a1-changed-layers first"; exit 1; }
+	python3 scripts/drc_windows.py --need $(A1)/final/changed_windows.txt $(A1_DRC_DRAWS)
 
 # Whole sign-off of A1 with the project's own checks on its netlist and layout, on A0's scan chains.
 # A1_SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv alone.

@@ -1,7 +1,8 @@
-"""Masks that differ between two GDS files of one block: changed_layers.py START FINAL [REPORT]
+"""Masks that differ between two GDS files of one block: changed_layers.py START FINAL [REPORT [WINDOWS]]
 
 Each layer and datatype of either file is flattened and compared by XOR. Layers are named as the
-platform's layer properties name them. A layer that cannot be named fails the run.
+platform's layer properties name them. A layer that cannot be named fails the run. WINDOWS lists the
+die's 10 um windows (column and row from the origin) that hold a difference, with its layers.
 """
 
 import os
@@ -10,6 +11,8 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+
+WINDOW_UM = 10.0
 
 
 def layer_names(platform):
@@ -38,7 +41,17 @@ def flat_regions(path):
     return layout.dbu, regions
 
 
-def main(start_path, final_path, report_path=None):
+def windows_of(region, dbu):
+    windows = set()
+    for polygon in region.each():
+        box = polygon.bbox().to_dtype(dbu)
+        for column in range(int(box.left // WINDOW_UM), int(box.right // WINDOW_UM) + 1):
+            for row in range(int(box.bottom // WINDOW_UM), int(box.top // WINDOW_UM) + 1):
+                windows.add((column, row))
+    return windows
+
+
+def main(start_path, final_path, report_path=None, windows_path=None):
     names = layer_names(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
     start_dbu, start = flat_regions(start_path)
     final_dbu, final = flat_regions(final_path)
@@ -46,6 +59,7 @@ def main(start_path, final_path, report_path=None):
         sys.exit(f"changed_layers: database units differ, {start_dbu} and {final_dbu}")
     lines = []
     changed = []
+    windows = {}
     for key in sorted(set(start) | set(final)):
         if key not in names:
             sys.exit(f"changed_layers: layer {key[0]}/{key[1]} has no name in the layer properties")
@@ -57,6 +71,8 @@ def main(start_path, final_path, report_path=None):
         state = "changed" if not (added.is_empty() and removed.is_empty()) else "same"
         if state == "changed":
             changed.append(names[key])
+            for window in windows_of(added + removed, start_dbu):
+                windows.setdefault(window, []).append(names[key].split()[0])
         lines.append(f"{key[0]:>3}/{key[1]:<3} {names[key]:<22} {state:<8} "
                      f"added {added.count():>5} removed {removed.count():>5} polygons, {area:.4f} um2")
     lines.append(f"changed: {' '.join(changed) if changed else 'none'}")
@@ -65,9 +81,14 @@ def main(start_path, final_path, report_path=None):
         with open(report_path, "w") as report:
             report.write(text)
     print(text, end="")
+    if windows_path:
+        with open(windows_path, "w") as listing:
+            for (column, row), layers in sorted(windows.items()):
+                listing.write(f"window {column} {row} {' '.join(layers)}\n")
+        print(f"{len(windows)} windows hold a change, listed in {windows_path}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (3, 4):
+    if len(sys.argv) not in (3, 4, 5):
         sys.exit(__doc__)
     main(*sys.argv[1:])

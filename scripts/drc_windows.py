@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Windows of the die that sign-off's DRC draws covered, from the window clips in each draw's folder.
 
-Usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]
+Usage: drc_windows.py [--need WINDOWS] DRC_FOLDER [DRC_FOLDER ...]
+
+With --need, a list of windows as changed_layers.py writes it, each needed window is given with the
+draws that covered it, and the run fails while one is not covered.
 """
 import glob
 import sys
@@ -35,10 +38,23 @@ def window_of(path):
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    need = None
+    if arguments[:1] == ["--need"]:
+        if len(arguments) < 2:
+            raise SystemExit(__doc__)
+        need = {}
+        for line in open(arguments[1]):
+            words = line.split()
+            if words[:1] != ["window"] or len(words) < 4:
+                raise SystemExit(f"drc_windows: unread line in {arguments[1]}: {line.rstrip()}")
+            need[(int(words[1]), int(words[2]))] = words[3:]
+        arguments = arguments[2:]
+    if not arguments:
         raise SystemExit(__doc__)
     covered = set()
-    for folder in sys.argv[1:]:
+    drawn_by = {}
+    for folder in arguments:
         clips = sorted(glob.glob(f"{folder}/window*.gds"))
         if not clips:
             raise SystemExit(f"drc_windows: no window clip in {folder}")
@@ -47,7 +63,19 @@ def main():
             raise SystemExit(f"drc_windows: {len(clips)} clips in {folder} map to {len(windows)} windows")
         print(f"{folder}: {len(windows)} windows")
         covered |= windows
+        for window in windows:
+            drawn_by.setdefault(window, []).append(folder)
     print(f"together: {len(covered)} windows")
+    if need is not None:
+        missing = 0
+        for window, layers in sorted(need.items()):
+            draws = drawn_by.get(window, [])
+            missing += not draws
+            print(f"window {window[0]} {window[1]} ({' '.join(layers)}): "
+                  f"{', '.join(draws) if draws else 'NOT DRAWN'}")
+        print(f"needed: {len(need)} windows, {len(need) - missing} drawn, {missing} not drawn")
+        if missing:
+            raise SystemExit(1)
 
 
 if __name__ == "__main__":
