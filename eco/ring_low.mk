@@ -37,7 +37,7 @@ endif
 
 # Layout targets run in a make with the compact's variables, in which BUILD is the compact's folder
 A1_START_GDS_SHA256 := 53fc38adb76473d1fc70c2447ebf983b8de5e1f3a68a3fdb18b801de232ce624
-A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-resized
+A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-resized a1-spares a1-spares-bad
 .PHONY: $(A1_LAYOUT_TARGETS)
 
 ifeq ($(GRADE),)
@@ -112,23 +112,40 @@ a1-gds: $(A1_FINAL)/$(TOP).gds
 
 # Wrong layouts for sign-off's fault list. Each runs the ECO stage's steps on files already built with
 # A1_FAULT set, and puts its DEF and GDS where sign-off reads A1's.
-a1_fault_steps = mkdir -p $(A1)/fault_$(1) $(A1_FINAL) \
+a1_fault_layout = mkdir -p $(A1)/fault_$(1) \
     && $(A1_ENV) A1_STAGE=$(A1)/fault_$(1) A1_FAULT='$(2)' $(PNR) eco/ring_low_eco.tcl > $(A1)/fault_$(1)/eco.log 2>&1 \
     && $(A1_ENV) A1_STAGE=$(A1)/fault_$(1) $(PNR) eco/ring_low_route.tcl > $(A1)/fault_$(1)/route.log 2>&1 \
     && python3 scripts/splice_routes.py $(3) $(BUILD)/final/$(TOP).def $(A1)/fault_$(1)/patched.def \
         $(A1)/fault_$(1)/routed.def $(A1)/fault_$(1)/nets.txt $(A1)/fault_$(1)/branches.txt $(A1)/fault_$(1)/spliced.def \
-    && grep -h 'a1: fault' $(A1)/fault_$(1)/eco.log \
-    && cp $(A1)/fault_$(1)/spliced.def $(A1_FINAL)/$(TOP).def \
+    && grep -h 'a1: fault' $(A1)/fault_$(1)/eco.log
+a1_fault_steps = $(call a1_fault_layout,$(1),$(2),$(3)) \
+    && mkdir -p $(A1_FINAL) && cp $(A1)/fault_$(1)/spliced.def $(A1_FINAL)/$(TOP).def \
     && FLOW_HOME=$(FLOW_HOME) python3 scripts/merge_gds.py $(A1_FINAL)/$(TOP).def $(A1_FINAL)/$(TOP).gds \
         > $(A1)/fault_$(1)/merge_gds.log 2>&1
 
+A1_TIED_INPUT := tie spare_g13_xor2 A
+
 # One comparison input of the fix stays on its tie net
 a1-fault-tie:
-	$(call a1_fault_steps,tie,tie spare_g13_xor2 A,)
+	$(call a1_fault_steps,tie,$(A1_TIED_INPUT),)
 
 # The netlist step gives an unused spare another size of the same outline, and its wires stay as they were
 a1-fault-resized:
 	$(call a1_fault_steps,resized,resized spare_g26_inv INVxp67_ASAP7_75t_R,--patched-sections)
+
+# Spares used and left on A1's layout, and the same check on a layout with one input of the fix left
+# on its tie net, which must fail
+a1-spares: $(A1_FINAL)/$(TOP).odb
+	python3 eco/ring_low_spares.py $(A1_FINAL)/$(TOP).def $(A1_FINAL)/spares.txt
+
+a1-spares-bad: $(A1)/start/checked
+	$(call a1_fault_layout,spares_bad,$(A1_TIED_INPUT),)
+	@if python3 eco/ring_low_spares.py $(A1)/fault_spares_bad/spliced.def > $(A1)/fault_spares_bad/spares.log 2>&1; then \
+	    cat $(A1)/fault_spares_bad/spares.log; echo "a1-spares-bad: the tied input passed"; exit 1; \
+	fi
+	grep '^FAIL' $(A1)/fault_spares_bad/spares.log
+	@grep -q '^FAIL spare_g13_xor2: .* A$$' $(A1)/fault_spares_bad/spares.log
+	@echo "a1-spares-bad: failed as it must"
 endif
 
 # Views, hand-off package, equivalence and sign-off of A1: the compact's rules in a make of their own
