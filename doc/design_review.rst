@@ -235,3 +235,63 @@ Release 1.5 gave kvc_compact spare cells, placement regions for its lanes, and s
      - minor
      - The global-route stage deletes the old reports before it routes.
      - the global-route log of each run (final congestion table)
+
+Revision A1 of the compact
+--------------------------
+
+Release 1.6 makes revision A1 of kvc_compact in the metal layers alone. A fresh review was given the requirements, the Revision A1 section of doc/plan.rst, the interface change (Pages and the free ring, Inclusive ring-low level), the three faults and the map of A0's spare cells, and was started before the ECO stage first ran. It worked from A0's routed netlist and DEF and from the placement estimates of make a1-estimate. The stage ran while it worked, and it read the stage's first outputs as well (run 47). Rows E1 to E9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The 16 gates evaluated on A0's cone for every reset, count and RING_LOW (2 × 512 × 512 cases), with each QN, inverter and the register's D read from the netlist's cells and the slow library. The old next state is reset | (count < RING_LOW) and the new one reset | (count ≤ RING_LOW), with no mismatch, and RING_LOW 0, 16, 255, 256, 257 and 511 match the interface's table.
+     - none
+     - none
+     - equivalence of A1's routed netlist with A1's RTL, at sign-off and make a1-equiv (run 48)
+   * - E2
+     - The reset cycle. In reset the old next state is 1, so the AO21 holds the line high even with unknown values on its other inputs, and after reset count 0 against 16 raises it under either rule.
+     - none
+     - none
+     - the four-state reset check on A1's routed netlist (run 48)
+   * - E3
+     - A RING_LOW write in the cycle of a push or a pop cannot happen, since a register write is taken only in the idle state. A write reaches the line one cycle later, as a push or a pop does, but the interface gave that delay for a push or a pop alone.
+     - minor
+     - Pages and the free ring and Inclusive ring-low level give the one-cycle delay for a RING_LOW write too, and say why it never meets a push or a pop.
+     - reading of the page manager's request decode
+   * - E4
+     - The plan's slack table gave the largest count-bit loss as 43.9 ps on _2323_, where the estimate shows 50.2 ps on _0822_ (239.2 to 189.0 ps) and 45.2 ps on _0828_. It gave 59.8 ps as the hold of the old next state, which is the worst fix path, where the old next state keeps 68.4 ps. It did not say why the whole block reads −121.6 ps of hold on the estimates.
+     - minor
+     - The plan gives the three losses, the hold of each path, and the reason for the block's figure on estimates.
+     - make a1-estimate, and sign-off's slack check on the routed layout (run 48)
+   * - E5
+     - The routed group outputs measure 20.8 to 27.1 um with 4.0 to 5.5 fF of wire and one input each, so none needs a spare BUFx4f. The weakest loaded driver, RING_LOW bit 0's QN, carries 15.9 fF at a 206 ps slew at SS against the library's 320 ps. The routed register path keeps 299.0 ps of setup and 62.5 ps of hold.
+     - none
+     - none
+     - sign-off's slack and electrical checks (run 48)
+   * - E6
+     - The plan said that a branch runs to the nearest pin on its net, but the route step joins the nearest wire segment on M2 to M4 and refuses cell pins. The scratch session ends with 79 markers and a warning that the layout does not close, against 0 in the stage's summary. 77 of them pair a branch with its own net, whose segment is cut for the branch's pin, and two are corner spacings at the cut ends, at (71.12, 45.29) on M4 and (88.49, 47.99) on M2.
+     - risk
+     - The plan describes the segment pin. The router's check runs on the spliced layout, where each branch and its net are one net again, and finds 0. The DRC draws cover every window that holds a changed shape, these two among them.
+     - the finish step's router check (run 47), the DRC draws of run 50
+   * - E7
+     - Fault 1 works only if its entry rebuilds A1's source copy, since A1's RTL is a build product.
+     - none
+     - The entry builds with make a1-src.
+     - sign-off's fault list (run 48)
+   * - E8
+     - Fault 2 copied only the DEF into the final folder, so LVS would have compared the clean GDS with the faulty netlist and failed as well. Fault 3 moved spare_g19_nor2 by one site before the routes, so its three nets followed it, it overlapped spare_g19_nor3, and its output landed on the NOR3's C input, which failed routing and placement too.
+     - serious
+     - Both faults make their GDS from their own DEF. Fault 3 now gives spare_g26_inv, an unused spare of an untouched group, the INVxp67 of the same outline and pins, with its wires left as they were.
+     - make a1-fault-tie and a1-fault-resized with sign-off's logic, layout and LVS checks (run 49)
+   * - E9
+     - The project's spare check holds every spare dont_touch and tied, so it would fail on A1, and nothing counted the spares that A1 uses and leaves.
+     - minor
+     - make a1-spares lists the used and left spares of each group and fails on a gate that is neither, as make a1-spares-bad shows with one input of the fix left on its tie net.
+     - make a1-spares and a1-spares-bad (run 47)

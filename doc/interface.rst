@@ -105,7 +105,7 @@ When a token-head takes slot 15, its page is closed after it: the layer-head has
 
 A refill pushes its pages in order, one per cycle, after every earlier request. A page pushed into a full ring (256 pages) is discarded and counted by the ring overflow counter. The discarded pages are always the last pages of the refill that do not fit, and they stay with the host. Because pushes and pops follow stream order, the host can tell from the stream alone which pages were discarded. A host that never has more than 256 pages in the block, counting every page given in a refill and not yet returned in a PAGE_FULL or PAGE_CLEARED notification, never overflows the ring. Pages in the ring are returned only by a reset.
 
-``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push or pop by one cycle. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
+``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push, a pop or a RING_LOW write by one cycle. A register write is taken only while the page manager is idle, so it never shares a cycle with a push or a pop. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
 
 A clear walks the layer-heads from 0 to 255. For each one with an open page it sends a PAGE_CLEARED notification with the page and its fill count and closes the page. Pages are never lost by a clear, only by a reset, and a clear leaves the ring as it is.
 
@@ -125,7 +125,7 @@ RING_LOW        ring counts with the line high, other designs  ring counts with 
 257 to 511      every count (0 to 256)                         every count (0 to 256)
 ==============  =============================================  =============================================
 
-Note that A1 has no setting that keeps the line low, since an empty ring raises it at every RING_LOW. Reset is unchanged. The line is high from the edge at which the block enters reset and stays high after it, because the ring is then empty, which raises the line at RING_LOW's reset value under either rule. The line still follows a push or a pop by one cycle, because only the logic in front of its register has changed.
+Note that A1 has no setting that keeps the line low, since an empty ring raises it at every RING_LOW. Reset is unchanged. The line is high from the edge at which the block enters reset and stays high after it, because the ring is then empty, which raises the line at RING_LOW's reset value under either rule. The line still follows a push, a pop or a RING_LOW write by one cycle, because only the logic in front of its register has changed.
 
 Output beats
 ------------

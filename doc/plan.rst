@@ -731,7 +731,7 @@ The register's D moves from `u_page_manager._0583_` to `a1_ring_low_next`, and `
 Places, wire and timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-g19 stands beside the register, 1 to 3 um from it, and within 8 um of every count and RING_LOW pin that its gates read. The four other groups are the nearest that remain. g15 (x = 70 um) stands on RING_LOW's bits 7 and 8, g23 (y = 63 um) above the packer's readback gates, and g12 and g13 (y = 34 to 40 um) south-east of the count flops. The table gives Manhattan distances between cell origins. A branch runs from a gate's input to the nearest pin already on the net that it reads.
+g19 stands beside the register, 1 to 3 um from it, and within 8 um of every count and RING_LOW pin that its gates read. The four other groups are the nearest that remain. g15 (x = 70 um) stands on RING_LOW's bits 7 and 8, g23 (y = 63 um) above the packer's readback gates, and g12 and g13 (y = 34 to 40 um) south-east of the count flops. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment instead (Routing and layers), which is never farther.
 
 =====  =================  ===============  ==========================  ===========
 group  bits               from register    branches (um)               output (um)
@@ -743,7 +743,7 @@ g13    2                  21 um            21.3, 24.6                  22.1
 g19    3, 4, and the OR   1 to 3 um        3.5, 7.3, 5.1, 8.3          local
 =====  =================  ===============  ==========================  ===========
 
-The fix adds about 360 um of wire in this measure, 18 branches of up to 25 um onto existing nets and 14 new nets. The four group outputs of 20 to 26 um are driven by NAND2x1 and XOR2x1 into one input each, about 5 fF of M2 and M3, so none of them needs a spare BUFx4f. The routed slews are in the run record.
+The fix adds about 360 um of wire in this measure, 18 branches of up to 25 um onto existing nets and 16 new nets. The four group outputs of 20 to 26 um are driven by NAND2x1 and XOR2x1 into one input each, about 5 fF of M2 and M3, so none of them needs a spare BUFx4f. The routed slews are in the run record.
 
 We timed A0 and the fix on placement estimates at SS for setup and FF for hold (make a1-estimate). Both layouts are estimated the same way, so the differences hold though the figures are not sign-off's.
 
@@ -751,21 +751,21 @@ We timed A0 and the fix on placement estimates at SS for setup and FF for hold (
 path                                       setup, SS            hold, FF
 =========================================  ===================  ===================
 fix paths into the register                at least 498.6 ps    at least 59.8 ps
-old next state into the register (B)       378.2 → 300.5 ps     51.4 → 59.8 ps
+old next state into the register (B)       378.2 → 300.5 ps     51.4 → 68.4 ps
 worst path through a loaded count bit      183.9 → 156.2 ps     rises on every bit
 worst path through a RING_LOW bit          390.0 → 300.5 ps     at least 33.9 ps
 =========================================  ===================  ===================
 
-The largest loss on a count bit is 43.9 ps on _2323_ (332.0 → 288.1 ps), which feeds the free ring's address. Every figure stays far above the goals of +50 ps setup and +4 ps hold.
+The largest loss on a count bit is 50.2 ps on _0822_ (239.2 → 189.0 ps, into ring_count[4]), then 45.2 ps on _0828_ and 43.9 ps on _2323_, which feeds the free ring's address. Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads −121.6 ps of hold at FF in both layouts, against +6.9 ps at sign-off, because the estimate does not time the routed clock tree as extracted. So only the differences between the two layouts are used here.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
 
 The router moves neighbouring nets and clock trunks during an ECO whatever their wire type. So the changed nets are routed in a scratch session read from A0's DEF with the netlist change, in which every other net is held as special wiring, and their wiring is spliced into a copy of A0's DEF.
 
-A net that only gains a load keeps its wiring whole. In the scratch session its new input and its nearest existing pin become a net of their own, which the router connects, and the splice adds that branch to the net's old wiring. RING_LOW's nets run on M4 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0583_`, which loses the register's D. Its old route hops 1.7 um on M4, and that shape goes with it, so M4 and V3 change in any case.
+A net that only gains a load keeps its wiring whole. A cell pin of the net is no target for its branch, since the held wiring shuts it in. In the scratch session a 144 nm piece of the net's nearest wire segment on M2 to M4 becomes a pin of a net of its own with the new input, and the rest of the segment stays held, so the router reaches the piece by a via and never runs along the old wire. The splice adds the branch to the net's old wiring and leaves out the router's patches inside the piece, which the old segment already covers. RING_LOW's nets run on M4 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0583_`, which loses the register's D. Its old route hops 1.7 um on M4, and that shape goes with it, so M4 and V3 change in any case.
 
-The scratch routes are held to M2 to M4, with the cells' pins on M1 reached through V1. The fix therefore changes V1, M2, V2, M3, V3 and M4, and M1 only if the router draws a patch at a pin. The frozen table holds V4 to M9, and the record names the layers that changed. No cell is added, removed, moved or resized, and no repair command runs.
+The scratch routes are held to M2 to M4, with the cells' pins on M1 reached through V1. The fix therefore changes V1, M2, V2, M3, V3 and M4. A VIA12 carries an M1 pad, but every new one lands inside a cell pin, so the M1 mask stays as it is. Sign-off's frozen check counts a via on both of its metals, so its layer list holds V4 to M9 and leaves M1 out. The record compares the masks of the two GDS files as well. No cell is added, removed, moved or resized, and no repair command runs.
 
 Faults
 ~~~~~~
@@ -773,8 +773,8 @@ Faults
 signoff/kvc_compact_a1.toml holds three faults, each of which must fail for its own reason.
 
 - A0's rule in A1's source (the RTL patch with `<` again) fails the bench.
-- A layout in which one gate of the fix keeps an input on its tie net fails equivalence.
-- A layout in which the ECO stage moved one cell, with its wires left as they were, fails frozen on base_layers.
+- A layout in which one gate of the fix keeps an input on its tie net (`spare_g13_xor2` A) fails equivalence. Its GDS is made from its own DEF, so that layout and netlist agree.
+- A layout in which the ECO stage gave one cell another size, with its wires left as they were, fails frozen on base_layers. The cell is an unused spare of an untouched group (`spare_g26_inv`, INVx1 to INVxp67 of the same outline), so its wires still meet its pins and nothing but the cell differs.
 
 RTL freeze
 ----------
