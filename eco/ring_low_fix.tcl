@@ -110,6 +110,9 @@ proc a1_apply_fix {block} {
     if {[lindex $fault 0] eq "resized"} {
         set inst [$block findInst [lindex $fault 1]]
         set master [[ord::get_db] findMaster [lindex $fault 2]]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 0
+        }
         if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
             error "fault: [lindex $fault 1] cannot become [lindex $fault 2]"
         }
