@@ -10,7 +10,7 @@ command                                    what it does
 ``make synth``                             synthesis at SS, with the cell count by unit and the SLVT share
 ``make route gds views``                   the layout from floorplan to GDS, and the LEF and the SS, TT and FF timing views
 ``make update-views``                      the committed copies of the LEF and timing views under views/, after a change that moves them
-``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco, kvc_fast and kvc_compact, the project's own checks on each, ``compare-pins`` and ``pin-order``
+``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1, the project's own checks on each, ``compare-pins`` and ``pin-order``
 ``make hold-census``                       hold-repair cells of each layout stage, by the stage that inserted them and the kind of end they protect
 ``make hold-anatomy``                      hold before repair on the saved clock tree, each end's slack taken apart
 ``make handoff``                           the integration package in build/handoff/kvc/ with its manifest, its arrival check and the package timing check (needs strace)
@@ -45,6 +45,19 @@ command                                    what it does
 ``make pin-order``                          release 1.4: kvc_compact's LEF against kvc's by edge, order and layer, no pin beside a macro (``pin-order-bad`` must fail)
 ``make compact-hold-census``                release 1.4: the hold-repair cells of kvc_compact by stage and kind of end
 ``scripts/drc_windows.py DIR...``           release 1.5: how many of the die's 10 um windows the DRC draws in sign-off's folders covered, alone and together
+``make a1-src a1-synth``                   release 1.6: revision A1's sources, the compact's with eco/ring_low_rtl.patch and eco/ring_low_tb.patch, and their synthesis with the compact's settings
+``make a1-bench``                          release 1.6: A1's bench with sign-off's checks on the sources (in CI)
+``make a1-estimate``                       release 1.6: the fix's slack on placement estimates, A0 against A0 with the fix's netlist change, at SS and FF
+``make a1-layout a1-gds``                  release 1.6: the ECO stage on A0's routed database (the netlist change, the scratch routes, the splice and the router's check) and A1's GDS
+``make a1-spares``                         release 1.6: the spare cells that A1 uses and leaves, by group (``a1-spares-bad`` must fail)
+``make a1-changed-layers``                 release 1.6: the masks that differ between A0's GDS and A1's, and the die's windows that hold a change
+``make a1-drc-windows``                    release 1.6: each changed window with the DRC draws that covered it (``A1_DRC_DRAWS`` names the draws' folders)
+``make a1-equiv``                          release 1.6: the project's proof of A1's routed netlist against A1's RTL
+``make a1-signoff``                        release 1.6: the whole sign-off of kvc_compact_a1, the project's own checks on it and ``a1-equiv``
+``make a1-handoff``                        release 1.6: the package of kvc_compact_a1 in build/kvc_compact_a1/handoff/kvc/ (``a1-handoff-bad``, ``a1-update-views``)
+``make a1-picture a1-readme-picture``      release 1.6: A1's layout with the fix's new wires drawn over it, and its copy in doc/
+``make a1-fault-tie a1-fault-resized``     release 1.6: the wrong layouts of two of sign-off's faults, written where sign-off reads A1's layout
+``scripts/compare_views.py A B [PS]``      release 1.6: the ports whose timing differs between two Liberty views by more than the tolerance
 ``make stage-slacks``                      each pipeline stage's worst setup slack at SS on the routed database (``STAGES_SDC`` names other constraints)
 ``make model``                             the Murphi models of the paging protocol (outside CI; needs the rumur package)
 ``scripts/run_lanes8.sh``                  the bench at the other legal lane count, 8
