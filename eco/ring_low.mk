@@ -40,11 +40,13 @@ A1_START_GDS_SHA256 := 53fc38adb76473d1fc70c2447ebf983b8de5e1f3a68a3fdb18b801de2
 A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-resized a1-spares a1-spares-bad
 .PHONY: $(A1_LAYOUT_TARGETS)
 
+# A1's own make (A1_INNER, the views, package and checks on A1's folder) has none of these rules, since
+# there BUILD is A1's folder and the flow's rules for it stand.
 ifeq ($(GRADE),)
 $(A1_LAYOUT_TARGETS): FORCE
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) A1=$(A1) $@
-else
+else ifeq ($(A1_INNER),)
 A1_ENV = $(FLOW_ENV) A1_START_ODB=$(BUILD)/final/$(TOP).odb
 
 a1-start: $(A1)/start/checked
@@ -151,15 +153,30 @@ endif
 # Views, hand-off package, equivalence and sign-off of A1: the compact's rules in a make of their own
 # on A1's build folder, with the final files taken as they are
 ifeq ($(GRADE),)
+COMPACT_SDC := constraints/kvc_compact_func.sdc
+COMPACT_SHIFT_SDC := constraints/kvc_compact_shift.sdc
 A1_VIEW_SOURCES = $(VIEW_SOURCES) eco kvc_compact.json kvc_compact_a1.json scripts/splice_routes.py
-A1_SUBMAKE = $(MAKE) --no-print-directory $(COMPACT_VARIABLES) BUILD=$(A1) A1=$(A1) SYNTH_DIR=$(A1)/synth \
+A1_SUBMAKE = $(MAKE) --no-print-directory $(COMPACT_VARIABLES) BUILD=$(A1) A1=$(A1) A1_INNER=1 SYNTH_DIR=$(A1)/synth \
     RTL_FILES="$(A1_RTL_FILES)" SIGNOFF_CONFIG=$(A1_CONFIG) COMMITTED_VIEWS=views/kvc_compact_a1 \
     RECORD_NAME=kvc_compact_a1 README_PICTURE=doc/kvc_compact_a1_layout.png VIEW_SOURCES='$(A1_VIEW_SOURCES)' \
     HANDOFF_RUN='--def $(A1)/final/$(TOP).def --layout-hash $(A1)/final/inputs.hash --views-hash $(A1)/views/inputs.hash' \
     $(foreach file,odb def v spef gds,-o $(A1)/final/$(TOP).$(file))
 
-.PHONY: a1-views a1-update-views a1-handoff a1-handoff-bad a1-equiv a1-changed-layers a1-signoff a1-bench a1-drc-windows \
+.PHONY: a1-views a1-update-views a1-handoff a1-handoff-bad a1-equiv a1-changed-layers a1-signoff a1-bench a1-drc-windows a1-paths \
     a1-picture a1-readme-picture
+
+# The fix's slack on sign-off's parasitics of A1's layout (make a1-signoff first)
+a1-paths: a1-layout
+	@mkdir -p $(A1)/report
+	for corner in ss ff; do \
+	    spef=$(A1_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	    test -s $$spef || { echo "a1-paths: no sign-off parasitics $$spef"; exit 1; }; \
+	    $(FLOW_ENV) FLOW_SDC=$(COMPACT_SDC) FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) FLOW_GRADE_SETTINGS=flow/kvc_compact.tcl \
+	        A1_PATHS_CORNER=$$corner A1_PATHS_ODB=$(A1)/final/$(TOP).odb A1_PATHS_SPEF=$$spef \
+	        A1_PATHS_REPORT=$(A1)/report/paths_$$corner.rpt $(PNR) eco/ring_low_paths.tcl \
+	        > $(A1)/report/paths_$$corner.log 2>&1 || { tail -20 $(A1)/report/paths_$$corner.log; exit 1; }; \
+	    sed -n '/^block:/p' $(A1)/report/paths_$$corner.rpt; \
+	done
 
 # A1's bench with sign-off's checks on the sources, for CI
 a1-bench: a1-src

@@ -38,6 +38,26 @@ kvc_compact,setup_slack_ns,0.10989
 kvc_compact,synth_cells,25382
 kvc_compact,timed_endpoints,32737
 kvc_compact,wire_length_um,232914
+kvc_compact_a1,bench_cycles_per_token_head,256
+kvc_compact_a1,bench_lanes,16
+kvc_compact_a1,bench_latency_cycles,268
+kvc_compact_a1,cell_area_um2,5009.47
+kvc_compact_a1,core_area_um2,16813.9
+kvc_compact_a1,die_area_um2,17989.3
+kvc_compact_a1,die_aspect,1.5
+kvc_compact_a1,energy_per_token_head_pj,11063.7
+kvc_compact_a1,excepted_endpoints,2
+kvc_compact_a1,exceptions,5
+kvc_compact_a1,hold_slack_ns,0.006866
+kvc_compact_a1,lane_cycles_per_token_head,4096
+kvc_compact_a1,latency_over_pass_cycles,12
+kvc_compact_a1,max_delays_ns,0.47
+kvc_compact_a1,period_ns,0.941
+kvc_compact_a1,power_mw,45.9273
+kvc_compact_a1,setup_slack_ns,0.10989
+kvc_compact_a1,synth_cells,25368
+kvc_compact_a1,timed_endpoints,32737
+kvc_compact_a1,wire_length_um,233270
 kvc_eco,bench_cycles_per_token_head,256
 kvc_eco,bench_lanes,16
 kvc_eco,bench_latency_cycles,268
