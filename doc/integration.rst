@@ -3,10 +3,10 @@ Integration notes
 
 Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15, 16 and 18).
 
-Four packages
+Five packages
 -------------
 
-The integrator can choose from four blocks. kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers:
+The integrator can choose from five blocks. kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers:
 
 =========================  ==========================================  =========  ==========================================
 block                      package                                     clock      function, STATUS beat
@@ -217,3 +217,24 @@ south, out  +208.8 ps (scan_out[11])   +197.1 ps    +33.7 ps (scan_out[7])      
 ==========  =========================  ===========  ==========================  ===========
 
 The reference register is ``u_output_packer.g_entry[0].g_value[1].codes[74]$_DFF_P_``, whose clock pin lies 0.001 ps before the registers' mean arrival of 223.603 ps at SS and 0.026 ps after the mean of 130.319 ps at FF. For the whole block the package timing gives setup +103.20 ps at SS and hold +8.16 ps at FF, where sign-off gave +109.89 and +6.87 ps (run 43). A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.
+
+Release 1.6 package
+-------------------
+
+kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of release 1.5's layout (doc/revision_a1.rst). Its ``irq_ring_low`` rises one page earlier (doc/interface.rst, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. ``make a1-handoff`` (run 51) builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must. The reference register is kvc_compact's, now 0.053 ps after the registers' mean arrival of 223.616 ps at SS and 0.057 ps after 130.326 ps at FF. For the whole block the package timing gives setup +103.20 ps at SS and hold +8.16 ps at FF, as for kvc_compact, where sign-off gave +109.89 and +6.87 ps (run 48).
+
+The LEF has A0's 610 pins with the same shapes, layers and places, and A0's size (make pins-committed compares them). It is not A0's file, because the abstract writes the routed metal as obstructions, and 16 of its M3 obstruction rectangles differ where the fix's wires run, inside the block between x = 84 and 105 um. A top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
+
+The timing views differ from A0's in a few arcs, by port (scripts/compare_views.py on the committed views, with a tolerance of 0.5 ps, in the direction A1 minus A0):
+
+==============  ==============  ==============  ==============
+port            SS              TT              FF
+==============  ==============  ==============  ==============
+out_addr[6]     +1.19 ps        +0.78 ps        +0.51 ps
+out_addr[7]     +0.91 ps        +0.60 ps        under 0.5 ps
+out_data[170]   +0.85 ps        +0.56 ps        under 0.5 ps
+out_data[202]   +0.85 ps        +0.55 ps        under 0.5 ps
+out_data[168]   +0.65 ps        under 0.5 ps    under 0.5 ps
+==============  ==============  ==============  ==============
+
+These are arcs of outputs whose port buffers stand on the east edge beside the fix's region (x = 106.6 to 106.9 um, y = 43 to 67 um), and the new wires are the likely cause through coupling, though we did not trace which of them. Every other arc of the 608 pins lies within 0.5 ps of A0's, most within the views' rounding of 0.01 ps. ``irq_ring_low``'s arcs moved by at most +0.21 ps, since the fix stands in front of its register. The worst port of each edge from the package timing moved by at most 0.2 ps from A0's table above, so that table holds for A1 as well. A top that has integrated A0 needs A1's GDS, LEF and views, and its budgets stay as they are.

@@ -3,6 +3,38 @@ Eranthis-KVC release notes
 
 Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built as one flat ASAP7 macro. Each release below, newest first, gives its commit, what changed, the runs in runs/ that signed it off, and what it leaves weak. The current targets and results of every grade are in the README.
 
+Release 1.6
+-----------
+
+.. image:: kvc_compact_a1_layout.png
+   :alt: kvc_compact_a1 of release 1.6, the fix's new wires in red over kvc_compact's layout
+   :width: 200
+
+Release 1.6 is the commit that adds this section. kvc_compact goes to the chip first, and release 1.5's layout is its revision A0. Release 1.6 adds revision A1, kvc_compact_a1, in which ``irq_ring_low`` is high while the free ring holds at most RING_LOW pages, since the host driver treats RING_LOW as the last level at which it must refill (doc/interface.rst, Inclusive ring-low level). A1 is made in the metal layers alone. kvc, kvc_eco, kvc_fast and kvc_compact stay as released, with their GDS.
+
+- The change. The RTL and bench changes are patches under eco/ on copies of the compact's sources (eco/ring_low_rtl.patch, eco/ring_low_tb.patch), and rtl/ and the locked bench stay as they are. The bench's model follows the new rule, and its directed cases check the line at RING_LOW − 1, RING_LOW and RING_LOW + 1 by push, pop and write, with RING_LOW 0, 255, 256 and 511.
+- The fix (doc/plan.rst, Revision A1 of kvc_compact). The register's next state becomes the old one ORed with ring_count == ring_low. Sixteen spare gates of five groups build the equality from the flops' QN nets and the inverters after them: five XOR2, four XNOR2, four NAND2, a NOR3, a NOR2 and an AO21.
+- The ECO stage (eco/ring_low.mk). It applies the netlist change to A0's saved database and routes the 40 changed nets on M2 to M4 in a scratch session in which every other net is held as special wiring. Nets that only gain a load keep their wiring and gain a branch. The routes are spliced into a copy of A0's DEF, and the router's check of the result finds 0 violations.
+- The masks. V1, M2, V2, M3, V3 and M4 change, and every other layer of the GDS is equal to A0's (doc/revision_a1.rst). The frozen table holds A0's ports, pins, pin order, outline, clock tree and base layers, and V4 to M9.
+- A fresh review before the stage ran gave findings E1 to E9 (doc/design_review.rst). Its fixes: two figures and the branch method in the plan, a RING_LOW write's one-cycle delay in the interface, faults whose GDS follows their DEF and whose third fault resizes an untouched spare, and a count of the spares that A1 uses and leaves.
+
+In run 48 (runs/compact_a1.rst), ``make a1-signoff A1_SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with 31 checks passed and its three faults caught, and only kvc_compact_a1's rows of runs/signoff.csv were added.
+
+==========================================  ==============================  ==============================
+figure                                      A0, release 1.5 (run 43)        A1, release 1.6 (run 48)
+==========================================  ==============================  ==============================
+setup at SS, hold at FF                     +109.9 ps, +6.9 ps              +109.9 ps, +6.9 ps
+fix paths, setup at SS and hold at FF                                       +495.2 ps, +59.0 ps
+power, energy per token-head at TT          45.93 mW, 11,063.6 pJ           45.93 mW, 11,063.7 pJ
+static IR drop                              1.41%                           1.41%
+cells added, removed, moved, resized                                        0, 0, 0, 0
+nets rerouted, wire added                                                   40, 356 um
+spare cells used, left                      none, 553                       16, 537
+changed masks                                                               V1, M2, V2, M3, V3, M4
+==========================================  ==============================  ==============================
+
+Weaknesses that this release adds, each in full in doc/weaknesses.rst: ten DRC draws were needed to cover the 13 changed windows, the LEF's obstructions on M3 differ from A0's, the bench judges the settled level only, sign-off's frozen check cannot hold M1, and the scratch route's own markers are not judged.
+
 Release 1.5
 -----------
 

@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC is released as four blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3) and kvc_compact (release 1.5), and none of the weaknesses below fails a check. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
+Eranthis-KVC is released as five blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3), kvc_compact (release 1.5) and its revision A1, kvc_compact_a1 (release 1.6), and none of the weaknesses below fails a check. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -58,3 +58,17 @@ These hold for kvc_compact alone (runs/compact_signoff.rst, run 43).
 - The router's setup repair pads every end that misses hold, whatever its options (run 31). The compact therefore repairs setup only from global routing on. kvc's tree stage keeps the repair and its 9 hold cells, since its layout is frozen.
 - Global routing holds back 10% of M6 in the compact against 25% on the other layers. The detailed router finished with no violation, but the smaller reserve has been routed on this layout alone.
 - Sign-off read hold at the codebooks' write data about 3 ps worse than the ECO stage's own extraction (run 42). An 8 ps ECO margin gives +6.9 ps at sign-off.
+
+Release 1.6
+-----------
+
+These hold for kvc_compact_a1 alone (runs/compact_a1.rst). The weaknesses of kvc_compact in release 1.5 hold for it too, since its cells, places, clock tree and chains are kvc_compact's.
+
+- Sign-off's DRC draws 38 of the 187 windows of 10 um a run. Ten draws covered all 13 windows that hold a changed wire, window (8, 4) only in the tenth, and 108 windows in all. The other 79 hold only A0's shapes and were not checked on A1.
+- The abstract has A0's pins, outline and supply pins, but 16 of its obstructions on M3 differ from A0's, where the fix's wires run, because the views write the routed metal as obstructions shape by shape. A top that took A0's LEF must take A1's.
+- The bench judges ``irq_ring_low`` once the ring and RING_LOW have settled, as the locked bench does, so it does not test the one-cycle follow of a push, a pop or a write directly. RING_LOW 511 has none of the counts 510 to 512, so the counts 255 and 256 stand in for it, and those checks pass under either rule.
+- The scratch route ends with 79 markers of its own, 77 between a branch and its own net, whose segment is cut for the branch's pin, and two at the cut ends. They are not judged there. The router's check on the spliced layout, where each branch joins its net again, finds none, and the DRC draws cover both cut ends.
+- Sign-off's frozen check counts a via on both of its metals, so M1 is not in its list of held layers, though every new VIA12 lands inside a cell pin and the M1 mask does not change (make a1-changed-layers). That rests on the project's own comparison of the two GDS files.
+- The fix's slack was planned on placement estimates and then timed on sign-off's parasitics (fix paths at least +495.2 ps at SS and +59.0 ps at FF). The loaded count bits lost up to 50 ps of setup and keep at least +157.6 ps.
+- The project's spare check holds every spare tied and dont_touch, so it does not run on A1. make a1-spares counts what A1 uses and leaves instead.
+- The energy is 11,063.7 pJ a token-head, 36.3 pJ under the limit, on typical-only macro views, as for A0.

@@ -436,3 +436,53 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0 beyond the stock markers
      - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast), 5,009.5 (kvc_compact)
      - release_1_5.rst
+   * - 47
+     - kvc_compact_a1: A0's routed layout and the fix's 16 spare gates
+     - ECO stage to GDS: netlist change, scratch routes on M2 to M4, splice, router check, mask comparison
+     - +103.2 (flow)
+     - 0
+     - +8.2 (flow)
+     - none
+     - 0 (router's check of the spliced layout)
+     - 5,009.5
+     - compact_a1.rst
+   * - 48
+     - kvc_compact_a1
+     - sign-off with ``--record``: SIGNOFF PASS, faults 3 of 3, own checks and equivalence
+     - +109.9 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,009.5
+     - compact_a1.rst
+   * - 49
+     - kvc_compact_a1's two wrong layouts
+     - sign-off's logic, layout and LVS checks on each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,009.5
+     - compact_a1.rst
+   * - 50
+     - kvc_compact_a1
+     - DRC draws with seeds 2 to 10 over the windows that hold a changed mask
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 beyond the stock markers in all 13 changed windows (108 of 187 windows over ten draws)
+     - 5,009.5
+     - compact_a1.rst
+   * - 51
+     - kvc_compact_a1
+     - views, package and its checks
+     - +103.20 (package timing)
+     - none
+     - +8.16 (package timing)
+     - n/a
+     - n/a
+     - 5,009.5
+     - compact_a1.rst

@@ -1,0 +1,155 @@
+Eranthis-KVC results
+====================
+
+The table gives every target of the specification with each design's figures. Each column names the run in runs/ that made its figures, and runs/README.rst lists every run. Run 21 is the release run of 1.2, and its kvc figures equal those of runs 12, 14 and 18. Runs 20, 23, 43 and 48 signed off kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (doc/revision_a1.rst), so its cells, places, clock tree and scan chains are kvc_compact's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - kvc (1.1.1), run 21
+     - kvc_eco (1.2), run 20
+     - kvc_fast (1.3), run 23
+     - kvc_compact (1.5), run 43
+     - kvc_compact_a1 (1.6), run 48
+   * - clock, setup at SS
+     - 941 ps (kvc_fast 800 ps), uncertainty 28 ps, 5% OCV
+     - +45.7 ps
+     - +45.7 ps
+     - +37.7 ps
+     - +109.9 ps
+     - +109.9 ps
+   * - hold at FF
+     - uncertainty 8 ps
+     - +4.2 ps
+     - +4.2 ps
+     - +3.0 ps
+     - +6.9 ps
+     - +6.9 ps
+   * - scan shift mode, setup and hold
+     - 10 ns
+     - +6,537 and +4.2 ps
+     - +6,535.7 and +4.2 ps
+     - +6,609.1 and +3.0 ps
+     - +6,553.5 and +6.9 ps
+     - +6,551.6 and +6.9 ps
+   * - port budgets, delay outside the block
+     - west 375 ps (kvc_fast 319 ps), east 470 ps (kvc_fast 400 ps)
+     - doc/integration.rst (runs 15, 16 and 18)
+     - doc/integration.rst
+     - doc/integration.rst
+     - doc/integration.rst
+     - doc/integration.rst
+   * - throughput, cycles a token-head
+     - 4,096 / L (256 at L = 16)
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+   * - latency, first key beat to first output beat
+     - at most 4,096 / L + 14 (270)
+     - 268
+     - 268
+     - 268
+     - 268
+     - 268
+   * - full scan, shift checked bit by bit
+     - 16 chains, with clock gating
+     - 16 of 480 to 481 flops
+     - 16 of 480 to 481 flops
+     - 16 of 480 to 481 flops
+     - 16 of 481 to 482 flops
+     - A0's chains, 16 of 481 to 482 flops
+   * - SLVT share
+     - at most 35% of cells
+     - 5.4%
+     - 5.3%
+     - 5.2% (LVT 41.5%)
+     - 6.1% (LVT 38.0%)
+     - A0's cells
+   * - static IR drop per rail
+     - at most 3%, macros 3.0 mW (codebook) and 1.0 mW (tables), kvc_fast 3.53 and 1.18 mW
+     - 1.20%
+     - 1.20%
+     - 2.20%
+     - 1.41%
+     - 1.41%
+   * - starting utilization
+     - 46% (kvc_compact 65.2%, doc/plan.rst)
+     - 46.02%
+     - kvc's
+     - 46.01%
+     - 65.23%
+     - A0's
+   * - outline
+     - west and east edges 1.5 times north and south
+     - 129.708 x 194.562 um
+     - kvc's, held by the frozen check
+     - kvc's, 610 of 610 pins equal
+     - 109.512 x 164.268 um
+     - A0's, held by the frozen check
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7
+     - not recorded
+     - signals M2 to M7
+     - signals M2 to M7
+     - signals M2 to M7, the fix on M2 to M4
+   * - cells after synthesis, routed
+     - about 25,400 planned, at most 50,000
+     - 25,404, 27,741
+     - 25,382, 27,946
+     - 25,502, 27,869
+     - 25,382, 28,521 (594 spares)
+     - 25,368, A0's 28,521 (16 spares used)
+   * - die area and aspect
+     - at most 25,237 um², height over width 1.499 to 1.501 (kvc_compact at most 18,000 um²)
+     - 25,236 um², 1.5
+     - 25,236 um², 1.5
+     - 25,236 um², 1.5
+     - 17,989 um², 1.5
+     - 17,989 um², 1.5
+   * - power at the sustained workload, TT
+     - recorded
+     - 46.05 mW
+     - 46.06 mW
+     - 54.32 mW, leakage 0.81 mW (1.5%)
+     - 45.93 mW
+     - 45.93 mW
+   * - energy per token-head at TT
+     - none, kvc_fast at most 12,200 pJ (kvc_compact at most 11,100 pJ)
+     - 11,093 pJ
+     - not recorded
+     - 11,124.5 pJ
+     - 11,063.6 pJ
+     - 11,063.7 pJ
+   * - hold-repair cells
+     - at most 1,190 (a quarter of release 1.0's)
+     - 126
+     - 126, none by the ECO
+     - 108
+     - 191 (at most 250)
+     - 191, none by the ECO
+   * - bench coverage (lines, branches), mutants, faults
+     - 90% and 90%, 85% and 70%
+     - 99.8% and 98.5%, 30 of 30 and 20 of 20, 7 of 7
+     - mutants 100%, readback mutants 16 of 16, faults 2 of 2
+     - 99.8% and 98.5%, 100%, 7 of 7
+     - 99.8% and 98.5%, 100%, 8 of 8
+     - 99.8% and 98.5%, 100%, 3 of 3
+   * - lane-to-tree paths at SS, worst slack and longest net
+     - recorded
+     - +709.6 ps, 40.5 um
+     - not recorded
+     - +550.7 ps, 39.3 um
+     - +617.4 ps, 82.3 um
+     - +617.4 ps, 82.3 um
+   * - DRC markers beyond stock rules, LVS
+     - none beyond a stock block's
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0 in ten draws, all 13 changed windows, clean
