@@ -10,7 +10,7 @@ Release 1.6
    :alt: kvc_compact_a1 of release 1.6, the fix's new wires in red over kvc_compact's layout
    :width: 200
 
-Release 1.6 is the commit that adds this section. kvc_compact goes to the chip first, and release 1.5's layout is its revision A0. Release 1.6 adds revision A1, kvc_compact_a1, in which ``irq_ring_low`` is high while the free ring holds at most RING_LOW pages, since the host driver treats RING_LOW as the last level at which it must refill (doc/interface.rst, Inclusive ring-low level). A1 is made in the metal layers alone. kvc, kvc_eco, kvc_fast and kvc_compact stay as released, with their GDS.
+Release 1.6 is the commit whose message begins "Release 1.6". kvc_compact goes to the chip first, and release 1.5's layout is its revision A0. Release 1.6 adds revision A1, kvc_compact_a1, in which ``irq_ring_low`` is high while the free ring holds at most RING_LOW pages, since the host driver treats RING_LOW as the last level at which it must refill (doc/interface.rst, Inclusive ring-low level). A1 is made in the metal layers alone. kvc, kvc_eco, kvc_fast and kvc_compact stay as released, with their GDS.
 
 - The change. The RTL and bench changes are patches under eco/ on copies of the compact's sources (eco/ring_low_rtl.patch, eco/ring_low_tb.patch), and rtl/ and the locked bench stay as they are. The bench's model follows the new rule, and its directed cases check the line at RING_LOW − 1, RING_LOW and RING_LOW + 1 by push, pop and write, with RING_LOW 0, 255, 256 and 511.
 - The fix (doc/plan.rst, Revision A1 of kvc_compact). The register's next state becomes the old one ORed with ring_count == ring_low. Sixteen spare gates of five groups build the equality from the flops' QN nets and the inverters after them: five XOR2, four XNOR2, four NAND2, a NOR3, a NOR2 and an AO21.
