@@ -34,7 +34,18 @@ The scratch session ends with 79 markers, which it does not judge. All but two p
 
 The finish step read the spliced DEF as the final database. The router's own check of the whole layout found 0 violations and the wiring check 0 faults, and the flow's timing gave +103.2 ps setup at SS and +8.2 ps hold at FF, A0's own figures. A second run of the stage, after an edit of a fault's code path, gave a spliced DEF with the same checksum (a3647a80…), and the GDS is 031e757d….
 
-``make a1-changed-layers`` compared A0's and A1's GDS mask by mask. Six masks changed, V1, M2, V2, M3, V3 and M4, and every other layer is equal, M1 and V4 to M9 among them (doc/revision_a1.rst gives the polygons). 13 of the die's 10 um windows hold a change, all between x = 70 and 110 um and y = 30 and 70 um. ``make a1-spares`` found 16 gates used in groups 12, 13, 15, 19 and 23, 537 cells left and 36 groups untouched, and ``make a1-spares-bad`` failed as it must on a layout with ``spare_g13_xor2`` A left on its tie net.
+``make a1-changed-layers`` compared A0's and A1's GDS mask by mask. Six masks changed, V1, M2, V2, M3, V3 and M4, and every other layer is equal, M1 and V4 to M9 among them (doc/revision_a1.rst gives the polygons). 13 of the die's 10 um windows hold a change, all between x = 70 and 110 um and y = 30 and 70 um. ``make a1-spares`` lists what the fix used and left in each group that it touched:
+
+::
+
+    spare_g12: used nand2 xnor2 xor2; left and2 ao21 buf inv inv2 nand3 nor2 nor3 oa21 or2
+    spare_g13: used xor2; left and2 ao21 buf inv inv2 nand2 nand3 nor2 nor3 oa21 or2 xnor2
+    spare_g15: used nand2 xnor2 xor2; left and2 ao21 buf flop inv inv2 nand3 nor2 nor3 oa21 or2
+    spare_g19: used ao21 nand2 nor2 nor3 xnor2 xor2; left and2 buf inv inv2 nand3 oa21 or2
+    spare_g23: used nand2 xnor2 xor2; left and2 ao21 buf inv inv2 nand3 nor2 nor3 oa21 or2
+    41 groups: 5 with used cells, 36 untouched; 16 cells used, 537 left
+
+The 36 other groups keep all their cells, and the 20 spare flops all stay on their chains with D tied. ``make a1-spares-bad`` failed as it must on a layout with ``spare_g13_xor2`` A left on its tie net.
 
 Run 48, sign-off with ``--record``
 -----------------------------------
