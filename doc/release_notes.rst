@@ -10,7 +10,7 @@ Release 1.6
    :alt: kvc_compact_a1 of release 1.6, the fix's new wires in red over kvc_compact's layout
    :width: 200
 
-Release 1.6 is the commit whose message begins "Release 1.6". kvc_compact goes to the chip first, and release 1.5's layout is its revision A0. Release 1.6 adds revision A1, kvc_compact_a1, in which ``irq_ring_low`` is high while the free ring holds at most RING_LOW pages, since the host driver treats RING_LOW as the last level at which it must refill (doc/interface.rst, Inclusive ring-low level). A1 is made in the metal layers alone. kvc, kvc_eco, kvc_fast and kvc_compact stay as released, with their GDS.
+Release 1.6 is commit 642e225. kvc_compact goes to the chip first, and release 1.5's layout is its revision A0. Release 1.6 adds revision A1, kvc_compact_a1, in which ``irq_ring_low`` is high while the free ring holds at most RING_LOW pages, since the host driver treats RING_LOW as the last level at which it must refill (doc/interface.rst, Inclusive ring-low level). A1 is made in the metal layers alone. kvc, kvc_eco, kvc_fast and kvc_compact stay as released, with their GDS.
 
 - The change. The RTL and bench changes are patches under eco/ on copies of the compact's sources (eco/ring_low_rtl.patch, eco/ring_low_tb.patch), and rtl/ and the locked bench stay as they are. The bench's model follows the new rule, and its directed cases check the line at RING_LOW − 1, RING_LOW and RING_LOW + 1 by push, pop and write, with RING_LOW 0, 255, 256 and 511.
 - The fix (doc/plan.rst, Revision A1 of kvc_compact). The register's next state becomes the old one ORed with ring_count == ring_low. Sixteen spare gates of five groups build the equality from the flops' QN nets and the inverters after them: five XOR2, four XNOR2, four NAND2, a NOR3, a NOR2 and an AO21.
@@ -32,6 +32,8 @@ nets rerouted, wire added                                                   40, 
 spare cells used, left                      none, 553                       16, 537
 changed masks                                                               V1, M2, V2, M3, V3, M4
 ==========================================  ==============================  ==============================
+
+In run 52 (runs/release_1_6.rst), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 642e225 ran all five designs in 190 minutes. Each gave SIGNOFF PASS with ``"release": true`` and nothing open. The GDS of kvc, kvc_eco, kvc_fast and kvc_compact were still 10f914ea…, ad1929ba…, 1226b903… and 53fc38ad…, and kvc_compact_a1's was 031e757d…, as in run 47.
 
 Weaknesses that this release adds, each in full in doc/weaknesses.rst: ten DRC draws were needed to cover the 13 changed windows, the LEF's obstructions on M3 differ from A0's, the bench judges the settled level only, sign-off's frozen check cannot hold M1, and the scratch route's own markers are not judged.
 

@@ -52,4 +52,4 @@ Forty nets change, and sign-off's frozen check counts the same 40 as rerouted (r
 Source
 ------
 
-The layout is rebuilt from committed files by ``make a1-gds`` on A0's saved database, whose GDS the stage checks first. The release commit and its run are given in doc/release_notes.rst (1.6) and runs/README.rst.
+The layout is rebuilt from committed files by ``make a1-gds`` on A0's saved database, whose GDS the stage checks first. Release 1.6, commit 642e225, made it, and run 47 (runs/compact_a1.rst) and run 52 (runs/release_1_6.rst, from a clean checkout) built it with GDS 031e757d….

@@ -486,3 +486,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - n/a
      - 5,009.5
      - compact_a1.rst
+   * - 52
+     - release 1.6, clean checkout of 642e225
+     - make signoff with the release bars: SIGNOFF PASS for kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1, nothing open, pins equal and in order
+     - +109.9 (kvc_compact_a1, sign-off)
+     - 0
+     - +6.9 (kvc_compact_a1, sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast), 5,009.5 (kvc_compact and kvc_compact_a1)
+     - release_1_6.rst
