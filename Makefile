@@ -29,6 +29,7 @@ include eco/readback.mk
 include flow/kvc_fast.mk
 include flow/kvc_compact.mk
 include eco/ring_low.mk
+include wide/kvc_wide.mk
 include flow/pins.mk
 include flow/spares.mk
 -include signoff/checks.mk
