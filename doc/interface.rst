@@ -74,19 +74,21 @@ Codebook
 
 Each of the 32 subvectors has its own codebook of 128 centroids, and the whole codebook is 16 KiB. Centroid ``c`` of subvector ``s`` lies at codebook address ``8s + g`` with ``g = c / 16``. A codebook beat writes eight centroids, ``16g + 8p + i`` for ``i`` from 0 to 7, where ``p`` is ``in_tag[8]`` and the address is ``in_tag[7:0]``. Centroid ``i`` of the beat is in ``in_data[32i+31:32i]``, element 0 in the low byte. A whole codebook therefore takes 512 beats, two for each address.
 
+The codebook's memories differ by design, and the ports do not show which a design has. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 hold it in four memories of 256 words by 128 bits, in which a beat of pair ``p`` writes half a word in each of two. kvc_wide holds it in two memories of 256 words by 256 bits, in which a beat of pair ``p`` writes one whole word of memory ``p``. A beat, its wait and its effect on later token-heads are the same in every design.
+
 A codebook beat waits until every token-head admitted before it has issued its last codebook read, and then writes in one cycle. Token-heads admitted after it see the new centroids. The codebook is not cleared by a reset, but a reset during a load leaves the centroids of the beats not yet written as they were. After power-up the host must load a whole codebook before the first token-head, since the memories start undefined.
 
 Registers
 ---------
 
-======  =============  =====  ======  ======================================================================================
+======  =============  =====  ======  ======================================================================================================
 number  name           bits   reset   use
-======  =============  =====  ======  ======================================================================================
+======  =============  =====  ======  ======================================================================================================
 0       PAGE_BASE      40     0       base byte address of the page region; bits 4:0 read as 0
 1       NOTIFY_ADDR    40     0       byte address of every notification beat; bits 4:0 read as 0
-2       RING_LOW       9      16      irq_ring_low is high while the ring holds fewer pages, in revision A1 at most this many
+2       RING_LOW       9      16      irq_ring_low is high while the ring holds fewer pages, in revision A1 and kvc_wide at most this many
 3       none                          writes are ignored
-======  =============  =====  ======  ======================================================================================
+======  =============  =====  ======  ======================================================================================================
 
 Register writes, page-table clears and status requests wait until every earlier token-head has sent its last beat and the page manager has finished all earlier requests. They then take effect in one cycle (register, status) or in one walk (clear).
 
@@ -105,7 +107,7 @@ When a token-head takes slot 15, its page is closed after it: the layer-head has
 
 A refill pushes its pages in order, one per cycle, after every earlier request. A page pushed into a full ring (256 pages) is discarded and counted by the ring overflow counter. The discarded pages are always the last pages of the refill that do not fit, and they stay with the host. Because pushes and pops follow stream order, the host can tell from the stream alone which pages were discarded. A host that never has more than 256 pages in the block, counting every page given in a refill and not yet returned in a PAGE_FULL or PAGE_CLEARED notification, never overflows the ring. Pages in the ring are returned only by a reset.
 
-``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push, a pop or a RING_LOW write by one cycle. A register write is taken only while the page manager is idle, so it never shares a cycle with a push or a pop. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
+``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push, a pop or a RING_LOW write by one cycle. A register write is taken only while the page manager is idle, so it never shares a cycle with a push or a pop. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, and in kvc_wide it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
 
 A clear walks the layer-heads from 0 to 255. For each one with an open page it sends a PAGE_CLEARED notification with the page and its fill count and closes the page. Pages are never lost by a clear, only by a reset, and a clear leaves the ring as it is.
 

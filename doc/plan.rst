@@ -776,6 +776,116 @@ signoff/kvc_compact_a1.toml holds three faults, each of which must fail for its 
 - A layout in which one gate of the fix keeps an input on its tie net (`spare_g13_xor2` A) fails equivalence. Its GDS is made from its own DEF, so that layout and netlist agree.
 - A layout in which the ECO stage gave one cell another size, with its wires left as they were, fails frozen on base_layers. The cell is an unused spare of an untouched group (`spare_g26_inv`, INVx1 to INVxp67 of the same outline), so its wires still meet its pins and nothing but the cell differs.
 
+Wide-codebook derivative (kvc_wide)
+-----------------------------------
+
+kvc_wide is kvc_compact with its codebook in two fakeram7_256x256 macros (33.25 by 84.0 um, 256 words of 256 bits) in place of four fakeram_256x128 (16.72 by 84.0 um). It keeps what the SoC sees: revision A1's function (release 1.2's readback and the inclusive ring-low level), the clock of 941 ps at SS, the constraints and port budgets, the compact's die of 109.512 by 164.268 um, and the compact's pins in the compact's order and layers, so it drops into the compact's place. The two table macros stay. Its sources are A1's patched copy with the patches of wide/ and one new wrapper (wide/kvc_wide.mk), and its own files are flow/kvc_wide.tcl, flow/kvc_wide_floorplan.tcl, constraints/kvc_wide_func.sdc and constraints/kvc_wide_shift.sdc, kvc_wide.json and signoff/kvc_wide.toml. No file that an earlier design builds from changes, and the design builds under build/kvc_wide.
+
+Codebook mapping
+~~~~~~~~~~~~~~~~
+
+The interface puts centroid ``c`` of subvector ``s`` at codebook address ``8s + g`` with ``g = c / 16``, so each address holds 16 centroids ``j = c mod 16``, and a beat of pair ``p`` carries ``j = 8p + i`` for ``i`` from 0 to 7, centroid ``i`` in bits ``32i + 31`` to ``32i`` (Eranthis-KVC interface, Codebook). The two designs hold the same word in different macros:
+
+==================  ==============================================  ==============================================
+                    kvc_compact                                     kvc_wide
+==================  ==============================================  ==============================================
+macros              u_codebook[0..3], fakeram_256x128               u_codebook[0..1], fakeram7_256x256
+centroid j          macro j / 4, from bit 32(j mod 4)               macro j / 8, from bit 32(j mod 8)
+beat of pair p      writes macros 2p and 2p + 1, 128 bits each      writes one whole word of macro p
+read, 16 lanes      all four macros, lane l takes j = l             both macros, lane l takes j = l
+read, 8 lanes       first slot j = l, second slot j = 8 + l         first slot j = l, second slot j = 8 + l
+==================  ==============================================  ==============================================
+
+At 16 lanes lane ``l`` reads bits ``32(l mod 8)`` up of macro ``l / 8``, which is centroid ``8(l / 8) + l mod 8 = l``, as it is in the compact, where it reads bits ``32(l mod 4)`` up of macro ``l / 4``. At 8 lanes a group takes two slots. In the first slot lane ``l`` reads bits ``32l`` up of macro 0 (``j = l``), and in the second bits ``32l`` up of macro 1 (``j = 8 + l``), which are the centroids that the compact's lane takes from macros ``l / 4`` and ``l / 4 + 2``. The read address is the sequencer's, unchanged, so at every codebook address every centroid reaches the same lane in the same slot as in the compact, and the argmin and its ties are the same.
+
+The sequencer is the compact's. In a cycle it drives the macros either for a read, with every select high, or for a codebook write, with the selects of the beat's pair high and ``write`` set, never both. A beat is written only in a cycle in which no pass issues a read (``codebook_write_ready``), and the read of the pass's last slot has its own cycle. In kvc_wide macro ``p`` takes the select of the compact's macro ``2p``, so a write selects one macro and a read both, and since reads and writes never share a cycle, a beat that waits for the pass's last read cannot meet a read on either macro. The selects of the compact's macros ``2p + 1`` load nothing and synthesis removes their registers.
+
+=================  ===================================================================================
+module             ports
+=================  ===================================================================================
+kvc_codebook_wide  clk, select, write, address[7:0], write_data[255:0], read_data[255:0],
+_sram              rtl/kvc_codebook_wide_sram.sv, the only module that names fakeram7_256x256
+=================  ===================================================================================
+
+The top's two codebook instances and the lanes' taps are a patch on A1's copy of kvc.sv (wide/kvc_wide_rtl.patch). The project's model of the macro (models/fakeram7_256x256.v) is written from the macro's pin list and Liberty view like the others. With no write mask, a beat writes the whole word, which is what the interface asks.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is the compact's: 512 read bits a cycle from the codebook to 16 lanes, 16 distances into the argmin tree, and the stream from the west edge to the east edge. What changes is the pin edge. A wide macro carries 256 read-data and 256 write-data pins on one 84 um M4 edge, at a 0.144 um pitch (every third M4 track), where a 256x128 macro carries half as many on the same edge. The read data leaves the lower 36.8 um of the edge (y = 78.0 to 114.8 um with the row at y = 78.0 um) and the write data enters the 36.8 um above it (117.7 to 154.5 um). The table below compares two arrangements of the row against the north edge at this die.
+
+=========================  ===============================================  ===============================================
+                           A: one central channel (chosen)                  B: two outer channels
+=========================  ===============================================  ===============================================
+macros                     u_codebook[0] MY at the west core edge,          both back to back in the middle, pins facing
+                           u_codebook[1] R0 at the east edge, pins facing   the west and east edges
+channel                    105.192 − 2 × 33.25 = 38.692 um, 34.67 um        two of 19.346 um, 17.35 um each between one
+                           between the halos, 16 lanes                      halo and the core edge, 8 lanes each
+read-data wire             each lane beside its 4.6 um slice of its edge    the same
+lane-to-tree wire          the tree under the channel's foot, lanes above   the tree in the middle of the south band, 35 to
+                           it and beside it: about 26 um at the most from   50 um from either channel in x, and up to 85 um
+                           a lane's box to the tree's                       from the top of a channel
+write data                 wd_in[i] of the two macros on the same M4 track  wd_in[i] on opposite edges, 66.5 um apart
+                           across the channel, 38.7 um                      across both macros
+room                       34.67 × 84 = 2,912 um² between the halos         2 × 17.35 × 84 = 2,915 um²
+=========================  ===============================================  ===============================================
+
+Both hold the same room, and both put each lane's register beside its read slice. A is chosen because its lanes and tree stand together and its write data crosses one channel on straight M4 tracks, where B splits the lanes across the die and runs every write bit over both macros. The table macros stay where the compact has them, on the south edge facing each other across the page manager's channel.
+
+Lane regions
+^^^^^^^^^^^^
+
+Lane ``8p + k`` reads bits ``32k`` to ``32k + 31`` of u_codebook[p], the slice from y = 78.0 + 4.608k to 78.0 + 4.608(k + 1) um. Each lane has 116.45 um² of cells after the scan swap, 166 um² of boxes at the density of 0.70, and eight lanes need 1,330 um², where the half channel beside the 37 um of read pins holds 17.33 × 37 = 641 um². So eight lanes do not fit beside their pins. What must stand there is only each lane's 32 centroid flops, the loads of the read data. Each lane therefore gets two boxes, a pin box of 3.672 by 4.59 um (68 sites by 17 rows, 16.9 um²) beside its own slice, between the halo and x = 41.094 um, and a main box for the rest of the lane:
+
+=====  ===============================  ========================  ==========================================
+lanes  main box                         x (um)                    y (um)
+=====  ===============================  ========================  ==========================================
+4, 5   channel, below                   41.094-47.898, -54.756    78.030-102.060
+6, 7   channel, above                   41.094-47.898, -54.756    102.060-126.090
+0, 1   under u_codebook[0]'s corner     26.082-37.422             61.290-75.870 and 46.710-61.290
+2, 3   under u_codebook[0], west        14.742-26.082             61.290-75.870 and 46.710-61.290
+tree   under the channel                37.422-72.090             61.290-75.870
+=====  ===============================  ========================  ==========================================
+
+Lanes 8 to 15 mirror lanes 0 to 7 about the die's centre line (x' = 109.512 − x), so lanes 0 to 7 stand on the west side of the channel and 8 to 15 on the east. Every box lies on the site and row grid, and each lane fills its two boxes to 0.639 to 0.646. The tree's 261 um² fill its box to 0.52. The main boxes of lanes 0 to 3 stand below the macro and beside the tree, those of lanes 4 to 7 above the tree, so the longest gap from a lane's main box to the tree's box is the 26.2 um from y = 102.06 to 75.87 um, for lanes 6, 7, 14 and 15, and 11.3 um in x for lanes 2, 3, 10 and 11. A centroid flop in its pin box stands 2 to 6 um from its pin, and the wire from it to the rest of its lane is inside the lane's stage of 941 ps. The channel above y = 126.09 um, 36 um high, is left to the sequencer's write-data register, whose 256 bits each drive the same M4 track of both macros.
+
+Pins and pin access
+^^^^^^^^^^^^^^^^^^^
+
+The pins are placed by the compact's rule with the same halo figures, so they are the compact's pins. The codebook row stands at y = 78.000 um, as the compact's does, because both macros are 84.0 um high, and the west and east spans end at its south halo, y = 76.0 um. The row's south halo and the table macros' halos stay 2.0 um.
+
+Every macro keeps a 2.0 um halo on each side. At the pin edge the halo is the whole keep-out to start with: the escapes leave on M4, the edge's own layer and direction, and the centroid flops of the pin boxes stand just past the halo, so each read bit needs an M4 stub of 2 to 6 um and a via down to its flop. The write bits run on M4 across the channel from one macro to the other, with a branch to their register. Global routing keeps the compact's reserves (a quarter of every signal layer, a tenth of M6). If the congestion map at global route shows the pin edges over capacity, the keep-out at the edge is widened in x alone, by a placement blockage beside the halo, so that the pins stay where the compact's rule puts them. The pin edges are judged on the congestion map of the global routes before detailed routing.
+
+Power grid
+^^^^^^^^^^
+
+The grid is the compact's, strap for strap, from flow/power_grid.tcl with the wide macros in the macro list. The M5 straps that cross the macros pick up their M4 supply pins as they do the compact's. Sign-off's drop check gives the macro powers as locked: 12 mW for each wide macro (3.0 from the kit's view and 9 added) and 2 mW for each table macro, so the codebook counts the compact's 24 mW. Half as many macros carry it, so the current enters through 66.5 um of macro width in two blocks instead of four, and the drop is judged on the first routed layout.
+
+Spare cells
+^^^^^^^^^^^
+
+The spare cells are the compact's: the same kinds and masters, the tie cells, the LVT scan flops on the chains, and the same reaches, distance rules and flop rule, placed by flow/spare_cells.tcl over kvc_wide's placement and checked by its check. The number of groups follows from the placement.
+
+Targets
+^^^^^^^
+
+=============================================  ===================  =======================================
+figure                                         target               kvc_compact, release 1.5
+=============================================  ===================  =======================================
+read-data nets, routed                         mean ≤ 10 um,        9.4 um, 19.2 um
+                                               longest ≤ 25 um
+lane-to-tree net, routed, longest              ≤ 50 um              82.3 um
+lane-to-tree slack at SS, worst                ≥ +300 ps            recorded in the run
+global-route overflow, compact's reserves      none                 none
+setup at SS, hold at FF (sign-off)             ≥ +50 ps, ≥ +4.0 ps  +109.9 ps, +6.9 ps
+energy per token-head at TT                    ≤ 11,100 pJ          11,063.6 pJ
+static drop                                    ≤ 3%                 1.46% (first routed layout)
+hold-repair cells                              ≤ 250, none from     recorded in the run
+                                               the clock tree
+=============================================  ===================  =======================================
+
+The lane-to-tree target follows from the boxes. The longest gap between a lane's main box and the tree's is 26.2 um, a net from a lane's output register to the far end of the tree's first level can add the tree box's height and up to half its width, and routing detours add some more, so 50 um is the bound, against the compact's 82.3 um. The tree's own stages keep the margins that the Pipeline stages section gives them. Routed wire, power at TT with the macros' share apart, energy and the drop are recorded beside the compact's.
+
 RTL freeze
 ----------
 

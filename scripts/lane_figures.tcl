@@ -46,8 +46,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[llength $macros] != 8} {
-    stop "found [expr {[llength $macros] / 2}] codebook macros, not 4"
+# Four codebook macros unless the settings give another count (kvc_wide has two)
+set codebook_count [expr {[info exists codebook_macro_count] ? $codebook_macro_count : 4}]
+if {[llength $macros] != 2 * $codebook_count} {
+    stop "found [expr {[llength $macros] / 2}] codebook macros, not $codebook_count"
 }
 set macro_bottom [expr {[[[lindex $macros 1] getBBox] yMin] / $micron}]
 set channel_bottom [expr {$macro_bottom - $macro_halo}]
