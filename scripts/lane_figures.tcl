@@ -189,6 +189,10 @@ foreach inst [$block getInsts] {
     set lane [lane_of $inst]
     if {$lane ne "" && [dict exists $lane_regions $lane]} {
         set boxes [dict get $lane_regions $lane]
+        # kvc_wide gives each lane's centroid registers a box of their own
+        if {[info exists centroid_regions] && [dict exists $centroid_regions $lane]} {
+            lappend boxes {*}[dict get $centroid_regions $lane]
+        }
     } elseif {[string match $tree_pattern [$inst getName]] && [llength $argmin_tree_region] > 0} {
         set boxes $argmin_tree_region
     } else {
