@@ -295,3 +295,93 @@ Release 1.6 makes revision A1 of kvc_compact in the metal layers alone. A fresh 
      - minor
      - make a1-spares lists the used and left spares of each group and fails on a gate that is neither, as make a1-spares-bad shows with one input of the fix left on its tie net.
      - make a1-spares and a1-spares-bad (run 47)
+
+Wide-codebook derivative
+------------------------
+
+Release 1.7 adds kvc_wide, the compact with its codebook in two 256x256 macros. A fresh review was given the requirements, the Wide-codebook derivative section of doc/plan.rst as first committed and the interface's Codebook section, before kvc_wide's first layout was judged. It worked the cases below through the documents and the patched RTL, ran the bench with the pairs-swapped fault and with a wrong lane tap at 16 and 8 lanes, and read a trial placement and global route of the first arrangement, whose figures are a trial only. Rows W1 to W15 are its findings, after five that the release's order already answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The kit's views give a 256x256 macro 3.0 mW at 941 ps, the same as a 256x128 (1.345 pJ a clock edge and 128.9 uW of leakage in both), so two wide macros at their views' power would count half the compact's codebook.
+     - answered
+     - The locked limits add 9 mW to each wide macro, so the codebook counts 2 × (3.0 + 9) = 24 mW, the compact's 4 × (3.0 + 3).
+     - sign-off's power, energy and drop checks
+   * - W2
+     - The read-data target and a short lane-to-tree net pull the lanes apart, since eight lanes do not fit beside the 37 um of read pins on one edge.
+     - answered
+     - The plan sets the lane-to-tree bound from the boxes (60 um) and holds the read-data target by boxes for the centroid registers alone (W7).
+     - make wide-lane-figures on the routed layout (runs/wide_floorplan.rst)
+   * - W3
+     - The pins are placed by a rule that ends the west and east spans at the codebook row's south halo.
+     - answered
+     - Both macros are 84.0 um high, so the row stands at y = 78.000 um as the compact's does, the halos stay 2.0 um, and the 608 signal pins of the trial floorplan equal the compact's routed DEF.
+     - sign-off's frozen check (ports, pins, pin_order, outline) and make pins-committed
+   * - W4
+     - The shared floorplan script places four codebook macros, and the compact's lane and tree regions lie on the new macros.
+     - answered
+     - kvc_wide has its own floorplan and global placement scripts and settings. No file that an earlier design builds from changed in the flow.
+     - the release run's GDS checksums of the five earlier designs
+   * - W5
+     - The bench never resets near a codebook beat, and the interface promises that a reset during a load leaves the beats not yet written as they were.
+     - answered
+     - kvc_wide's bench patch adds codebook beats of both pairs at address 255 behind a pass, a two-cycle reset while they wait, and token-heads whose keys tell the old centroids from the new (W9).
+     - the bench's reset run, and +test=codebook_reset alone
+   * - W6
+     - The mapping at address 0 and 255: a pair 0 beat writes u_codebook[0], centroid c in bits 32c + 31 to 32c, read by lane c at 16 lanes and in the first slot at 8 lanes; a pair 1 beat writes u_codebook[1], read by lane c at 16 lanes and by lane c − 8 in the second slot. At address 255 pair 0 holds centroids 112 to 119 and pair 1 holds 120 to 127. Every centroid reaches the lane and slot that it reaches in the compact.
+     - none
+     - none
+     - the bench at 16 lanes and make wide-bench-lanes8
+   * - W7
+     - Nothing kept a lane's 32 centroid registers in its pin box, since all of a lane's cells formed one group over both of its boxes. In the trial only 12 to 25 of the 32 stood in their own box, and the read data measured 10.5 um on average and 50.8 um at the longest, with centroid-to-lane nets of up to 69.1 um.
+     - serious
+     - The centroid registers of each lane are a group of their own on a box beside their slice (flow/kvc_wide_regions.tcl, in kvc_wide's own global placement stage), and the rest of the lane a group on its main box.
+     - make wide-lane-figures on global routes and on the routed layout (runs/wide_floorplan.rst)
+   * - W8
+     - Energy had no budget. A micron of mean wire on the 512 read-data nets costs about 2.8 pJ a token-head, and the compact's margin is 36.4 pJ.
+     - risk
+     - The routed power is recorded beside the compact's, and sign-off's energy goal judges it.
+     - sign-off's power check (runs/wide_signoff.rst)
+   * - W9
+     - The interface does not say which beats count as written at a reset. A beat whose write was registered at the edge that enters reset is written one edge into it, and the bench's model marks beats near a reset as unknown, so keeping the old centroids was never checked.
+     - risk
+     - The new case sets the model's old centroids back at address 255 and checks them. A copy in which the parser keeps its held beat through reset fails it in both rounds (index 13 expected, 112 seen). The entry-edge case stays open.
+     - the bench's reset run and +test=codebook_reset
+   * - W10
+     - Spare groups of the trial stood in pin boxes, beside 32 centroid registers that fill a box to 0.69.
+     - minor
+     - The centroid boxes are 4.05 um wide (0.63 full). The spare step still puts groups where the cells it serves are, and on kvc_wide's layout two groups stand in centroid boxes, which routing passes. Listed among the weaknesses.
+     - make wide-check-spares, and the router's violations on the routed layout
+   * - W11
+     - A congestion map of global routes cannot see access to pins of 0.024 um under the macro's M4 obstruction, and a blockage beside the halo would cover the pin boxes.
+     - minor
+     - The pin edges are judged on the congestion map and again on the detailed routes, and any wider keep-out would move the boxes rather than block them.
+     - make wide-congestion-map, the router's violations and sign-off's DRC draws at the pin edges
+   * - W12
+     - The lane-to-tree bound of 50 um did not follow from the boxes, which give 26.2 + 14.58 + 17.33 = 58.1 um.
+     - minor
+     - The bound is 60 um.
+     - make wide-lane-figures
+   * - W13
+     - The write-data register is not held in the channel's top, where the plan put it. In the trial its flops spread from y = 39.7 to 149.3 um.
+     - minor
+     - The plan no longer places it. Its wire is part of the routed figures.
+     - sign-off's slack and power checks
+   * - W14
+     - The bench that sign-off runs is built at 16 lanes, so a wrong tap for the second slot passes it, and only the 8-lane build fails all 12 runs.
+     - minor
+     - make wide-bench-lanes8 runs every bench run at LANES = 8 on a copy of kvc_wide's sources.
+     - make wide-bench-lanes8
+   * - W15
+     - Text: the plan gave 2 mW to a table macro, said that the lane reads macro 1 in the second slot, and that the pass's last slot has a read of its own, and the lane's and the sequencer's header comments in kvc_wide's copy still spoke of four macros.
+     - minor
+     - The plan gives the added powers as locked, says that both macros are read in the first slot and the word kept, and the wide patch corrects the two comments.
+     - reading

@@ -796,9 +796,9 @@ read, 16 lanes      all four macros, lane l takes j = l             both macros,
 read, 8 lanes       first slot j = l, second slot j = 8 + l         first slot j = l, second slot j = 8 + l
 ==================  ==============================================  ==============================================
 
-At 16 lanes lane ``l`` reads bits ``32(l mod 8)`` up of macro ``l / 8``, which is centroid ``8(l / 8) + l mod 8 = l``, as it is in the compact, where it reads bits ``32(l mod 4)`` up of macro ``l / 4``. At 8 lanes a group takes two slots. In the first slot lane ``l`` reads bits ``32l`` up of macro 0 (``j = l``), and in the second bits ``32l`` up of macro 1 (``j = 8 + l``), which are the centroids that the compact's lane takes from macros ``l / 4`` and ``l / 4 + 2``. The read address is the sequencer's, unchanged, so at every codebook address every centroid reaches the same lane in the same slot as in the compact, and the argmin and its ties are the same.
+At 16 lanes lane ``l`` reads bits ``32(l mod 8)`` up of macro ``l / 8``, which is centroid ``8(l / 8) + l mod 8 = l``, as it is in the compact, where it reads bits ``32(l mod 4)`` up of macro ``l / 4``. At 8 lanes a group takes two slots, and only the first reads the macros. Lane ``l`` takes bits ``32l`` up of macro 0 (``j = l``) in the first slot, and keeps bits ``32l`` up of macro 1 (``j = 8 + l``) from the same read for the second, which are the centroids that the compact's lane takes from macros ``l / 4`` and ``l / 4 + 2``. The read address is the sequencer's, unchanged, so at every codebook address every centroid reaches the same lane in the same slot as in the compact, and the argmin and its ties are the same.
 
-The sequencer is the compact's. In a cycle it drives the macros either for a read, with every select high, or for a codebook write, with the selects of the beat's pair high and ``write`` set, never both. A beat is written only in a cycle in which no pass issues a read (``codebook_write_ready``), and the read of the pass's last slot has its own cycle. In kvc_wide macro ``p`` takes the select of the compact's macro ``2p``, so a write selects one macro and a read both, and since reads and writes never share a cycle, a beat that waits for the pass's last read cannot meet a read on either macro. The selects of the compact's macros ``2p + 1`` load nothing and synthesis removes their registers.
+The sequencer is the compact's. In a cycle it drives the macros either for a read, with every select high, or for a codebook write, with the selects of the beat's pair high and ``write`` set, never both. A beat is written only in a cycle in which no pass issues a read (``codebook_write_ready``), so a write never shares a cycle with a read, the pass's last one included, and at 8 lanes the second slots read no macro at all. In kvc_wide macro ``p`` takes the select of the compact's macro ``2p``, so a write selects one macro and a read both, and since reads and writes never share a cycle, a beat that waits for the pass's last read cannot meet a read on either macro. The selects of the compact's macros ``2p + 1`` load nothing and synthesis removes their registers.
 
 =================  ===================================================================================
 module             ports
@@ -835,31 +835,33 @@ Both hold the same room, and both put each lane's register beside its read slice
 Lane regions
 ^^^^^^^^^^^^
 
-Lane ``8p + k`` reads bits ``32k`` to ``32k + 31`` of u_codebook[p], the slice from y = 78.0 + 4.608k to 78.0 + 4.608(k + 1) um. Each lane has 116.45 um² of cells after the scan swap, 166 um² of boxes at the density of 0.70, and eight lanes need 1,330 um², where the half channel beside the 37 um of read pins holds 17.33 × 37 = 641 um². So eight lanes do not fit beside their pins. What must stand there is only each lane's 32 centroid flops, the loads of the read data. Each lane therefore gets two boxes, a pin box of 3.672 by 4.59 um (68 sites by 17 rows, 16.9 um²) beside its own slice, between the halo and x = 41.094 um, and a main box for the rest of the lane:
+Lane ``8p + k`` reads bits ``32k`` to ``32k + 31`` of u_codebook[p], the slice from y = 78.0 + 4.608k to 78.0 + 4.608(k + 1) um. Each lane has 116.45 um² of cells after the scan swap, 166 um² of boxes at the density of 0.70, and eight lanes need 1,330 um², where the half channel beside the 37 um of read pins holds 17.33 × 37 = 641 um². So eight lanes do not fit beside their pins. What must stand there is only each lane's 32 centroid registers, the loads of the read data (11.66 um²). So each lane's centroid registers get a box of their own beside their slice, 4.05 by 4.59 um (75 sites by 17 rows) between the halo and x = 41.472 um, filled to 0.63, and the rest of the lane gets a main box:
 
 =====  ===============================  ========================  ==========================================
 lanes  main box                         x (um)                    y (um)
 =====  ===============================  ========================  ==========================================
-4, 5   channel, below                   41.094-47.898, -54.756    78.030-102.060
-6, 7   channel, above                   41.094-47.898, -54.756    102.060-126.090
+4, 5   channel, below                   41.472-48.114, -54.756    78.030-102.060
+6, 7   channel, above                   41.472-48.114, -54.756    102.060-126.090
 0, 1   under u_codebook[0]'s corner     26.082-37.422             61.290-75.870 and 46.710-61.290
 2, 3   under u_codebook[0], west        14.742-26.082             61.290-75.870 and 46.710-61.290
 tree   under the channel                37.422-72.090             61.290-75.870
 =====  ===============================  ========================  ==========================================
 
-Lanes 8 to 15 mirror lanes 0 to 7 about the die's centre line (x' = 109.512 − x), so lanes 0 to 7 stand on the west side of the channel and 8 to 15 on the east. Every box lies on the site and row grid, and each lane fills its two boxes to 0.639 to 0.646. The tree's 261 um² fill its box to 0.52. The main boxes of lanes 0 to 3 stand below the macro and beside the tree, those of lanes 4 to 7 above the tree, so the longest gap from a lane's main box to the tree's box is the 26.2 um from y = 102.06 to 75.87 um, for lanes 6, 7, 14 and 15, and 11.3 um in x for lanes 2, 3, 10 and 11. A centroid flop in its pin box stands 2 to 6 um from its pin, and the wire from it to the rest of its lane is inside the lane's stage of 941 ps. The channel above y = 126.09 um, 36 um high, is left to the sequencer's write-data register, whose 256 bits each drive the same M4 track of both macros.
+Lanes 8 to 15 mirror lanes 0 to 7 about the die's centre line (x' = 109.512 − x), so lanes 0 to 7 stand on the west side of the channel and 8 to 15 on the east. Every box lies on the site and row grid. The main boxes hold 104.79 um² each, at 0.634 under the macros and 0.657 in the channel, and the tree's 261 um² fill its box to 0.52. The main boxes of lanes 0 to 3 stand below the macro and beside the tree, those of lanes 4 to 7 above the tree, so the longest gap from a lane's main box to the tree's box is the 26.2 um from y = 102.06 to 75.87 um, for lanes 6, 7, 14 and 15, and 11.3 um in x for lanes 2, 3, 10 and 11. The wire from a centroid register to the rest of its lane, up to about 45 um for lanes 3 and 11, stays inside the lane's first stage, which has most of the 941 ps. The channel above y = 126.09 um, 36 um high, is left free. The sequencer's write-data register, whose 256 bits each drive the same M4 track of both macros, has no region, and the placer puts it where its input from the parser and its two loads meet.
+
+The centroid boxes are kvc_wide's own step (flow/kvc_wide_regions.tcl, run by flow/kvc_wide_global_place.tcl in place of the shared region script). Two arrangements without them were placed and routed first, and both missed the read-data target (runs/wide_floorplan.rst). With the centroid box part of the lane's region, the placer is free to put a register anywhere between its pin and the rest of its lane, since both nets cost the same length there, and the lanes whose main box stands below the macro left half their registers in it: 10.4 um on average and 51.4 um at the longest. Lanes stacked as slabs across the half channel, each beside its slice, spread their registers over the slab's width and gave 14.1 and 34.7 um.
 
 Pins and pin access
 ^^^^^^^^^^^^^^^^^^^
 
 The pins are placed by the compact's rule with the same halo figures, so they are the compact's pins. The codebook row stands at y = 78.000 um, as the compact's does, because both macros are 84.0 um high, and the west and east spans end at its south halo, y = 76.0 um. The row's south halo and the table macros' halos stay 2.0 um.
 
-Every macro keeps a 2.0 um halo on each side. At the pin edge the halo is the whole keep-out to start with: the escapes leave on M4, the edge's own layer and direction, and the centroid flops of the pin boxes stand just past the halo, so each read bit needs an M4 stub of 2 to 6 um and a via down to its flop. The write bits run on M4 across the channel from one macro to the other, with a branch to their register. Global routing keeps the compact's reserves (a quarter of every signal layer, a tenth of M6). If the congestion map at global route shows the pin edges over capacity, the keep-out at the edge is widened in x alone, by a placement blockage beside the halo, so that the pins stay where the compact's rule puts them. The pin edges are judged on the congestion map of the global routes before detailed routing.
+Every macro keeps a 2.0 um halo on each side. At the pin edge the halo is the whole keep-out to start with: the escapes leave on M4, the edge's own layer and direction, and the centroid registers stand just past the halo, so each read bit needs an M4 stub of 2 to 6 um and a via down to its register. The write bits run on M4 across the channel from one macro to the other, with a branch to their register. Global routing keeps the compact's reserves (a quarter of every signal layer, a tenth of M6). If the congestion map at global route shows the pin edges over capacity, the keep-out at the edge is widened in x alone, by a placement blockage beside the halo, so that the pins stay where the compact's rule puts them. The pin edges are judged on the congestion map of the global routes before detailed routing.
 
 Power grid
 ^^^^^^^^^^
 
-The grid is the compact's, strap for strap, from flow/power_grid.tcl with the wide macros in the macro list. The M5 straps that cross the macros pick up their M4 supply pins as they do the compact's. Sign-off's drop check gives the macro powers as locked: 12 mW for each wide macro (3.0 from the kit's view and 9 added) and 2 mW for each table macro, so the codebook counts the compact's 24 mW. Half as many macros carry it, so the current enters through 66.5 um of macro width in two blocks instead of four, and the drop is judged on the first routed layout.
+The grid is the compact's, strap for strap, from flow/power_grid.tcl with the wide macros in the macro list. The M5 straps that cross the macros pick up their M4 supply pins as they do the compact's. Sign-off's power and drop checks add the locked macro powers to each instance's own view: 9 mW to each wide macro, whose view gives 3.0 mW, for 12 mW, and 1 mW to each table macro, so the codebook counts the compact's 24 mW (4 × (3.0 + 3) there, 2 × (3.0 + 9) here). Half as many macros carry it, so the current enters through 66.5 um of macro width in two blocks instead of four, and the drop is judged on the first routed layout.
 
 Spare cells
 ^^^^^^^^^^^
@@ -874,7 +876,7 @@ figure                                         target               kvc_compact,
 =============================================  ===================  =======================================
 read-data nets, routed                         mean ≤ 10 um,        9.4 um, 19.2 um
                                                longest ≤ 25 um
-lane-to-tree net, routed, longest              ≤ 50 um              82.3 um
+lane-to-tree net, routed, longest              ≤ 60 um              82.3 um
 lane-to-tree slack at SS, worst                ≥ +300 ps            recorded in the run
 global-route overflow, compact's reserves      none                 none
 setup at SS, hold at FF (sign-off)             ≥ +50 ps, ≥ +4.0 ps  +109.9 ps, +6.9 ps
@@ -884,7 +886,7 @@ hold-repair cells                              ≤ 250, none from     recorded i
                                                the clock tree
 =============================================  ===================  =======================================
 
-The lane-to-tree target follows from the boxes. The longest gap between a lane's main box and the tree's is 26.2 um, a net from a lane's output register to the far end of the tree's first level can add the tree box's height and up to half its width, and routing detours add some more, so 50 um is the bound, against the compact's 82.3 um. The tree's own stages keep the margins that the Pipeline stages section gives them. Routed wire, power at TT with the macros' share apart, energy and the drop are recorded beside the compact's.
+The lane-to-tree target follows from the boxes. The longest gap between a lane's main box and the tree's is 26.2 um, and a net from a lane's output register to the far side of the tree can add the tree box's height (14.58 um) and half its width (17.33 um), 58.1 um in all, so 60 um is the bound, against the compact's 82.3 um. The tree's own stages keep the margins that the Pipeline stages section gives them. Routed wire, power at TT with the macros' share apart, energy and the drop are recorded beside the compact's.
 
 RTL freeze
 ----------

@@ -73,7 +73,7 @@ reason = "the scan flops are swapped in and stitched by the layout flow, and sca
 patch = "tests/faults/wide_pairs_swapped.patch"
 build = "make wide-src"
 fails = "bench"
-says = "index"
+says = "indices"
 
 # Revision A1's fault: the other designs' exclusive ring-low comparison
 [[fault]]

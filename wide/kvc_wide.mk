@@ -47,6 +47,11 @@ $(WIDE_SRC)/applied: $(WIDE_SRC)/inputs.hash
 wide-bench: wide-src
 	$(SIGNOFF) $(WIDE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/wide_bench
 
+# Every bench run at 8 lanes, where a group's second slot takes the word kept from macro 1
+.PHONY: wide-bench-lanes8
+wide-bench-lanes8:
+	bash scripts/run_lanes8_wide.sh
+
 # The floorplan stage of kvc_wide is its own script, flow/kvc_wide_floorplan.tcl, since the shared
 # one places four codebook macros. It runs in kvc_wide's make, and the other stages run there with
 # its result taken as made (make -o), so that the shared rule for it never runs.
