@@ -62,11 +62,13 @@ pin-order-bad: scripts/pin_order.py scripts/compare_pins.py
 	done
 	@echo "pin-order-bad: failed as it must, in $(words $(PIN_ORDER_CASES)) cases"
 
-# The committed LEFs and the damaged cases, for CI, which builds no views. Revision A1's pins must equal
-# A0's.
+# The committed LEFs and the damaged cases, for CI, which builds no views. Revision A1's and kvc_wide's
+# pins must equal kvc_compact's.
 .PHONY: pins-committed
 pins-committed:
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad PINS_OTHER=views/kvc_fast/kvc.lef
 	$(MAKE) --no-print-directory pin-order pin-order-bad COMPACT_PINS=views/kvc_compact/kvc.lef
 	$(MAKE) --no-print-directory compare-pins PINS_BASE=views/kvc_compact/kvc.lef PINS_OTHER=views/kvc_compact_a1/kvc.lef \
 	    PINS=$(BUILD)/pins/kvc_compact_a1
+	$(MAKE) --no-print-directory compare-pins PINS_BASE=views/kvc_compact/kvc.lef PINS_OTHER=views/kvc_wide/kvc.lef \
+	    PINS=$(BUILD)/pins/kvc_wide

@@ -143,7 +143,8 @@ checks-bad:
 # Whole sign-off from the sources, of kvc, then of the ECO'd kvc of release 1.2 (eco/readback.mk),
 # then of the fast grade kvc_fast (flow/kvc_fast.mk) and the compact derivative kvc_compact
 # (flow/kvc_compact.mk), which run this target in their own builds, then of kvc_compact's revision A1
-# (eco/ring_low.mk), and the comparison of their pins with kvc's.
+# (eco/ring_low.mk) and of the wide-codebook derivative kvc_wide (wide/kvc_wide.mk), and the comparison
+# of their pins with kvc's.
 # The sign-off command takes 20 to 40 minutes a design and up to 36 GB.
 # Its verdict is kept in a file, so that the checks and the other designs run after a failed one too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -159,6 +160,7 @@ ifeq ($(GRADE),)
 	@$(MAKE) --no-print-directory fast-signoff || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory compact-signoff || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory a1-signoff || touch $(CHECKS)/signoff.failed
+	@$(MAKE) --no-print-directory wide-signoff || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory compare-pins || touch $(CHECKS)/signoff.failed
 	@$(MAKE) --no-print-directory pin-order || touch $(CHECKS)/signoff.failed
 endif

@@ -34,6 +34,12 @@ min = 0.004
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
 
+# kvc_compact's codebook macro, which kvc_wide does not place. Sign-off needs its views to read the
+# frozen table's start, the compact's routed DEF.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
