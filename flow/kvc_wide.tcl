@@ -129,6 +129,12 @@ set setup_margin 50
 # Sign-off read the codebook write data from u_sequencer 3 ps worse on hold than the ECO stage's own
 # extraction, +2.1 against +5.1 ps (runs/compact_signoff.rst), and the goal is +4.0 ps.
 set eco_hold_margin 8
+# The codebook's write data reaches both wide macros from one register on short wires across the
+# channel, and with the macros clocked 30 ps ahead of the registers' mean, 268 of the 495 hold cells
+# of the first routed layout padded wd_in (213 of them after extraction). Clocked 60 ps ahead, the
+# trial layout needed none there and 185 in all, with setup at SS +71.0 ps on the flow's parasitics
+# (runs/wide_floorplan.rst).
+set macro_clock_advance 60
 
 # Global route
 # Over the table macros M6 is the only layer that runs east to west, and nets of the output packer
