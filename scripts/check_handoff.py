@@ -40,8 +40,8 @@ DIE = (129.708, 194.562)
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 
-# The SRAM macros of the plan's Macros table, and kvc_wide's codebook macro, have no layout in the kit, so the GDS references them
-# without defining them and the chip's merge fills them in
+# The SRAM macros of the plan's Macros table, and kvc_wide's codebook macro, have no layout in the kit,
+# so the GDS references them without defining them and the chip's merge fills them in
 MACROS_WITHOUT_LAYOUT = {"fakeram_256x128", "fakeram7_256x256", "fakeram7_256x32"}
 
 # Clock of both modes (interface, Ports table). Each mode's period, and the setup uncertainty and
