@@ -57,6 +57,14 @@ command                                    what it does
 ``make a1-handoff``                        release 1.6: the package of kvc_compact_a1 in build/kvc_compact_a1/handoff/kvc/ (``a1-handoff-bad``, ``a1-update-views``)
 ``make a1-picture a1-readme-picture``      release 1.6: A1's layout with the fix's new wires drawn over it, and its copy in doc/
 ``make a1-fault-tie a1-fault-resized``     release 1.6: the wrong layouts of two of sign-off's faults, written where sign-off reads A1's layout
+``make wide-src wide-TARGET``              release 1.7: kvc_wide's sources, A1's with wide/kvc_wide_rtl.patch, wide/kvc_wide_tb.patch and the wide wrapper, and TARGET in kvc_wide's build (``wide-synth``, ``wide-place``, ``wide-route``, ``wide-gds``, ``wide-views``)
+``make wide-bench``                        release 1.7: kvc_wide's bench with sign-off's checks on the sources (in CI)
+``make wide-bench-lanes8``                 release 1.7: every kvc_wide bench run at LANES = 8 (scripts/run_lanes8_wide.sh)
+``make wide-lane-figures``                 release 1.7: read-data and lane-to-tree lengths and the lanes' places (``LANES_STAGE``, ``LANES_ROUTES``)
+``make wide-congestion-map``               release 1.7: gcell usage of a fresh global route of a saved stage, at the codebook's pin edges, with a picture
+``make wide-hold-census``                  release 1.7: kvc_wide's hold-repair cells by stage and kind of end
+``make wide-signoff``                      release 1.7: the whole sign-off of kvc_wide and the project's own checks on it
+``make wide-handoff``                      release 1.7: the package of kvc_wide in build/kvc_wide/handoff/kvc/ (``wide-handoff-bad``, ``wide-update-views``)
 ``scripts/compare_views.py A B [PS]``      release 1.6: the ports whose timing differs between two Liberty views by more than the tolerance
 ``make stage-slacks``                      each pipeline stage's worst setup slack at SS on the routed database (``STAGES_SDC`` names other constraints)
 ``make model``                             the Murphi models of the paging protocol (outside CI; needs the rumur package)
