@@ -97,3 +97,23 @@ kvc_fast,setup_slack_ns,0.037694
 kvc_fast,synth_cells,25502
 kvc_fast,timed_endpoints,32697
 kvc_fast,wire_length_um,221320
+kvc_wide,bench_cycles_per_token_head,256
+kvc_wide,bench_lanes,16
+kvc_wide,bench_latency_cycles,268
+kvc_wide,cell_area_um2,5008.57
+kvc_wide,core_area_um2,16813.9
+kvc_wide,die_area_um2,17989.3
+kvc_wide,die_aspect,1.5
+kvc_wide,energy_per_token_head_pj,11064.5
+kvc_wide,excepted_endpoints,2
+kvc_wide,exceptions,5
+kvc_wide,hold_slack_ns,0.006054
+kvc_wide,lane_cycles_per_token_head,4096
+kvc_wide,latency_over_pass_cycles,12
+kvc_wide,max_delays_ns,0.47
+kvc_wide,period_ns,0.941
+kvc_wide,power_mw,45.9306
+kvc_wide,setup_slack_ns,0.082359
+kvc_wide,synth_cells,25374
+kvc_wide,timed_endpoints,32689
+kvc_wide,wire_length_um,223940
