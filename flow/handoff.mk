@@ -75,11 +75,14 @@ handoff-signoff-spef: handoff
 # reference pin does not exist, and on constraints that source a file outside the package.
 # The expected failures write the functional SDC file's name as {func_sdc}.
 HANDOFF_BAD := $(BUILD)/handoff/bad
+# The failures that the damaged package must show. kvc_wide's SDC holds its boundary lines itself, so
+# the damaged budget stands on another line there.
+HANDOFF_BAD_EXPECTED ?= tests/cases/handoff_bad.expected
 HANDOFF_DAMAGED = $(HANDOFF_BAD)/damaged/$(TOP).lef $(HANDOFF_BAD)/damaged/$(TOP)_ss.lib \
     $(HANDOFF_BAD)/damaged/$(notdir $(FLOW_SDC))
 
 handoff-bad: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) tests/cases/handoff_pins.sed \
-        tests/cases/handoff_no_setup.py tests/cases/handoff_sdc.sed tests/cases/handoff_bad.expected \
+        tests/cases/handoff_no_setup.py tests/cases/handoff_sdc.sed $(HANDOFF_BAD_EXPECTED) \
         $(PACKAGE_TIMING_SCRIPTS) $(foreach case,budget pin outside,tests/cases/package_$(case).sed \
         tests/cases/package_$(case).expected) handoff
 	rm -rf $(HANDOFF_BAD)
@@ -94,7 +97,7 @@ handoff-bad: $(HANDOFF_FILES) $(FINAL)/$(TOP).def $(HANDOFF_SCRIPTS) tests/cases
 	fi
 	@grep -E '^(FAIL|check_handoff:)' $(HANDOFF_BAD)/check.log
 	@missing=$$(grep -vxF -f <(grep '^FAIL' $(HANDOFF_BAD)/check.log) \
-	    <(sed 's/{func_sdc}/$(notdir $(FLOW_SDC))/g' tests/cases/handoff_bad.expected) || true); \
+	    <(sed 's/{func_sdc}/$(notdir $(FLOW_SDC))/g' $(HANDOFF_BAD_EXPECTED)) || true); \
 	if [ -n "$$missing" ]; then \
 	    echo "$$missing" | sed 's/^/handoff-bad: expected, not seen: /'; exit 1; \
 	fi

@@ -27,7 +27,8 @@ WIDE_VARIABLES = BUILD=$(WIDE) WIDE=$(WIDE) SYNTH_DIR=$(WIDE)/synth RTL_FILES='$
     SIGNOFF_CONFIG=$(WIDE_CONFIG) COMMITTED_VIEWS=views/kvc_wide CHECK_TARGET_DIE="$(WIDE_DIE)" \
     CHECK_TARGET_UTILIZATION=0.652 CHECK_MAX_HOLD_CELLS=250 RECORD_NAME=kvc_wide README_PICTURE=doc/kvc_wide_layout.png \
     ROUTE_POWER_BENCH='$(addprefix $(WIDE_SRC)/,rtl/kvc_pkg.sv tb/kvc_model.sv tb/kvc_bench.sv tb/kvc_tb.sv)' \
-    VIEW_SOURCES='$(VIEW_SOURCES) eco wide kvc_compact_a1.json kvc_wide.json' GRADE=kvc_wide
+    VIEW_SOURCES='$(VIEW_SOURCES) eco wide kvc_compact_a1.json kvc_wide.json' \
+    HANDOFF_BAD_EXPECTED=tests/cases/wide_handoff_bad.expected GRADE=kvc_wide
 
 .PHONY: wide-src wide-bench
 
