@@ -6,7 +6,7 @@ Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top lev
 Five packages
 -------------
 
-The integrator can choose from five blocks. kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers:
+The integrator can choose from six blocks, kvc_compact_a1 and kvc_wide among them (their sections below). kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers:
 
 =========================  ==========================================  =========  ==========================================
 block                      package                                     clock      function, STATUS beat
@@ -19,6 +19,8 @@ kvc_fast (release 1.3)     ``make fast-handoff``,                      800 ps   
                            build/kvc_fast/handoff/kvc/
 kvc_compact (release 1.4)  ``make compact-handoff``,                   941 ps     release 1.2, as kvc_eco
                            build/kvc_compact/handoff/kvc/
+kvc_wide (release 1.7)     ``make wide-handoff``,                      941 ps     release 1.2, as kvc_eco, with revision
+                           build/kvc_wide/handoff/kvc/                            A1's ring-low level
 =========================  ==========================================  =========  ==========================================
 
 kvc_eco's and kvc_compact's packages carry the readback. kvc_fast has release 1.1.1's function, so a top that reads the registers back through the STATUS beat must take kvc_eco or kvc_compact at 941 ps. kvc and kvc_eco's packages hold the same ten files under the same names, since the module is ``kvc`` in both. kvc_fast's holds the same files with its constraints named kvc_fast_func.sdc and kvc_fast_shift.sdc, and kvc_compact's with kvc_compact_func.sdc and kvc_compact_shift.sdc. Each MANIFEST.txt names the commit and the routed DEF that made it. The views of kvc_eco, kvc_fast and kvc_compact are also committed under views/. What this page says of the package holds for all four, with the figures of kvc unless the release sections below give the others'.
@@ -238,3 +240,46 @@ out_data[168]   +0.65 ps        under 0.5 ps    under 0.5 ps
 ==============  ==============  ==============  ==============
 
 These are arcs of outputs whose port buffers stand on the east edge beside the fix's region (x = 106.6 to 106.9 um, y = 43 to 67 um), and the new wires are the likely cause through coupling, though we did not trace which of them. Every other arc of the 608 pins lies within 0.5 ps of A0's, most within the views' rounding of 0.01 ps. ``irq_ring_low``'s arcs moved by at most +0.21 ps, since the fix stands in front of its register. The worst port of each edge from the package timing moved by at most 0.2 ps from A0's table above, so that table holds for A1 as well. A top that has integrated A0 needs A1's GDS, LEF and views, and its budgets stay as they are.
+
+Release 1.7 package
+-------------------
+
+kvc_wide holds the codebook in two 256x256 macros where kvc_compact has four 256x128, and its function is revision A1's (doc/interface.rst, Codebook and Inclusive ring-low level). Its die, its 610 pins with their shapes, layers, places and order, its supply pins and its port budgets are kvc_compact's, so it drops into the compact's place without a change at the top. Everything inside the outline is a layout of its own (runs/wide_signoff.rst): cells, places, clock tree, scan chains (16 of 481 or 482 flops) and spare map. ``make wide-handoff`` (run 58) builds its package in build/kvc_wide/handoff/kvc/, with its constraints named kvc_wide_func.sdc and kvc_wide_shift.sdc. They hold the boundary lines themselves, with kvc_wide's macros in the derate, and the package still carries kvc_boundary.tcl, which they do not read. It passed the arrival check 24 of 24, held to the compact's die, and the package timing check with 0 faults, and ``make wide-handoff-bad`` failed as it must.
+
+``make compare-pins`` finds the LEF's 610 pins and its size equal to the compact's (``make pins-committed`` repeats this on the committed LEFs in CI). The obstructions differ, since the routed metal differs everywhere, and a top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
+
+The timing views differ from the compact's on 606 of the 608 signal and clock pins at SS and 604 at FF by more than 0.5 ps (scripts/compare_views.py on the committed views, the largest difference of any table value, kvc_wide minus kvc_compact). By port:
+
+===============  =====  =====================  =====================
+ports            pins   SS                     FF
+===============  =====  =====================  =====================
+in_data          256    −50.4 to +38.4 ps      −21.4 to +23.4 ps
+in_tag           15     −49.0 to +28.4 ps      −25.5 to +11.1 ps
+in_valid         1      −9.2 ps                −7.3 ps
+in_ready         1      −24.2 ps               −9.9 ps
+out_data         255    −108.7 to +114.9 ps    −56.5 to +52.4 ps
+out_addr         40     −49.3 to +64.0 ps      −30.5 to +21.3 ps
+out_valid        1      −78.7 ps               −20.5 ps
+out_ready        1      −29.6 ps               +16.1 ps
+irq_ring_low     1      +33.9 ps               +30.4 ps
+scan_in          16     −121.0 to +99.5 ps     −58.9 to +50.7 ps
+scan_out         16     −80.1 to +56.2 ps      −107.7 to +74.3 ps
+clk, scan_en     2      +32.2, +11.8 ps        −17.3, +12.7 ps
+rst_n            1      +3.0 ps                under 0.5 ps
+===============  =====  =====================  =====================
+
+Every other pin lies within 0.5 ps of the compact's. The budgets stay the compact's, and the package timing met every one. The worst port of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
+
+==========  =========================  ===========  ==========================  ===========
+edge        worst setup, SS            less credit  worst hold, FF              less credit
+==========  =========================  ===========  ==========================  ===========
+west, in    +124.9 ps (in_tag[5])      +124.9 ps    +7.3 ps (in_tag[0])         +7.3 ps
+west, out   +206.4 ps (in_ready)       +187.5 ps    +65.8 ps (in_ready)         +55.6 ps
+east, in    +94.4 ps (out_ready)       +94.4 ps     +16.1 ps (out_ready)        +16.1 ps
+east, out   +119.6 ps (irq_ring_low)   +100.8 ps    +21.7 ps (out_data[181])    +15.4 ps
+south, in   +202.9 ps (scan_in[13])    +202.9 ps    +13.9 ps (scan_in[9])       +13.9 ps
+south, out  +229.9 ps (scan_out[11])   +218.0 ps    +30.5 ps (scan_out[0])      +23.0 ps
+==========  =========================  ===========  ==========================  ===========
+
+A top that has integrated kvc_compact needs kvc_wide's GDS, LEF and views, and keeps its budgets and pin places. The macro powers differ by instance (12 mW a codebook macro in place of 6 mW), but the codebook takes the same 24 mW, and the block 45.93 mW at the workload as the compact does (run 57).
+

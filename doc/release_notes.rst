@@ -3,6 +3,35 @@ Eranthis-KVC release notes
 
 Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built as one flat ASAP7 macro. Each release below, newest first, gives its commit, what changed, the runs in runs/ that signed it off, and what it leaves weak. The current targets and results of every grade are in the README.
 
+Release 1.7 (signed off, release run to come)
+---------------------------------------------
+
+.. image:: kvc_wide_layout.png
+   :alt: kvc_wide of release 1.7, the two codebook macros in the north corners and the lanes between them
+   :width: 200
+
+Release 1.7 adds kvc_wide, the compact with its codebook in two fakeram7_256x256 macros in place of four fakeram_256x128. It keeps what the SoC sees: revision A1's function, the clock of 941 ps at SS, the constraints and port budgets, and kvc_compact's outline, pins, pin order and layers. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 stay as released. Sign-off passed in run 57, and the release run is still to be made.
+
+- The mapping (doc/plan.rst, Wide-codebook derivative). Macro p holds pair p, so a codebook beat writes one whole word of one macro, and at 16 lanes macro p feeds lanes 8p to 8p + 7. At 8 lanes a lane takes centroid l of macro 0 and keeps centroid 8 + l of macro 1 from the same read. Every centroid reaches the lane and slot that it reaches in the compact. The RTL is a new wrapper (rtl/kvc_codebook_wide_sram.sv) and a patch on A1's copy of the top (wide/kvc_wide_rtl.patch). The project's model of the macro is models/fakeram7_256x256.v.
+- The bench. kvc_wide's bench patch (wide/kvc_wide_tb.patch) adds codebook beats of both pairs at address 255 behind a pass, a two-cycle reset while they wait, and token-heads whose keys tell the old centroids from the new. make wide-bench-lanes8 runs every run at 8 lanes. The fault in which the macros swap pairs on write fails all twelve runs.
+- The floorplan. The macros stand in the north corners and face each other across one channel of 38.69 um. Each lane's 32 centroid registers have a box beside their slice of the read port, lanes 4 to 7 and 12 to 15 stand in the channel above the argmin tree, and lanes 0 to 3 and 8 to 11 under the macros beside it (flow/kvc_wide.tcl, flow/kvc_wide_regions.tcl). Two earlier arrangements missed the read-data target (runs/wide_floorplan.rst).
+- The flow. kvc_wide has its own floorplan and global placement stages (flow/kvc_wide_floorplan.tcl, flow/kvc_wide_global_place.tcl), run from wide/kvc_wide.mk, and the shared stages do the rest with the compact's settings. One setting differs for a reason from a report: the macros are clocked 60 ps ahead of the registers' mean, which took the hold cells from 495 to 185.
+- A fresh review gave findings W1 to W15 (doc/design_review.rst). The centroid boxes answer W7, the worst.
+
+==========================================  ==============================  ==============================
+figure                                      kvc_compact, run 43             kvc_wide, run 57
+==========================================  ==============================  ==============================
+setup at SS, hold at FF                     +109.9 ps, +6.9 ps              +82.4 ps, +6.1 ps
+power, energy per token-head at TT          45.93 mW, 11,063.6 pJ           45.93 mW, 11,064.5 pJ
+static IR drop                              1.41%                           1.23%
+read-data nets, mean and longest            9.4 um, 19.2 um                 4.3 um, 7.3 um
+longest lane-to-tree net                    82.3 um                         42.2 um
+routed wire                                 232,914 um                      223,940 um
+routed cells, hold-repair cells             28,521, 191                     28,613, 185
+==========================================  ==============================  ==============================
+
+Still weak (doc/weaknesses.rst, Release 1.7): the release run has not been made, the routed spare check fails on two clock buffers at the channel's top, DRC drew 15 of the 36 pin-edge windows, and the compact's floorplan check does not run on kvc_wide.
+
 Release 1.6
 -----------
 

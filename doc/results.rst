@@ -1,7 +1,7 @@
 Eranthis-KVC results
 ====================
 
-The table gives every target of the specification with each design's figures. Each column names the run in runs/ that made its figures, and runs/README.rst lists every run. Run 21 is the release run of 1.2, and its kvc figures equal those of runs 12, 14 and 18. Runs 20, 23, 43 and 48 signed off kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (doc/revision_a1.rst), so its cells, places, clock tree and scan chains are kvc_compact's.
+The table gives every target of the specification with each design's figures. Each column names the run in runs/ that made its figures, and runs/README.rst lists every run. Run 21 is the release run of 1.2, and its kvc figures equal those of runs 12, 14 and 18. Runs 20, 23, 43, 48 and 57 signed off kvc_eco, kvc_fast, kvc_compact, kvc_compact_a1 and kvc_wide with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (doc/revision_a1.rst), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide (release 1.7) is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (runs/wide_floorplan.rst, runs/wide_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -13,6 +13,7 @@ The table gives every target of the specification with each design's figures. Ea
      - kvc_fast (1.3), run 23
      - kvc_compact (1.5), run 43
      - kvc_compact_a1 (1.6), run 48
+     - kvc_wide (1.7), run 57
    * - clock, setup at SS
      - 941 ps (kvc_fast 800 ps), uncertainty 28 ps, 5% OCV
      - +45.7 ps
@@ -20,6 +21,7 @@ The table gives every target of the specification with each design's figures. Ea
      - +37.7 ps
      - +109.9 ps
      - +109.9 ps
+     - +82.4 ps
    * - hold at FF
      - uncertainty 8 ps
      - +4.2 ps
@@ -27,6 +29,7 @@ The table gives every target of the specification with each design's figures. Ea
      - +3.0 ps
      - +6.9 ps
      - +6.9 ps
+     - +6.1 ps
    * - scan shift mode, setup and hold
      - 10 ns
      - +6,537 and +4.2 ps
@@ -34,6 +37,7 @@ The table gives every target of the specification with each design's figures. Ea
      - +6,609.1 and +3.0 ps
      - +6,553.5 and +6.9 ps
      - +6,551.6 and +6.9 ps
+     - +6,564.3 and +6.1 ps
    * - port budgets, delay outside the block
      - west 375 ps (kvc_fast 319 ps), east 470 ps (kvc_fast 400 ps)
      - doc/integration.rst (runs 15, 16 and 18)
@@ -41,8 +45,10 @@ The table gives every target of the specification with each design's figures. Ea
      - doc/integration.rst
      - doc/integration.rst
      - doc/integration.rst
+     - doc/integration.rst
    * - throughput, cycles a token-head
      - 4,096 / L (256 at L = 16)
+     - 256
      - 256
      - 256
      - 256
@@ -55,6 +61,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 268
      - 268
      - 268
+     - 268
    * - full scan, shift checked bit by bit
      - 16 chains, with clock gating
      - 16 of 480 to 481 flops
@@ -62,6 +69,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 16 of 480 to 481 flops
      - 16 of 481 to 482 flops
      - A0's chains, 16 of 481 to 482 flops
+     - 16 chains of 481 to 482 flops, 20 spare flops among them
    * - SLVT share
      - at most 35% of cells
      - 5.4%
@@ -69,6 +77,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 5.2% (LVT 41.5%)
      - 6.1% (LVT 38.0%)
      - A0's cells
+     - 6.8% (1,943 of 28,613)
    * - static IR drop per rail
      - at most 3%, macros 3.0 mW (codebook) and 1.0 mW (tables), kvc_fast 3.53 and 1.18 mW
      - 1.20%
@@ -76,6 +85,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 2.20%
      - 1.41%
      - 1.41%
+     - 1.23%
    * - starting utilization
      - 46% (kvc_compact 65.2%, doc/plan.rst)
      - 46.02%
@@ -83,6 +93,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 46.01%
      - 65.23%
      - A0's
+     - 65.03% (65.2% planned)
    * - outline
      - west and east edges 1.5 times north and south
      - 129.708 x 194.562 um
@@ -90,6 +101,7 @@ The table gives every target of the specification with each design's figures. Ea
      - kvc's, 610 of 610 pins equal
      - 109.512 x 164.268 um
      - A0's, held by the frozen check
+     - the compact's, held by the frozen check
    * - routing layers
      - signals M1 to M7, power M8 and M9
      - signals M2 to M7
@@ -97,6 +109,7 @@ The table gives every target of the specification with each design's figures. Ea
      - signals M2 to M7
      - signals M2 to M7
      - signals M2 to M7, the fix on M2 to M4
+     - signals M2 to M7
    * - cells after synthesis, routed
      - about 25,400 planned, at most 50,000
      - 25,404, 27,741
@@ -104,11 +117,13 @@ The table gives every target of the specification with each design's figures. Ea
      - 25,502, 27,869
      - 25,382, 28,521 (594 spares)
      - 25,368, A0's 28,521 (16 spares used)
+     - 25,374, 28,613
    * - die area and aspect
      - at most 25,237 um², height over width 1.499 to 1.501 (kvc_compact at most 18,000 um²)
      - 25,236 um², 1.5
      - 25,236 um², 1.5
      - 25,236 um², 1.5
+     - 17,989 um², 1.5
      - 17,989 um², 1.5
      - 17,989 um², 1.5
    * - power at the sustained workload, TT
@@ -118,6 +133,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 54.32 mW, leakage 0.81 mW (1.5%)
      - 45.93 mW
      - 45.93 mW
+     - 45.93 mW, of it 32.03 mW in the macros
    * - energy per token-head at TT
      - none, kvc_fast at most 12,200 pJ (kvc_compact at most 11,100 pJ)
      - 11,093 pJ
@@ -125,6 +141,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 11,124.5 pJ
      - 11,063.6 pJ
      - 11,063.7 pJ
+     - 11,064.5 pJ
    * - hold-repair cells
      - at most 1,190 (a quarter of release 1.0's)
      - 126
@@ -132,6 +149,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 108
      - 191 (at most 250)
      - 191, none by the ECO
+     - 185, none by the clock tree
    * - bench coverage (lines, branches), mutants, faults
      - 90% and 90%, 85% and 70%
      - 99.8% and 98.5%, 30 of 30 and 20 of 20, 7 of 7
@@ -139,6 +157,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 99.8% and 98.5%, 100%, 7 of 7
      - 99.8% and 98.5%, 100%, 8 of 8
      - 99.8% and 98.5%, 100%, 3 of 3
+     - 99.8% and 98.5%, 100%, 5 of 5
    * - lane-to-tree paths at SS, worst slack and longest net
      - recorded
      - +709.6 ps, 40.5 um
@@ -146,6 +165,7 @@ The table gives every target of the specification with each design's figures. Ea
      - +550.7 ps, 39.3 um
      - +617.4 ps, 82.3 um
      - +617.4 ps, 82.3 um
+     - +695.6 ps, 42.2 um
    * - DRC markers beyond stock rules, LVS
      - none beyond a stock block's
      - 0, clean
@@ -153,3 +173,4 @@ The table gives every target of the specification with each design's figures. Ea
      - 0, clean
      - 0, clean
      - 0 in ten draws, all 13 changed windows, clean
+     - 0 in three draws (69 windows, 15 of the 36 at the pin edges), clean

@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC is released as five blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3), kvc_compact (release 1.5) and its revision A1, kvc_compact_a1 (release 1.6), and none of the weaknesses below fails a check. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
+Eranthis-KVC is released as five blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3), kvc_compact (release 1.5) and its revision A1, kvc_compact_a1 (release 1.6), and a sixth, kvc_wide (release 1.7), is signed off without its release run. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -72,3 +72,21 @@ These hold for kvc_compact_a1 alone (runs/compact_a1.rst). The weaknesses of kvc
 - The fix's slack was planned on placement estimates and then timed on sign-off's parasitics (fix paths at least +495.2 ps at SS and +59.0 ps at FF). The loaded count bits lost up to 50 ps of setup and keep at least +157.6 ps.
 - The project's spare check holds every spare tied and dont_touch, so it does not run on A1. make a1-spares counts what A1 uses and leaves instead.
 - The energy is 11,063.7 pJ a token-head, 36.3 pJ under the limit, on typical-only macro views, as for A0.
+
+Release 1.7
+-----------
+
+These hold for kvc_wide (runs/wide_floorplan.rst, runs/wide_signoff.rst). kvc_wide shares its function, constraints and pins with kvc_compact and kvc_compact_a1, and the weaknesses of those that are about function, constraints and pins hold for it too.
+
+- The release run of 1.7 (make signoff SIGNOFF_FLAGS=--release from a clean checkout, six designs) has not been made, so the five earlier GDS have not been shown unchanged by it, and the new files in flow/, rtl/, models/ and constraints/ and the changes to the shared make files and check scripts rest on that run still to come. The earlier designs' views were restamped with the last commit of their sources, and only their first lines changed.
+- make wide-check-spares-routed fails. Two clock-tree buffers stand farther than 21 um from every spare group, the worst clkbuf_3_3__f_clk at (52.1, 159.6) um, 28.33 um from group 32, at the top of the channel, where global placement left no cell and so no group. The check of the placed layout passes (worst 20.96 um). Two spare groups stand in centroid boxes.
+- Setup at SS is +82.4 ps, 27.5 ps less than the compact's, since the macros are clocked 60 ps ahead of the registers' mean to keep hold cells off the write data. The lanes' square stage binds, not the macro paths.
+- The energy is 11,064.5 pJ a token-head, 35.5 pJ under the limit, on typical-only macro views and the locked macro powers.
+- The centroid registers stand in boxes beside their read pins, so the read data is short (4.3 um on average, 7.3 um at the longest) and the wire moves to the registers' outputs, up to about 45 um to the rest of lanes 3 and 11, inside the lanes' first stage.
+- On the global routes the west pin edge carries the channel's vertical wiring on M3, M5 and M7 (12 gcells over capacity on M3 for wires alone, 125% at the worst), where the east edge has none over. Detailed routing ended with no violation, and DRC drew 15 of the 36 windows at the pin edges in three draws. The other 21 were not checked.
+- The congestion map counts a fresh global route of the saved stage, not the routes after incremental repair, and counts pin and via patches as tracks, so M2 and M3 read high against the router's own table.
+- The compact's floorplan check expects four codebook macros and does not run on kvc_wide. The frozen check holds its ports, pins, pin order and outline to the compact's, and sign-off's macro and placement checks hold the macros.
+- The frozen check reads the compact's DEF only with the compact's codebook macro named in signoff/kvc_wide.toml, which kvc_wide does not place.
+- Sign-off allows twelve bench runs, so the reset-during-a-load case runs at the end of the reset run. Sign-off does not judge a bench fault's ``says``, so the pairs-swapped fault's word, indices, is checked by reading. A beat whose write is registered at the edge that enters reset is written one edge into it, which the interface leaves unsaid and the bench does not test.
+- The bench that sign-off runs is built at 16 lanes. make wide-bench-lanes8 runs the 8-lane build by hand and is not in CI.
+

@@ -496,3 +496,63 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0 beyond the stock markers
      - 4,935.9 (kvc), 4,956.6 (kvc_eco), 4,949.0 (kvc_fast), 5,009.5 (kvc_compact and kvc_compact_a1)
      - release_1_6.rst
+   * - 53
+     - kvc_wide, one channel, lane pin boxes in the lanes' regions
+     - routed, and a trial sign-off (frozen's start unreadable, no views)
+     - +77.1 (flow), +82.2 (sign-off)
+     - 0
+     - +8.1 (flow), +6.9 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,008.6 (sign-off's 28,522 cells)
+     - wide_floorplan.rst
+   * - 54
+     - kvc_wide, lanes as slabs beside their slices
+     - routed
+     - +90.2 (flow)
+     - 0
+     - +8.0 (flow)
+     - none
+     - n/a
+     - 4,987.8
+     - wide_floorplan.rst
+   * - 55
+     - kvc_wide, centroid boxes
+     - routed, sign-off with --record (PASS), figure check failed on 495 hold cells
+     - +111.8 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,031.5
+     - wide_floorplan.rst
+   * - 56
+     - kvc_wide, macros clocked 60 ps ahead
+     - routed (trial), 185 hold cells
+     - +71.0 (flow)
+     - 0
+     - +8.1 (flow)
+     - none
+     - n/a
+     - 5,008.6
+     - wide_floorplan.rst
+   * - 57
+     - kvc_wide, commit 04ca731
+     - sign-off with --record: SIGNOFF PASS, 31 checks, project checks 4 of 4
+     - +82.4 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,008.6
+     - wide_signoff.rst
+   * - 58
+     - kvc_wide, run 57's layout
+     - two more DRC draws, views, package and its checks
+     - +119.6 (package timing, east outputs)
+     - none
+     - +7.3 (package timing, west inputs)
+     - n/a
+     - 0 beyond the stock markers in 69 windows
+     - 5,008.6
+     - wide_signoff.rst
