@@ -78,7 +78,7 @@ Release 1.7
 
 These hold for kvc_wide (runs/wide_floorplan.rst, runs/wide_signoff.rst). kvc_wide shares its function, constraints and pins with kvc_compact and kvc_compact_a1, and the weaknesses of those that are about function, constraints and pins hold for it too.
 
-- The release run of 1.7 (make signoff SIGNOFF_FLAGS=--release from a clean checkout, six designs) has not been made, so the five earlier GDS have not been shown unchanged by it, and the new files in flow/, rtl/, models/ and constraints/ and the changes to the shared make files and check scripts rest on that run still to come. The earlier designs' views were restamped with the last commit of their sources, and only their first lines changed.
+- The release run of 1.7 (make signoff SIGNOFF_FLAGS=--release from a clean checkout, six designs) has not been made. A clean clone rebuilt all six GDS, the five earlier ones equal to their releases (run 59), but the earlier designs were not signed off again after the changes to the shared make files and check scripts. Their views were restamped with the last commit of their sources, and only their first lines changed.
 - make wide-check-spares-routed fails. Two clock-tree buffers stand farther than 21 um from every spare group, the worst clkbuf_3_3__f_clk at (52.1, 159.6) um, 28.33 um from group 32, at the top of the channel, where global placement left no cell and so no group. The check of the placed layout passes (worst 20.96 um). Two spare groups stand in centroid boxes.
 - Setup at SS is +82.4 ps, 27.5 ps less than the compact's, since the macros are clocked 60 ps ahead of the registers' mean to keep hold cells off the write data. The lanes' square stage binds, not the macro paths.
 - The energy is 11,064.5 pJ a token-head, 35.5 pJ under the limit, on typical-only macro views and the locked macro powers.

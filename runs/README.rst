@@ -556,3 +556,13 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - 0 beyond the stock markers in 69 windows
      - 5,008.6
      - wide_signoff.rst
+   * - 59
+     - clean clone of e25b074
+     - GDS of all six designs rebuilt, the five earlier ones equal to their releases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - wide_signoff.rst

@@ -91,4 +91,17 @@ The 36 needed windows are those at the two pin edges (columns 3, 4, 6 and 7, row
 
 ``make wide-handoff`` built the package in build/kvc_wide/handoff/kvc/. Its arrival check passed 24 of 24, with the compact's die, and the package timing check passed with 0 faults. ``make wide-handoff-bad`` failed as it must in all four cases, once its expected failures named line 50 of kvc_wide's SDC (commit 0d70c5a). The package's first run had failed for want of kvc_wide's rows in runs/signoff.csv, and its GDS check did not know the 256x256 macro, which the kit has no layout for (commit 04ca731). ``make compare-pins`` found the 610 pins of kvc_wide's LEF equal to the compact's, and the die the same size.
 
+Run 59, the six GDS from a clean clone
+--------------------------------------
+
+A clean clone of e25b074 in a folder of its own ran ``make gds``, ``eco-gds``, ``fast-gds``, ``compact-gds``, ``a1-gds`` and ``wide-gds`` (each stage's make twice, since the GDS rule did not see the routed DEF change on the first call). Every earlier design's GDS came out as released, and kvc_wide's as run 57's:
+
+::
+
+    10f914eacacf273b...  kvc             ad1929ba03fe596e...  kvc_eco
+    1226b903b9567fcd...  kvc_fast        53fc38adb76473d1...  kvc_compact
+    031e757df915bb2b...  kvc_compact_a1  cca47858def713cd...  kvc_wide
+
+This is not the release run, which signs every design off from a clean checkout with the release bars. Only the views' first lines and the CI suite changed after e25b074.
+
 What was not done: the floorplan check of the compact (scripts/check_floorplan.tcl) expects four codebook macros and was not run on kvc_wide. ``make wide-check-spares-routed`` fails (doc/weaknesses.rst, Release 1.7). The release run of 1.7 has not been made.
