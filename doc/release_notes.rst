@@ -10,7 +10,7 @@ Release 1.7 (signed off, release run to come)
    :alt: kvc_wide of release 1.7, the two codebook macros in the north corners and the lanes between them
    :width: 200
 
-Release 1.7 adds kvc_wide, the compact with its codebook in two fakeram7_256x256 macros in place of four fakeram_256x128. It keeps what the SoC sees: revision A1's function, the clock of 941 ps at SS, the constraints and port budgets, and kvc_compact's outline, pins, pin order and layers. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 stay as released. Sign-off passed in run 57, and the release run is still to be made.
+Release 1.7 adds kvc_wide, the compact with its codebook in two fakeram7_256x256 macros in place of four fakeram_256x128. It keeps what the SoC sees: revision A1's function, the clock of 941 ps at SS, the constraints and port budgets, and kvc_compact's outline, pins, pin order and layers. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 stay as released. Sign-off passed in run 57, a clean clone rebuilt all six GDS with the five earlier ones as released (run 59), and the release run is still to be made.
 
 - The mapping (doc/plan.rst, Wide-codebook derivative). Macro p holds pair p, so a codebook beat writes one whole word of one macro, and at 16 lanes macro p feeds lanes 8p to 8p + 7. At 8 lanes a lane takes centroid l of macro 0 and keeps centroid 8 + l of macro 1 from the same read. Every centroid reaches the lane and slot that it reaches in the compact. The RTL is a new wrapper (rtl/kvc_codebook_wide_sram.sv) and a patch on A1's copy of the top (wide/kvc_wide_rtl.patch). The project's model of the macro is models/fakeram7_256x256.v.
 - The bench. kvc_wide's bench patch (wide/kvc_wide_tb.patch) adds codebook beats of both pairs at address 255 behind a pass, a two-cycle reset while they wait, and token-heads whose keys tell the old centroids from the new. make wide-bench-lanes8 runs every run at 8 lanes. The fault in which the macros swap pairs on write fails all twelve runs.
