@@ -64,10 +64,12 @@ early: $(EARLY)
 
 # CI: sources, synthesis, placement and its checks, then the readback ECO's sources and register
 # proof, then the fast grade's and the compact derivative's synthesis, placement and their checks (its
-# spare cells among them), revision A1's and kvc_wide's benches, and the committed LEFs' pins.
+# spare cells among them), revision A1's and kvc_wide's benches, and the committed LEFs' pins. The
+# early constraint checks of kvc_fast and kvc_compact are left to their sign-offs, which judge the
+# same constraints and taps on the routed layouts, to keep the suite under 20 minutes.
 # A failed stage stops the stages after it.
 TEST_STAGES := synth place equiv-placed early check-floorplan eco-bench eco-mutants eco-registers eco-registers-bad \
-    fast-place fast-early fast-check-floorplan compact-place compact-early compact-check-floorplan \
+    fast-place fast-check-floorplan compact-place compact-check-floorplan \
     compact-check-floorplan-damaged compact-check-spares compact-check-spares-bad a1-bench wide-bench pins-committed
 test:
 	@passed=0; failed=0; broken=""; \
