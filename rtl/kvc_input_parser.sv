@@ -161,16 +161,18 @@ module kvc_input_parser
   assign continuing = open_now & ~in_tag[15] & (in_tag[10:8] == expected_beat) & (in_tag[7:0] == argument);
 
   // A beat is quick when it is sure to leave the input register in the cycle after its transfer, so
-  // the next beat can follow at once.
+  // the next beat can follow at once. Outside a token-head the next beat may be a beat 0, so a beat
+  // that ends no token-head is quick only while a beat 0 could be admitted as well; otherwise in_ready
+  // falls for a cycle and the offered tag decides, as when nothing transfers.
   always_comb begin
     if (open_now)
       quick = continuing & (expected_beat != 3'd7);
     else if (~in_tag[15])
-      quick = ~offered_head | start_ok;
+      quick = offered_head ? start_ok : admission_ok;
     else if (in_tag[14:12] == CMD_CODEBOOK)
-      quick = codebook_write_ready;
+      quick = codebook_write_ready & admission_ok;
     else
-      quick = in_tag[14:12] > CMD_STATUS;
+      quick = (in_tag[14:12] > CMD_STATUS) & admission_ok;
   end
 
   // Clears and status requests block the input until page manager and packer are idle again

@@ -877,6 +877,7 @@ package kvc_bench;
     task run_backpressure();
       codebook_image book = random_codebook();
       int layers [6] = '{5, 6, 5, 250, 5, 9};
+      int timed_before;
       setup(book, 3);
       write_register(REG_NOTIFY_ADDR, 40'hA5_5A5A_5A40);
       phases_on = 1;
@@ -915,6 +916,31 @@ package kvc_bench;
       require(model.seen_full > 0, "a full page under back-pressure");
       require(model.seen_cleared > 0, "a clear under back-pressure");
       require(held_cycles > 500, "output beats held by back-pressure");
+
+      // With the output stalled and both result entries full, beat 0 right behind a codebook beat that is
+      // written at once waits outside until an entry is free, and beats 1 to 7 then follow back to back
+      refill(8);
+      drain();
+      ready_mode = READY_LOW;
+      send_token(make_token(13, KEY_NEAR, VALUE_SCALED));
+      send_token(make_token(14, KEY_NEAR, VALUE_SCALED));
+      idle(PASS_CYCLES + 40);
+      send(codebook_beat(book, 9, 1), codebook_tag(9, 1));
+      timed_before = timed_latencies;
+      sender_busy = 1;
+      fork
+        begin
+          send_token(make_token(15, KEY_NEAR, VALUE_SCALED));
+          sender_busy = 0;
+        end
+      join_none
+      repeat (200) @(negedge ports.clk);
+      ready_mode = READY_HIGH;
+      while (sender_busy)
+        @(negedge ports.clk);
+      drain();
+      if (timed_latencies != timed_before + 1)
+        fail("beat 0 behind a codebook beat taken with both result entries full; beats 1 to 7 not taken in consecutive cycles");
     endtask
 
     // Gaps on the west side, late beats
@@ -1155,6 +1181,29 @@ package kvc_bench;
       send_token(token);
       send_beats(token, 4, 1);
       send_token(make_token(13, KEY_NEAR, VALUE_SCALED));
+
+      // Beat 0 right behind a stray beat or a reserved command, while a pass runs, is taken only at the
+      // pass's last read, so its beats follow back to back and its latency is held to the bound
+      for (int n = 0; n < 3; n++) begin
+        string kind = n == 0 ? "a stray beat" : "a reserved command";
+        int timed_before;
+        drain();
+        admissions.delete();
+        timed_before = timed_latencies;
+        send_token(make_token(14, KEY_NEAR, VALUE_SCALED));
+        if (n == 0)
+          send_beats(token, 3, 1);
+        else
+          reserved_command(n == 1 ? 5 : 7);
+        send_token(make_token(15, KEY_NEAR, VALUE_SCALED));
+        drain();
+        if (admissions.size() != 2 || admissions[1] - admissions[0] < PASS_CYCLES)
+          fail($sformatf("beat 0 behind %s taken %0d cycles after the running pass's beat 0, before its last read",
+                         kind, admissions.size() == 2 ? admissions[1] - admissions[0] : -1));
+        else if (timed_latencies != timed_before + 2)
+          fail({"beats 1 to 7 behind ", kind, " not taken in consecutive cycles"});
+      end
+
       request_status(1);
       require(model.seen_cuts >= 20, "twenty cut token-heads");
       require(model.seen_strays >= 12, "twelve stray beats");
