@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run -j 4
 
 # Stamp of file contents: a stage reruns when its inputs change, whatever their dates
-hash = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+hash = mkdir -p $(@D) && sha256sum $(1) > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 
 .PHONY: FORCE
 FORCE:
@@ -62,29 +62,21 @@ early: $(EARLY)
 	@[ -n "$(EARLY)" ] || { echo "early: no placed DEF (PLACED_DEF) and no EARLY given"; exit 1; }
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY)
 
-# CI: sources, synthesis, placement and its checks, then the readback ECO's sources and register
-# proof, then the fast grade's and the compact derivative's synthesis, placement and their checks (its
-# spare cells among them), revision A1's and kvc_wide's benches, and the committed LEFs' pins. The
-# early constraint checks of kvc_fast and kvc_compact are left to their sign-offs, which judge the
-# same constraints and taps on the routed layouts, to keep the suite under 20 minutes.
-# A failed stage stops the stages after it.
-TEST_STAGES := synth place equiv-placed early check-floorplan eco-bench eco-mutants eco-registers eco-registers-bad \
-    fast-place fast-check-floorplan compact-place compact-check-floorplan \
-    compact-check-floorplan-damaged compact-check-spares compact-check-spares-bad a1-bench wide-bench pins-committed
+# CI: the bench with its mutants, then each design's sources, synthesis or placement and their
+# checks, the early constraint checks of kvc, kvc_fast, kvc_compact and kvc_wide among them, in
+# chains that run side by side. A failed stage stops the stages after it in its chain.
+TEST_JOBS ?= 4
+TEST_PREPARE := eco-src a1-src wide-src
+TEST_CHAINS := \
+    'eco: eco-bench eco-mutants' \
+    'kvc: synth place equiv-placed early check-floorplan eco-registers eco-registers-bad' \
+    'compact: compact-place compact-early compact-check-floorplan compact-check-floorplan-damaged compact-check-spares compact-check-spares-bad' \
+    'bench: a1-bench pins-committed bench-mutants' \
+    'fast: fast-place fast-early fast-check-floorplan' \
+    'wide: wide-bench wide-place wide-early'
 test:
-	@passed=0; failed=0; broken=""; \
-	for stage in bench-mutants $(TEST_STAGES); do \
-	    if [ -n "$$broken" ]; then \
-	        echo "NOT RUN: $$stage, since $$broken failed"; failed=$$((failed + 1)); continue; \
-	    fi; \
-	    if $(MAKE) --no-print-directory $$stage; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        echo "FAILED: $$stage"; failed=$$((failed + 1)); [ $$stage = bench-mutants ] || broken=$$stage; \
-	    fi; \
-	done; \
-	echo "test: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(MAKE) --no-print-directory $(TEST_PREPARE) > /dev/null || { echo "test: the patched sources could not be made"; exit 1; }
+	@bash scripts/test_chains.sh $(BUILD)/test $(TEST_JOBS) $(TEST_CHAINS)
 
 equiv-placed:
 	@[ -n "$(PLACED_NETLIST)" ] || { echo "equiv-placed: the flow gives no PLACED_NETLIST"; exit 1; }
