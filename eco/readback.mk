@@ -13,7 +13,7 @@ ECO_CONFIG := signoff/kvc_eco.toml
 include tools/eco.mk
 
 # The routed layout that the ECO starts from must be release 1.1.1's
-ECO_START_GDS_SHA256 := 10f914eacacf273b9ad648ffe1af1d2ec656344a2b7bdc8be9d345f59f707ef6
+ECO_START_GDS_SHA256 := 212b03ccd51eaa5f6ffca5c4cc68e2b22f2e1cf708fc8eb0bb2a7d1ed6808183
 
 .PHONY: eco-src eco-synth eco-registers eco-registers-bad eco-scope-bad eco-keep-cone eco-bench eco-mutants \
     eco-layout eco-gds eco-picture
