@@ -1,6 +1,6 @@
-# Release 1.2: register readback in the STATUS beat, as a functional ECO on the routed kvc of
-# release 1.1.1. The frozen design's sources stay as they are; the ECO's RTL and bench are the
-# frozen ones with the patches below applied, in a copy under $(ECO).
+# kvc_eco: register readback in the STATUS beat, as a functional ECO on kvc's routed layout. The
+# frozen design's sources stay as they are; the ECO's RTL and bench are the frozen ones with the
+# patches below applied, in a copy under $(ECO).
 
 ECO := $(BUILD)/kvc_eco
 ECO_SRC := $(ECO)/src
@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/kvc_eco.toml
 
 include tools/eco.mk
 
-# The routed layout that the ECO starts from must be release 1.1.1's
+# The routed layout that the ECO starts from must be kvc's of release 1.8
 ECO_START_GDS_SHA256 := 212b03ccd51eaa5f6ffca5c4cc68e2b22f2e1cf708fc8eb0bb2a7d1ed6808183
 
 .PHONY: eco-src eco-synth eco-registers eco-registers-bad eco-scope-bad eco-keep-cone eco-bench eco-mutants \
@@ -62,12 +62,12 @@ $(ECO)/netlist/$(TOP).v: $(ECO)/netlist/inputs.hash
 	python3 scripts/scan_like_layout.py $(FINAL)/$(TOP).v $(ECO)/synth/$(TOP).v > $@.new
 	mv $@.new $@
 
-# The start: release 1.1.1's routed layout, and sign-off's parasitics of it
+# The start: kvc's routed layout of release 1.8, and sign-off's parasitics of it
 $(ECO)/start/checked: $(FINAL)/$(TOP).gds
 	@mkdir -p $(@D)
 	@echo "$(ECO_START_GDS_SHA256)  $<" | sha256sum --check --status \
-	    || { echo "eco: $< is not the GDS of release 1.1.1"; sha256sum $<; exit 1; }
-	@echo "eco: $< is the GDS of release 1.1.1"
+	    || { echo "eco: $< is not kvc's GDS of release 1.8"; sha256sum $<; exit 1; }
+	@echo "eco: $< is kvc's GDS of release 1.8"
 	touch $@
 
 $(ECO)/start/inputs.hash: $(FINAL)/$(TOP).def FORCE

@@ -1,5 +1,5 @@
-# Release 1.6: revision A1 of kvc_compact, an inclusive ring-low threshold made in the metal layers
-# alone on the routed layout of release 1.5 (revision A0). The compact's sources stay as they are; A1's
+# Revision A1 of kvc_compact, an inclusive ring-low threshold made in the metal layers alone on the
+# compact's routed layout (revision A0). The compact's sources stay as they are; A1's
 # RTL and bench are the compact's (the readback copy, eco/readback.mk) with the patches below applied,
 # in a copy under $(A1).
 
@@ -51,7 +51,7 @@ A1_ENV = $(FLOW_ENV) A1_START_ODB=$(BUILD)/final/$(TOP).odb
 
 a1-start: $(A1)/start/checked
 
-# The start must be release 1.5's layout, revision A0
+# The start must be kvc_compact's layout of release 1.8, revision A0
 $(A1)/start/checked: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D)
 	@echo "$(A1_START_GDS_SHA256)  $<" | sha256sum --check --status \
