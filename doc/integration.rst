@@ -124,7 +124,7 @@ The view's arcs count from the ``clk`` pin while the budgets count from the regi
 Reset
 -----
 
-``rst_n`` is asynchronous and synchronized inside through two plain flip-flops, with both edges taking effect two clocks later. Hold it low for at least three clock cycles so that both synchronizer stages see it. ``in_ready`` and ``out_valid`` fall, and ``irq_ring_low`` rises, at the edge at which the block enters reset. After the reset ends the page table is cleared in 256 cycles, and ``in_ready`` rises when the clear is done (the testbench sees it 257 cycles after the last reset cycle). The top must not count on ``in_ready`` earlier.
+``rst_n`` is asynchronous and synchronized inside through two plain flip-flops, with both edges taking effect two clocks later. Hold it low for at least three clock cycles so that both synchronizer stages see it. ``in_ready`` and ``out_valid`` fall, and ``irq_ring_low`` rises, at the edge at which the block enters reset. After the reset ends the page table is cleared in 256 cycles, and ``in_ready`` rises when the clear is done, at the 257th edge after the edge at which the block leaves reset. The top must not count on ``in_ready`` earlier.
 
 Test
 ----

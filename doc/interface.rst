@@ -58,7 +58,7 @@ code    command     argument (in_tag)          in_data
 5 to 7  reserved    none                       ignored; the beat is consumed with no effect
 ======  ==========  =========================  ============================================
 
-A refill count of 0 pushes nothing, and a count above 8 pushes eight pages.
+A refill count of 0 pushes nothing, and a count above 8 pushes eight pages. Argument bits of ``in_tag[7:0]`` and bits of ``in_data`` that the table does not name are ignored, as are the words of a refill beyond its count.
 
 Compression
 -----------
@@ -72,7 +72,7 @@ Examples at shift 1: 5 gives 2, 7 gives 4, -5 gives -2 and -7 gives -4. A group 
 Codebook
 --------
 
-Each of the 32 subvectors has its own codebook of 128 centroids, and the whole codebook is 16 KiB. Centroid ``c`` of subvector ``s`` lies at codebook address ``8s + g`` with ``g = c / 16``. A codebook beat writes eight centroids, ``16g + 8p + i`` for ``i`` from 0 to 7, where ``p`` is ``in_tag[8]`` and the address is ``in_tag[7:0]``. Centroid ``i`` of the beat is in ``in_data[32i+31:32i]``, element 0 in the low byte. A whole codebook therefore takes 512 beats, two for each address.
+Each of the 32 subvectors has its own codebook of 128 centroids, and the whole codebook is 16 KiB. Centroid ``c`` of subvector ``s`` lies at codebook address ``8s + g`` with ``g = c / 16``. A codebook beat writes eight centroids, ``16g + 8p + i`` for ``i`` from 0 to 7, where ``p`` is ``in_tag[8]`` and the address is ``in_tag[7:0]``. Centroid ``i`` of the beat is in ``in_data[32i+31:32i]``, element 0 in the low byte, each element INT8 in two's complement as in the key. A whole codebook therefore takes 512 beats, two for each address.
 
 The codebook's memories differ by design, and the ports do not show which a design has. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 hold it in four memories of 256 words by 128 bits, in which a beat of pair ``p`` writes half a word in each of two. kvc_wide holds it in two memories of 256 words by 256 bits, in which a beat of pair ``p`` writes one whole word of memory ``p``. A beat, its wait and its effect on later token-heads are the same in every design.
 
@@ -89,6 +89,8 @@ number  name           bits   reset   use
 2       RING_LOW       9      16      irq_ring_low is high while the ring holds fewer pages, in revision A1 and kvc_wide at most this many
 3       none                          writes are ignored
 ======  =============  =====  ======  ======================================================================================================
+
+A write to RING_LOW takes bits 8:0 of the value and ignores the rest.
 
 Register writes, page-table clears and status requests wait until every earlier token-head has sent its last beat and the page manager has finished all earlier requests. They then take effect in one cycle (register, status) or in one walk (clear).
 
@@ -132,7 +134,7 @@ Note that A1 has no setting that keeps the line low, since an empty ring raises 
 Output beats
 ------------
 
-A token-head that takes slot ``f`` of page ``P`` is written as three beats at the slot address ``PAGE_BASE + 1536 P + 96 f``, modulo 2^40:
+A token-head that takes slot ``f`` of page ``P`` is written as three beats at offsets 0, 32 and 64 from the slot address ``PAGE_BASE + 1536 P + 96 f``, each modulo 2^40:
 
 =========  ==========  =======================================================================
 offset     beat        contents
@@ -220,7 +222,7 @@ Reset
 
 An input beat that transferred at or before the edge at which the block enters reset is lost, together with whatever it had not yet done, such as a token-head's output beats that had not left or a refill's pages not yet pushed. An output beat that transferred at that edge has left the block. The host takes back every page that it gave in a refill and that did not come back in a PAGE_FULL or PAGE_CLEARED notification transferred at or before that edge. No beat after the reset names such a page.
 
-After reset the page manager clears the 256 open-page entries, one a cycle, without notifications, and ``in_ready`` stays low until it has finished. Pages that were open or in the ring at the reset are lost to the block, and the host rebuilds its view of the page pool. The first beat offered when ``in_ready`` rises is accepted in that cycle.
+After reset the page manager clears the 256 open-page entries, one a cycle, without notifications, and ``in_ready`` stays low until it has finished. It goes high at the 257th edge after the edge at which the block leaves reset. Pages that were open or in the ring at the reset are lost to the block, and the host rebuilds its view of the page pool. The first beat offered when ``in_ready`` rises is accepted in that cycle.
 
 Test mode
 ---------
