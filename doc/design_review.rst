@@ -353,7 +353,7 @@ Release 1.7 adds kvc_wide, the compact with its codebook in two 256x256 macros. 
    * - W9
      - The interface does not say which beats count as written at a reset. A beat whose write was registered at the edge that enters reset is written one edge into it, and the bench's model marks beats near a reset as unknown, so keeping the old centroids was never checked.
      - risk
-     - The new case sets the model's old centroids back at address 255 and checks them. A copy in which the parser keeps its held beat through reset fails it in both rounds (index 13 expected, 112 seen). The entry-edge case stays open.
+     - The new case sets the model's old centroids back at address 255 and checks them. A copy in which the parser keeps its held beat through reset fails it in both rounds (index 13 expected, 112 seen). The interface's Codebook section gives the edges at which a beat counts as written. The entry-edge case stays untested.
      - the bench's reset run and +test=codebook_reset
    * - W10
      - Spare groups of the trial stood in pin boxes, beside 32 centroid registers that fill a box to 0.69.

@@ -76,7 +76,7 @@ Each of the 32 subvectors has its own codebook of 128 centroids, and the whole c
 
 The codebook's memories differ by design, and the ports do not show which a design has. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 hold it in four memories of 256 words by 128 bits, in which a beat of pair ``p`` writes half a word in each of two. kvc_wide holds it in two memories of 256 words by 256 bits, in which a beat of pair ``p`` writes one whole word of memory ``p``. A beat, its wait and its effect on later token-heads are the same in every design.
 
-A codebook beat waits until every token-head admitted before it has issued its last codebook read, and then writes in one cycle. Token-heads admitted after it see the new centroids. The codebook is not cleared by a reset, but a reset during a load leaves the centroids of the beats not yet written as they were. After power-up the host must load a whole codebook before the first token-head, since the memories start undefined.
+A codebook beat waits until every token-head admitted before it has issued its last codebook read, and then writes in one cycle. Token-heads admitted after it see the new centroids. The codebook is not cleared by a reset. A codebook beat is written if it transferred at least two edges before the edge at which the block enters reset (three if it ended a token-head as malformed), and if any pass that it waited for issued its last codebook read at least two edges before that edge. One that transferred at that edge, or was still waiting at it, keeps the old centroids. One in between may or may not be written, so the host loads it again. After power-up the host must load a whole codebook before the first token-head, since the memories start undefined.
 
 Registers
 ---------
@@ -109,7 +109,7 @@ When a token-head takes slot 15, its page is closed after it: the layer-head has
 
 A refill pushes its pages in order, one per cycle, after every earlier request. A page pushed into a full ring (256 pages) is discarded and counted by the ring overflow counter. The discarded pages are always the last pages of the refill that do not fit, and they stay with the host. Because pushes and pops follow stream order, the host can tell from the stream alone which pages were discarded. A host that never has more than 256 pages in the block, counting every page given in a refill and not yet returned in a PAGE_FULL or PAGE_CLEARED notification, never overflows the ring. Pages in the ring are returned only by a reset.
 
-``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push, a pop or a RING_LOW write by one cycle. A register write is taken only while the page manager is idle, so it never shares a cycle with a push or a pop. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, and in kvc_wide it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
+``irq_ring_low`` is a registered level that compares the ring's count with RING_LOW, and it follows a push, a pop or a RING_LOW write by one cycle. A refill makes its first push at the edge after its transfer and one more at each edge after that, a token-head pops its page at the third edge after its eighth beat, and a RING_LOW write takes effect at the second edge after its transfer. A beat that ends a token-head as malformed acts one edge later, and each also waits for the earlier requests given above. A register write is taken only while the page manager is idle, so it never shares a cycle with a push or a pop. In kvc, kvc_eco, kvc_fast and kvc_compact it is high while the ring holds fewer than RING_LOW pages. In kvc_compact_a1, revision A1 of kvc_compact, and in kvc_wide it is high while the ring holds at most RING_LOW pages (see Inclusive ring-low level below).
 
 A clear walks the layer-heads from 0 to 255. For each one with an open page it sends a PAGE_CLEARED notification with the page and its fill count and closes the page. Pages are never lost by a clear, only by a reset, and a clear leaves the ring as it is.
 

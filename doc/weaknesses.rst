@@ -87,6 +87,6 @@ These hold for kvc_wide (runs/wide_floorplan.rst, runs/wide_signoff.rst). kvc_wi
 - The congestion map counts a fresh global route of the saved stage, not the routes after incremental repair, and counts pin and via patches as tracks, so M2 and M3 read high against the router's own table.
 - The compact's floorplan check expects four codebook macros and does not run on kvc_wide. The frozen check holds its ports, pins, pin order and outline to the compact's, and sign-off's macro and placement checks hold the macros.
 - The frozen check reads the compact's DEF only with the compact's codebook macro named in signoff/kvc_wide.toml, which kvc_wide does not place.
-- Sign-off allows twelve bench runs, so the reset-during-a-load case runs at the end of the reset run. Sign-off does not judge a bench fault's ``says``, so the pairs-swapped fault's word, indices, is checked by reading. A beat whose write is registered at the edge that enters reset is written one edge into it, which the interface leaves unsaid and the bench does not test.
+- Sign-off allows twelve bench runs, so the reset-during-a-load case runs at the end of the reset run. Sign-off does not judge a bench fault's ``says``, so the pairs-swapped fault's word, indices, is checked by reading. The bench does not test a codebook beat that transfers at the edge that enters reset.
 - The bench that sign-off runs is built at 16 lanes. make wide-bench-lanes8 runs the 8-lane build by hand and is not in CI.
 
