@@ -25,12 +25,20 @@ proc remove_group {index} {
         set output [$inst findITerm $::scan_output_pin]
         if {$input ne "NULL" && $output ne "NULL" && [$input getNet] ne "NULL" && [$output getNet] ne "NULL"} {
             set previous [$input getNet]
+            # The next cell on the chain can be a dont_touch scan-out buffer
+            set previous_kept [$previous isDoNotTouch]
+            $previous setDoNotTouch 0
             foreach iterm [[$output getNet] getITerms] {
                 if {$iterm ne $output} {
+                    set next [$iterm getInst]
+                    set next_kept [$next isDoNotTouch]
+                    $next setDoNotTouch 0
                     $iterm disconnect
                     $iterm connect $previous
+                    $next setDoNotTouch $next_kept
                 }
             }
+            $previous setDoNotTouch $previous_kept
         }
         set nets [lmap iterm [$inst getITerms] {
             expr {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} ? [$iterm getNet] : [continue]}
