@@ -44,10 +44,13 @@ if {$kept_cone ne ""} {
     exit
 }
 
-# Placement of the new cells alone
+# Placement of the new cells alone. A new cell can take the name of a cell that went, so a cell
+# is held only where it stood in the start with the same master.
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

@@ -1,4 +1,10 @@
-"""Give a synthesised netlist of kvc the scan flops and chains of a routed one (netlist to stdout)."""
+"""Give a synthesised netlist of kvc the scan flops and chains of a routed one (netlist to stdout).
+
+A gate of the synthesised netlist that shares its name with a different gate of the routed one
+(another master or other nets) is renamed with the suffix _rb. The router's netlist ECO pairs only
+registers, blocks and ports by name, and a gate that it brings in under a routed cell's name would
+replace that cell in place, so it would show as resized or moved.
+"""
 import argparse
 import re
 import sys
@@ -110,5 +116,20 @@ for match, master, name, pins in instances(text):
 pieces.append(text[last:])
 if swapped != len(scan_flops) or rewired != 16:
     sys.exit(f"{swapped} of {len(scan_flops)} flops swapped, {rewired} of 16 scan outputs rewired")
+text = "".join(pieces)
+
+# Gates whose names collide with a different routed gate
+KEPT_BY_NAME = re.compile(r"^(DFF|SDF|ICG|TIE|fakeram)")
+pieces = []
+last = 0
+renamed = 0
+for match, master, name, pins in instances(text):
+    if KEPT_BY_NAME.match(master) or name not in routed or routed[name] == (master, pins):
+        continue
+    escaped = match.group(2).startswith("\\")
+    pieces.append(text[last:match.start(2)] + ("\\" + name + "_rb " if escaped else name + "_rb"))
+    last = match.end(2)
+    renamed += 1
+pieces.append(text[last:])
 sys.stdout.write("".join(pieces))
-print(f"scan_like_layout: {swapped} scan flops, 16 scan outputs", file=sys.stderr)
+print(f"scan_like_layout: {swapped} scan flops, 16 scan outputs, {renamed} gates renamed", file=sys.stderr)
