@@ -6,11 +6,11 @@ The table gives every make target and script of the project with what it does, a
 =========================================  ==========================================================================
 command                                    what it does
 =========================================  ==========================================================================
-``make test``                              the CI suite: bench with mutants and coverage, synthesis, placement, equivalence of the placed netlist, early sign-off, the floorplan check, the ECO's bench, mutants and register proof with its failing case, and kvc_fast's synthesis, placement, early sign-off and floorplan check
+``make test``                              the CI suite in six chains, at most four side by side: kvc's synthesis, placement, equivalence of the placed netlist, early sign-off, floorplan check and the ECO's register proof with its failing case; the readback bench with its mutants; kvc_compact's placement, early sign-off, floorplan and spare checks with their failing cases; kvc's bench with mutants and coverage, A1's bench and the committed LEFs' pins; kvc_fast's placement, early sign-off and floorplan check; and kvc_wide's bench, placement and early sign-off
 ``make synth``                             synthesis at SS, with the cell count by unit and the SLVT share
 ``make route gds views``                   the layout from floorplan to GDS, and the LEF and the SS, TT and FF timing views
 ``make update-views``                      the committed copies of the LEF and timing views under views/, after a change that moves them
-``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1, the project's own checks on each, ``compare-pins`` and ``pin-order``
+``make signoff``                           every stage from a clean checkout, the whole sign-off run of kvc, kvc_eco, kvc_fast, kvc_compact, kvc_compact_a1 and kvc_wide, the project's own checks on each, ``compare-pins`` and ``pin-order``
 ``make hold-census``                       hold-repair cells of each layout stage, by the stage that inserted them and the kind of end they protect
 ``make hold-anatomy``                      hold before repair on the saved clock tree, each end's slack taken apart
 ``make handoff``                           the integration package in build/handoff/kvc/ with its manifest, its arrival check and the package timing check (needs strace)

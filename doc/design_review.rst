@@ -154,7 +154,7 @@ The compact derivative's floorplan (doc/plan.rst, Compact derivative) was review
      - Tap rows beside every macro: the lane channels keep row pieces of 15.12 um, the table channel 14.04 um, and the gap east of u_free_ring 14.094 um, each with a tap at both ends, at most 15 um apart. The floorplan check measures the widths, not the taps themselves.
      - none
      - None needed. The taps are judged by sign-off's tap rule on the placed layout.
-     - make compact-early (in CI until release 1.7), and the whole sign-off
+     - make compact-early, in CI, and the whole sign-off
    * - C4
      - The plan said the lane-to-tree wires get shorter or stay the same in the smaller outline. Routed, the longest is 42.5 um against kvc's 40.5 um, and the read-data nets average 12.8 um against 7.7 um, since the narrower channels push the lanes up and away from the tree.
      - moderate
