@@ -125,7 +125,7 @@ a1_fault_steps = $(call a1_fault_layout,$(1),$(2),$(3)) \
     && FLOW_HOME=$(FLOW_HOME) python3 scripts/merge_gds.py $(A1_FINAL)/$(TOP).def $(A1_FINAL)/$(TOP).gds \
         > $(A1)/fault_$(1)/merge_gds.log 2>&1
 
-A1_TIED_INPUT := tie spare_g13_xor2 A
+A1_TIED_INPUT := tie spare_g11_xor2 A
 
 # One comparison input of the fix stays on its tie net
 a1-fault-tie:
@@ -146,7 +146,7 @@ a1-spares-bad: $(A1)/start/checked
 	    cat $(A1)/fault_spares_bad/spares.log; echo "a1-spares-bad: the tied input passed"; exit 1; \
 	fi
 	grep '^FAIL' $(A1)/fault_spares_bad/spares.log
-	@grep -q '^FAIL spare_g13_xor2: .* A$$' $(A1)/fault_spares_bad/spares.log
+	@grep -q '^FAIL spare_g11_xor2: .* A$$' $(A1)/fault_spares_bad/spares.log
 	@echo "a1-spares-bad: failed as it must"
 endif
 

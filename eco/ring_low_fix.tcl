@@ -3,36 +3,38 @@
 # count is read as QN (~count) or from the inverter after it (count), the threshold as QN (~low), and
 # each comparison gate is chosen so that both kinds give the bit's equality:
 # XOR2(count, ~low) = XNOR2(~count, ~low) = (count[k] == low[k]).
+# Timing repair put two inverters after the QN of RING_LOW's bits 0 and 1, so their ~low reaches the
+# comparator as net862 and net864. The fix reads those, since QN itself stays by the flops, 40 um west.
 
 # Gates of the fix: spare instance, then pin and net pairs. Nets named a1_* are new.
 set a1_gates {
-    spare_g15_xor2  {A u_page_manager._0335_ B _0818_ Y a1_eq7}
+    spare_g15_xor2  {A u_page_manager._0332_ B _0818_ Y a1_eq7}
     spare_g15_xnor2 {A _0828_ B _0819_ Y a1_eq8}
     spare_g15_nand2 {A a1_eq7 B a1_eq8 Y a1_ne78}
-    spare_g23_xor2  {A _2323_ B _0816_ Y a1_eq5}
-    spare_g23_xnor2 {A _0826_ B _0817_ Y a1_eq6}
-    spare_g23_nand2 {A a1_eq5 B a1_eq6 Y a1_ne56}
-    spare_g12_xor2  {A _2313_ B _0812_ Y a1_eq1}
-    spare_g12_xnor2 {A _0820_ B _0811_ Y a1_eq0}
-    spare_g12_nand2 {A a1_eq0 B a1_eq1 Y a1_ne01}
-    spare_g13_xor2  {A _0822_ B _0813_ Y a1_ne2}
-    spare_g19_xor2  {A _2317_ B _0815_ Y a1_eq4}
-    spare_g19_xnor2 {A _0823_ B _0814_ Y a1_eq3}
-    spare_g19_nand2 {A a1_eq3 B a1_eq4 Y a1_ne34}
-    spare_g19_nor3  {A a1_ne78 B a1_ne56 C a1_ne01 Y a1_eq_high}
-    spare_g19_nor2  {A a1_ne2 B a1_ne34 Y a1_eq_low}
-    spare_g19_ao21  {A1 a1_eq_high A2 a1_eq_low B u_page_manager._0583_ Y a1_ring_low_next}
+    spare_g22_xor2  {A _2335_ B _0816_ Y a1_eq5}
+    spare_g22_xnor2 {A _0826_ B _0817_ Y a1_eq6}
+    spare_g22_nand2 {A a1_eq5 B a1_eq6 Y a1_ne56}
+    spare_g17_xor2  {A _2325_ B net864 Y a1_eq1}
+    spare_g17_xnor2 {A _0820_ B net862 Y a1_eq0}
+    spare_g17_nand2 {A a1_eq0 B a1_eq1 Y a1_ne01}
+    spare_g11_xor2  {A _0822_ B _0813_ Y a1_ne2}
+    spare_g18_xor2  {A _2329_ B _0815_ Y a1_eq4}
+    spare_g18_xnor2 {A _0823_ B _0814_ Y a1_eq3}
+    spare_g18_nand2 {A a1_eq3 B a1_eq4 Y a1_ne34}
+    spare_g18_nor3  {A a1_ne78 B a1_ne56 C a1_ne01 Y a1_eq_high}
+    spare_g18_nor2  {A a1_ne2 B a1_ne34 Y a1_eq_low}
+    spare_g18_ao21  {A1 a1_eq_high A2 a1_eq_low B u_page_manager._0568_ Y a1_ring_low_next}
 }
 
 # The ring-low register, whose D moves from the old next state onto the fix's output
 set a1_register {u_page_manager.ring_low_level$_DFF_P_}
 set a1_register_pin D
-set a1_old_next u_page_manager._0583_
+set a1_old_next u_page_manager._0568_
 set a1_new_next a1_ring_low_next
 
 # Existing nets that gain a load, and each one's bit
-set a1_count_nets {_0820_ 0 _2313_ 1 _0822_ 2 _0823_ 3 _2317_ 4 _2323_ 5 _0826_ 6 u_page_manager._0335_ 7 _0828_ 8}
-set a1_threshold_nets {_0811_ 0 _0812_ 1 _0813_ 2 _0814_ 3 _0815_ 4 _0816_ 5 _0817_ 6 _0818_ 7 _0819_ 8}
+set a1_count_nets {_0820_ 0 _2325_ 1 _0822_ 2 _0823_ 3 _2329_ 4 _2335_ 5 _0826_ 6 u_page_manager._0332_ 7 _0828_ 8}
+set a1_threshold_nets {net862 0 net864 1 _0813_ 2 _0814_ 3 _0815_ 4 _0816_ 5 _0817_ 6 _0818_ 7 _0819_ 8}
 
 # Groups whose gates are used, by their tie nets
 proc a1_groups {} {
