@@ -675,95 +675,97 @@ On the global routes of this placement the read-data connections measure 10.9 um
 Revision A1 of kvc_compact
 --------------------------
 
-kvc_compact goes to the chip first, and release 1.5's layout (GDS 53fc38ad…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
+kvc_compact goes to the chip first, and its layout with the mended input parser (GDS 28b10dbe…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
 
 The cone on A0's netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring-low level is the register `u_page_manager.ring_low_level$_DFF_P_`, an SDFHx1 at (90.45, 49.41). Its D net, `u_page_manager._0583_`, is driven by the inverter `u_page_manager._1112_` from the AO32 `u_page_manager._1111_`, and the two compute reset | (ring_count < ring_low), the true next state. Synthesis kept the register's polarity, so D carries the level itself.
+The ring-low level is the register `u_page_manager.ring_low_level$_DFF_P_`, an SDFHx1 at (88.07, 53.73). Its D net, `u_page_manager._0568_`, is driven by the inverter `u_page_manager._1082_` from the AO32 `u_page_manager._1065_`, and the two compute reset | (ring_count < ring_low), the true next state. Synthesis kept the register's polarity, so D carries the level itself.
 
-The flops have only a QN output. Each count bit is read either from its flop's QN net, which carries ~count[k], or from the inverter after it, which carries count[k]. RING_LOW is read only as QN, ~low[k], since no inverted copy exists. The count flops stand at x = 84 to 88 um, y = 46 to 51 um, and so do the comparator's gates. RING_LOW's bits 0 to 6 stand at x = 44 to 46 um and bits 7 and 8 at x = 69 to 70 um, so their QN nets already run 40 um or so to the comparator, on M2 to M7.
+The flops have only a QN output. Each count bit is read either from its flop's QN net, which carries ~count[k], or from the inverter after it, which carries count[k]. RING_LOW is read only as ~low[k], since no inverted copy of it reaches the comparator. The count flops stand at x = 80 to 85 um, y = 52 to 56 um, and the comparator's gates at x = 81 to 86 um beside them. RING_LOW's bits 0 to 6 stand at x = 43 to 46 um and bits 7 and 8 at x = 67 to 70 um. The QN nets of bits 2 to 8 run to the comparator themselves, on M2 to M7. Timing repair put two inverters in series after the QN of bits 0 and 1, beside the flops, so those QN nets stay local, and `net862` and `net864` carry ~low[0] and ~low[1] to the comparator on M2 to M6.
+
+We proved these roles on the netlist's logic, with each cell's function from the libraries, not from the names. The cone of the register's D reads the nine ring_count QN nets, the nine ring_low QN nets and the reset synchronizer's second stage, and nothing else. Over all 2^18 values of count and threshold, with count[k] the inverse of ring_count[k]'s QN and low[k] the inverse of ring_low[k]'s, D equals count < low out of reset and 1 in reset. Because count < low is also ~low < ~count, the comparison alone cannot tell the two operands apart. Each ring_low flop loads beat_data[k] out of reset and bit k of 16 in reset, and reads no count bit, while the ring_count flops read all nine count bits, and under some settings of their other inputs their next state is count + 1 or count − 1 for every count. That fixes both the operands and the weight of each bit.
 
 ===  ==============  ======================  ===============
-bit  ~count (QN)     count (inverter)        ~low (QN)
+bit  ~count (QN)     count (inverter)        ~low
 ===  ==============  ======================  ===============
-0    _0820_          _2314_                  _0811_
-1    _0821_          _2313_                  _0812_
-2    _0822_          _2316_                  _0813_
-3    _0823_          u_page_manager._0056_   _0814_
-4    _0824_          _2317_                  _0815_
-5    _0825_          _2323_                  _0816_
-6    _0826_          u_page_manager._0333_   _0817_
-7    _0827_          u_page_manager._0335_   _0818_
-8    _0828_          _2312_                  _0819_
+0    _0820_          _2326_                  net862
+1    _0821_          _2325_                  net864
+2    _0822_          _2328_                  _0813_
+3    _0823_          u_page_manager._0068_   _0814_
+4    _0824_          _2329_                  _0815_
+5    _0825_          _2335_                  _0816_
+6    _0826_          u_page_manager._0330_   _0817_
+7    _0827_          u_page_manager._0332_   _0818_
+8    _0828_          _2324_                  _0819_
 ===  ==============  ======================  ===============
 
-The comparator is a carry chain of AO221, OA331, OA332 and AO32 gates, each of which takes count[k] and ~low[k] of one or two bits together with the result of the bits below. It holds no net that is the equality of a bit pair or of a group of bits. Its first net, `u_page_manager._0574_`, is ~low[0] | count[0] | (count[1] & ~low[1]), which is 1 at count = 1 and low = 0, where the bits differ, and each later net mixes the order of the lower bits into its own. So the fix builds the whole equality from spares.
+The comparator is a carry chain of AO221, OA331, OA332 and AO32 gates, each of which takes count[k] and ~low[k] of one or two bits together with the result of the bits below. It holds no net that is the equality of a bit pair or of a group of bits. Its first net, `u_page_manager._0543_`, is ~low[0] | count[0] | (count[1] & ~low[1]), which is 1 at count = 1 and low = 0, where the bits differ, and each later net mixes the order of the lower bits into its own. So the fix builds the whole equality from spares.
 
 The logic
 ~~~~~~~~~
 
-The register's next state becomes the old one ORed with ring_count == ring_low over all nine bits. In reset the old next state is 1, so the OR keeps reset as it is. For each bit we take whichever form of the count suits the spare, since XOR2(count, ~low) and XNOR2(~count, ~low) both equal (count[k] == low[k]), and XOR2(~count, ~low) is its inverse. A group has one XOR2 and one XNOR2, so nine comparisons take five groups. Four groups compare two bits each and combine them in their own NAND2, and the fifth compares one bit and gives its inequality directly. The register's own group, g19, takes the rest.
+The register's next state becomes the old one ORed with ring_count == ring_low over all nine bits. In reset the old next state is 1, so the OR keeps reset as it is. For each bit we take whichever form of the count suits the spare, since XOR2(count, ~low) and XNOR2(~count, ~low) both equal (count[k] == low[k]), and XOR2(~count, ~low) is its inverse. A group has one XOR2 and one XNOR2, so nine comparisons take five groups. Four groups compare two bits each and combine them in their own NAND2, and the fifth compares one bit and gives its inequality directly. The register's own group, g18, takes the rest.
 
 =================  ==========================================  ==================
 gate               inputs                                      output
 =================  ==========================================  ==================
-spare_g15_xor2     u_page_manager._0335_ (count[7]), _0818_    a1_eq7
+spare_g15_xor2     u_page_manager._0332_ (count[7]), _0818_    a1_eq7
 spare_g15_xnor2    _0828_ (~count[8]), _0819_                  a1_eq8
 spare_g15_nand2    a1_eq7, a1_eq8                              a1_ne78
-spare_g23_xor2     _2323_ (count[5]), _0816_                   a1_eq5
-spare_g23_xnor2    _0826_ (~count[6]), _0817_                  a1_eq6
-spare_g23_nand2    a1_eq5, a1_eq6                              a1_ne56
-spare_g12_xor2     _2313_ (count[1]), _0812_                   a1_eq1
-spare_g12_xnor2    _0820_ (~count[0]), _0811_                  a1_eq0
-spare_g12_nand2    a1_eq0, a1_eq1                              a1_ne01
-spare_g13_xor2     _0822_ (~count[2]), _0813_                  a1_ne2
-spare_g19_xor2     _2317_ (count[4]), _0815_                   a1_eq4
-spare_g19_xnor2    _0823_ (~count[3]), _0814_                  a1_eq3
-spare_g19_nand2    a1_eq3, a1_eq4                              a1_ne34
-spare_g19_nor3     a1_ne78, a1_ne56, a1_ne01                   a1_eq_high
-spare_g19_nor2     a1_ne2, a1_ne34                             a1_eq_low
-spare_g19_ao21     A1 a1_eq_high, A2 a1_eq_low, B _0583_       a1_ring_low_next
+spare_g22_xor2     _2335_ (count[5]), _0816_                   a1_eq5
+spare_g22_xnor2    _0826_ (~count[6]), _0817_                  a1_eq6
+spare_g22_nand2    a1_eq5, a1_eq6                              a1_ne56
+spare_g17_xor2     _2325_ (count[1]), net864                   a1_eq1
+spare_g17_xnor2    _0820_ (~count[0]), net862                  a1_eq0
+spare_g17_nand2    a1_eq0, a1_eq1                              a1_ne01
+spare_g11_xor2     _0822_ (~count[2]), _0813_                  a1_ne2
+spare_g18_xor2     _2329_ (count[4]), _0815_                   a1_eq4
+spare_g18_xnor2    _0823_ (~count[3]), _0814_                  a1_eq3
+spare_g18_nand2    a1_eq3, a1_eq4                              a1_ne34
+spare_g18_nor3     a1_ne78, a1_ne56, a1_ne01                   a1_eq_high
+spare_g18_nor2     a1_ne2, a1_ne34                             a1_eq_low
+spare_g18_ao21     A1 a1_eq_high, A2 a1_eq_low, B _0568_       a1_ring_low_next
 =================  ==========================================  ==================
 
-The register's D moves from `u_page_manager._0583_` to `a1_ring_low_next`, and `_0583_` goes on to the AO21's B input. The fix uses 16 gates: five XOR2, four XNOR2, four NAND2, a NOR3, a NOR2 and an AO21. The five groups keep 49 gates, their ties and their flops, and the other 36 groups are untouched. eco/ring_low_fix.tcl holds this table, and the layout stage applies it.
+The register's D moves from `u_page_manager._0568_` to `a1_ring_low_next`, and `_0568_` goes on to the AO21's B input. The fix uses 16 gates: five XOR2, four XNOR2, four NAND2, a NOR3, a NOR2 and an AO21. The five groups keep 49 gates, their ties and g18's flop, and the other 38 groups are untouched. eco/ring_low_fix.tcl holds this table, and the layout stage applies it.
 
 Places, wire and timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-g19 stands beside the register, 1 to 3 um from it, and within 8 um of every count and RING_LOW pin that its gates read. The four other groups are the nearest that remain. g15 (x = 70 um) stands on RING_LOW's bits 7 and 8, g23 (y = 63 um) above the packer's readback gates, and g12 and g13 (y = 34 to 40 um) south-east of the count flops. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment instead (Routing and layers), which is never farther.
+g18 stands beside the register, 6 to 8 um from it, and within 3 um of every count and RING_LOW pin that its gates read. The four other groups are those with the shortest branches. g15 (x = 69 um) stands on RING_LOW's bits 7 and 8, g17 (x = 97 um) beside the packer's loads of net862 and net864, g22 (y = 62 um) north of the count flops and g11 (y = 35 um) south of them. g23 is 26 um from the register, nearer than g11 and g15, but at x = 105 um every comparison it could take would need 45 um or more of branches. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment on M2 to M4 instead (Routing and layers). The route step lists each branch's length from the input's centre (make a1-layout), 0.4 to 23.3 um, among them 11.2 and 9.1 um for net862 and net864, whose wiring near g17 lies on M5 and M6.
 
 =====  =================  ===============  ==========================  ===========
 group  bits               from register    branches (um)               output (um)
 =====  =================  ===============  ==========================  ===========
-g15    7, 8               24 um            17.2, 0.4, 18.4, 1.0        25.4
-g23    5, 6               27 um            21.8, 14.7, 17.7, 16.5      25.9
-g12    0, 1               18 to 19 um      18.4, 16.4, 20.2, 21.5      20.0
-g13    2                  21 um            21.3, 24.6                  22.1
-g19    3, 4, and the OR   1 to 3 um        3.5, 7.3, 5.1, 8.3          local
+g15    7, 8               28 to 30 um      23.1, 1.2, 19.5, 1.2        23.9
+g22    5, 6               18 to 19 um      9.9, 14.7, 13.4, 13.9       14.4
+g17    0, 1               13 to 14 um      17.9, 2.5, 18.7, 4.3        18.0
+g11    2                  28 um            21.1, 20.6                  21.7
+g18    3, 4, and the OR   6 to 8 um        1.7, 1.7, 2.3, 0.6          local
 =====  =================  ===============  ==========================  ===========
 
-The fix adds about 360 um of wire in this measure, 18 branches of up to 25 um onto existing nets and 16 new nets. The four group outputs of 20 to 26 um are driven by NAND2x1 and XOR2x1 into one input each, about 5 fF of M2 and M3, so none of them needs a spare BUFx4f. The routed slews are in the run record.
+The scratch route of make a1-layout draws 329 um of wire for the 18 branches, the 16 new nets and the six nets routed again, 52 um on M2, 163 um on M3 and 113 um on M4. The four group outputs of 14 to 24 um are driven by NAND2x1 and XOR2x1 into one input each, so none of them needs a spare BUFx4f.
 
 We timed A0 and the fix on placement estimates at SS for setup and FF for hold (make a1-estimate). Both layouts are estimated the same way, so the differences hold though the figures are not sign-off's.
 
 =========================================  ===================  ===================
 path                                       setup, SS            hold, FF
 =========================================  ===================  ===================
-fix paths into the register                at least 498.6 ps    at least 59.8 ps
-old next state into the register (B)       378.2 → 300.5 ps     51.4 → 68.4 ps
-worst path through a loaded count bit      183.9 → 156.2 ps     rises on every bit
-worst path through a RING_LOW bit          390.0 → 300.5 ps     at least 33.9 ps
+fix paths into the register                at least 454.5 ps    at least 59.2 ps
+old next state into the register (B)       312.1 → 242.2 ps     56.1 → 76.4 ps
+worst path through a loaded count bit      227.9 → 186.5 ps     rises on every bit
+worst path through a RING_LOW bit          312.1 → 242.2 ps     at least 39.9 ps
 =========================================  ===================  ===================
 
-The largest loss on a count bit is 50.2 ps on _0822_ (239.2 → 189.0 ps, into ring_count[4]), then 45.2 ps on _0828_ and 43.9 ps on _2323_, which feeds the free ring's address. Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads −121.6 ps of hold at FF in both layouts, against +6.9 ps at sign-off, because the estimate does not time the routed clock tree as extracted. So only the differences between the two layouts are used here.
+The largest loss on a count bit is 52.3 ps on _0822_ (253.2 → 200.9 ps, into the free ring's address), then 51.1 ps on _0828_ and 49.2 ps on u_page_manager._0332_, which feeds ring_count[7]. Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads +49.4 ps of setup at SS and +3.5 ps of hold at FF in both layouts, against +78.6 and +6.5 ps in A1's partial sign-off. So only the differences between the two layouts are used here.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
 
 The router moves neighbouring nets and clock trunks during an ECO whatever their wire type. So the changed nets are routed in a scratch session read from A0's DEF with the netlist change, in which every other net is held as special wiring, and their wiring is spliced into a copy of A0's DEF.
 
-A net that only gains a load keeps its wiring whole. A cell pin of the net is no target for its branch, since the held wiring shuts it in. In the scratch session a 144 nm piece of the net's nearest wire segment on M2 to M4 becomes a pin of a net of its own with the new input, and the rest of the segment stays held, so the router reaches the piece by a via and never runs along the old wire. The splice adds the branch to the net's old wiring and leaves out the router's patches inside the piece, which the old segment already covers. RING_LOW's nets run on M4 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0583_`, which loses the register's D. Its old route hops 1.7 um on M4, and that shape goes with it, so M4 and V3 change in any case.
+A net that only gains a load keeps its wiring whole. A cell pin of the net is no target for its branch, since the held wiring shuts it in. In the scratch session a 144 nm piece of the net's nearest wire segment on M2 to M4 becomes a pin of a net of its own with the new input, and the rest of the segment stays held, so the router reaches the piece by a via and never runs along the old wire. The splice adds the branch to the net's old wiring and leaves out the router's patches inside the piece, which the old segment already covers. RING_LOW's nets reach M5 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0568_`, which loses the register's D. Its old route lies on M2 and M3.
 
 The scratch routes are held to M2 to M4, with the cells' pins on M1 reached through V1. The fix therefore changes V1, M2, V2, M3, V3 and M4. A VIA12 carries an M1 pad, but every new one lands inside a cell pin, so the M1 mask stays as it is. Sign-off's frozen check counts a via on both of its metals, so its layer list holds V4 to M9 and leaves M1 out. The record compares the masks of the two GDS files as well. No cell is added, removed, moved or resized, and no repair command runs.
 
@@ -773,7 +775,7 @@ Faults
 signoff/kvc_compact_a1.toml holds three faults, each of which must fail for its own reason.
 
 - A0's rule in A1's source (the RTL patch with `<` again) fails the bench.
-- A layout in which one gate of the fix keeps an input on its tie net (`spare_g13_xor2` A) fails equivalence. Its GDS is made from its own DEF, so that layout and netlist agree.
+- A layout in which one gate of the fix keeps an input on its tie net (`spare_g11_xor2` A) fails equivalence. Its GDS is made from its own DEF, so that layout and netlist agree.
 - A layout in which the ECO stage gave one cell another size, with its wires left as they were, fails frozen on base_layers. The cell is an unused spare of an untouched group (`spare_g26_inv`, INVx1 to INVxp67 of the same outline), so its wires still meet its pins and nothing but the cell differs.
 
 Wide-codebook derivative (kvc_wide)
