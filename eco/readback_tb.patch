@@ -1,6 +1,14 @@
 --- a/tb/kvc_bench.sv
 +++ b/tb/kvc_bench.sv
-@@ -259,6 +259,8 @@
+@@ -248,6 +248,7 @@
+ 
+     // Scoreboard and figures
+     longint inputs;
++    longint codebook_transfers [$];
+     longint outputs;
+     longint last_output_cycle;
+     longint ready_low_cycle;
+@@ -259,6 +260,8 @@
      int timed_latencies;
      int latency_max;
      int latency_min;
@@ -9,7 +17,7 @@
      longint admissions [$];
  
      function new(virtual kvc_ports bench_ports, string test_name);
-@@ -308,6 +310,8 @@
+@@ -308,6 +311,8 @@
        timed_latencies = 0;
        latency_max = 0;
        latency_min = 1000000;
@@ -18,7 +26,7 @@
      endfunction
  
      // Failures and the verdict
-@@ -430,6 +434,10 @@
+@@ -430,6 +435,10 @@
        held_addr = view.out_addr;
        if (holding)
          held_cycles++;
@@ -29,7 +37,16 @@
        if (applied.in_valid && !view.in_ready)
          waiting_cycles++;
  
-@@ -533,6 +541,12 @@
+@@ -491,6 +500,8 @@
+       end
+       inputs++;
+       in_taken = 1;
++      if (applied.in_tag[15] && applied.in_tag[14:12] == CMD_CODEBOOK)
++        codebook_transfers.push_back(cycle);
+       model.accept(applied.in_data, applied.in_tag, cycle);
+       while (model.problems.size() > 0)
+         fail({"bench fault: ", model.problems.pop_front()});
+@@ -533,6 +544,12 @@
                     want.data[39:16], want.data[44:40]);
            $display("  kind %0d, layer-head %0d, page %h, fill %0d seen", seen[7:0], seen[15:8], seen[39:16],
                     seen[44:40]);
@@ -42,7 +59,7 @@
          end
        endcase
      endfunction
-@@ -712,6 +726,11 @@
+@@ -712,6 +729,11 @@
      endtask
  
      task request_status(bit clear_counters);
@@ -54,7 +71,50 @@
        send(random_beat(), config_tag(CMD_STATUS, {7'b0, clear_counters}));
      endtask
  
-@@ -1044,7 +1063,7 @@
+@@ -970,11 +992,15 @@
+       require(model.seen_drops == 1, "a drop decided at a late beat 7");
+     endtask
+ 
+-    // Codebook changes: a thinner codebook over the first, a load behind a running pass, partial loads
++    // Codebook changes: a thinner codebook over the first, a load behind a running pass, partial loads, a
++    // load into an idle block
+     task run_codebook();
+       codebook_image first = random_codebook();
+       codebook_image second = thinned_codebook(first);
+       codebook_image third = random_codebook();
++      int late = 0;
++      int first_late = 0;
++      longint first_gap = 0;
+       setup(first, 16);
+       for (int n = 0; n < 3; n++)
+         send_token(make_token(60 + n, KEY_NEAR, VALUE_SCALED));
+@@ -988,8 +1014,25 @@
+       send(codebook_beat(first, 255, 0), codebook_tag(255, 0));
+       send_token(make_token(62, KEY_NEAR, VALUE_SCALED));
+       send_token(make_token(62, KEY_NEAR, VALUE_SCALED));
++
++      // With no token-head in flight and the output drained, a codebook beat has nothing to wait for and is
++      // written in one cycle, so the beats of a load must transfer in consecutive cycles
+       idle(PASS_CYCLES + 40);
++      drain();
++      codebook_transfers.delete();
+       load_codebook(first);
++      require(codebook_transfers.size() == 512, "a whole codebook loaded into an idle block");
++      for (int n = 1; n < codebook_transfers.size(); n++)
++        if (codebook_transfers[n] - codebook_transfers[n - 1] != 1) begin
++          if (late == 0) begin
++            first_late = n;
++            first_gap = codebook_transfers[n] - codebook_transfers[n - 1];
++          end
++          late++;
++        end
++      if (late > 0)
++        fail($sformatf("codebook beat %0d of an idle load taken %0d cycles after the one before (%0d of %0d beats late)",
++                       first_late, first_gap, late, codebook_transfers.size() - 1));
+       send_token(make_token(63, KEY_NEAR, VALUE_SCALED));
+       require(model.seen_codebook == 3 * 512 + 2 * 16 + 2, "every codebook beat taken");
+     endtask
+@@ -1070,7 +1113,7 @@
                           admissions[n] - admissions[n - 1], PASS_CYCLES));
      endtask
  
@@ -63,7 +123,7 @@
      task run_clear();
        codebook_image book = random_codebook();
        token_head partial;
-@@ -1082,6 +1101,116 @@
+@@ -1108,6 +1151,116 @@
        request_status(1);
        require(model.seen_cleared == 6, "six pages cleared");
        require(model.seen_full == 1 && model.seen_clear_after_close == 1, "a clear right after a page closed");
