@@ -13,7 +13,7 @@ ECO_CONFIG := signoff/kvc_eco.toml
 include tools/eco.mk
 
 # The routed layout that the ECO starts from must be kvc's of release 1.8
-ECO_START_GDS_SHA256 := 212b03ccd51eaa5f6ffca5c4cc68e2b22f2e1cf708fc8eb0bb2a7d1ed6808183
+ECO_START_GDS_SHA256 := 35336351f489b41728dc58a6297d3d333747c8b66d1ace481d5c2f5bb131afb5
 
 .PHONY: eco-src eco-synth eco-registers eco-registers-bad eco-scope-bad eco-keep-cone eco-bench eco-mutants \
     eco-layout eco-gds eco-picture

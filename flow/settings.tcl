@@ -94,9 +94,10 @@ set scan_exclude_count 2
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_out_buffer BUFx2_ASAP7_75t_R
-# Release 1.1.1's layout was placed with scan_en open to buffering, and kvc keeps it so. Its dead
-# buffers are listed among the weaknesses.
-set scan_enable_kept_in_placement 0
+# scan_en is kept out of timing-driven placement. No mode times it, since it is constant in both, so
+# a buffer that placement puts on it is never sized for its loads: an INVx1 there drove eleven clock
+# gates' SE pins at 324 ps of slew at SS.
+set scan_enable_kept_in_placement 1
 
 # Global and detailed placement
 set place_density 0.60

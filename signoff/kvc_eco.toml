@@ -1,4 +1,4 @@
-# Sign-off of kvc with the readback ECO of release 1.2, on the routed layout of release 1.1.1
+# Sign-off of kvc with the readback ECO of release 1.2, on kvc's routed layout
 include = "signoff/kvc.limits.toml"
 design = "eco/design.json"
 
@@ -10,17 +10,39 @@ synth = "build/kvc_eco/synth/kvc.v"
 def = "build/kvc_eco/$stage/kvc.def"
 gds = "build/kvc_eco/final/kvc.gds"
 
-# The layout of release 1.1.1 stays as it is but for the patch
+# kvc's layout stays as it is but for the patch
 [frozen]
 start = "build/final/kvc.def"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = ["u_output_packer._06651_", "u_output_packer._06652_", "u_output_packer._06681_",
-    "u_output_packer._06682_", "u_output_packer._06710_", "u_output_packer._06711_",
-    "u_output_packer._06740_", "u_output_packer._06741_", "u_output_packer._06800_",
-    "u_output_packer._06801_", "u_output_packer._06830_", "u_output_packer._06831_",
-    "u_output_packer._06888_", "u_output_packer._06889_", "u_output_packer._06918_",
-    "u_output_packer._06919_", "u_output_packer._06947_", "u_output_packer._06948_",
-    "u_output_packer._07006_", "u_output_packer._07007_"]
+except = ["u_output_packer._06511_", "u_output_packer._06512_", "u_output_packer._06517_",
+    "u_output_packer._06519_", "u_output_packer._06522_", "u_output_packer._06524_",
+    "u_output_packer._06532_", "u_output_packer._06534_", "u_output_packer._06542_",
+    "u_output_packer._06544_", "u_output_packer._06547_", "u_output_packer._06549_",
+    "u_output_packer._06552_", "u_output_packer._06554_", "u_output_packer._06557_",
+    "u_output_packer._06559_", "u_output_packer._06567_", "u_output_packer._06569_",
+    "u_output_packer._06572_", "u_output_packer._06574_", "u_output_packer._06582_",
+    "u_output_packer._06584_", "u_output_packer._06592_", "u_output_packer._06594_",
+    "u_output_packer._06597_", "u_output_packer._06599_", "u_output_packer._06602_",
+    "u_output_packer._06604_", "u_output_packer._06607_", "u_output_packer._06609_",
+    "u_output_packer._06617_", "u_output_packer._06619_", "u_output_packer._06623_",
+    "u_output_packer._06634_", "u_output_packer._06645_", "u_output_packer._06647_",
+    "u_output_packer._06650_", "u_output_packer._06652_", "u_output_packer._06655_",
+    "u_output_packer._06657_", "u_output_packer._06660_", "u_output_packer._06662_",
+    "u_output_packer._06665_", "u_output_packer._06666_", "u_output_packer._06671_",
+    "u_output_packer._06677_", "u_output_packer._06687_", "u_output_packer._06689_",
+    "u_output_packer._06725_", "u_output_packer._06727_", "u_output_packer._06730_",
+    "u_output_packer._06732_", "u_output_packer._06735_", "u_output_packer._06737_",
+    "u_output_packer._06740_", "u_output_packer._06742_", "u_output_packer._06751_",
+    "u_output_packer._06753_", "u_output_packer._06756_", "u_output_packer._06758_",
+    "u_output_packer._06766_", "u_output_packer._06768_", "u_output_packer._06777_",
+    "u_output_packer._06779_", "u_output_packer._06782_", "u_output_packer._06784_",
+    "u_output_packer._06787_", "u_output_packer._06789_", "u_output_packer._06792_",
+    "u_output_packer._06794_", "u_output_packer._06803_", "u_output_packer._06805_",
+    "u_output_packer._06808_", "u_output_packer._06810_", "u_output_packer._06818_",
+    "u_output_packer._06820_", "u_output_packer._06828_", "u_output_packer._06830_",
+    "u_output_packer._06833_", "u_output_packer._06835_", "u_output_packer._06838_",
+    "u_output_packer._06840_", "u_output_packer._06843_", "u_output_packer._06845_",
+    "u_output_packer._06848_", "u_output_packer._06849_"]
 reason = "gates of the changed registers' old cones that the patch leaves dead; the ECO stage removes them and lists them in its changes.txt"
 
 # Macros, simulated with the project's models, which write words as given
