@@ -478,7 +478,7 @@ Floorplan and layout
 
 kvc_fast keeps kvc's die of 129.708 by 194.562 um. The floorplan stage takes the die width from the grade's settings (``fixed_die_width`` in flow/kvc_fast.tcl) instead of sizing the core from the netlist as the Outline section does, so the utilization follows from the fast netlist's area. The macros and pins are placed by the same rules as kvc's, so every macro and every pin stands where it does in kvc. The floorplan check is given kvc's die and holds the grade to it.
 
-Global placement differs in two ways, both set in flow/kvc_fast.tcl and acted on in flow/global_place.tcl. scan_en is kept from buffering until global placement ends. Timing-driven placement would otherwise buffer it, and once the chains and the enable tree are stitched those buffers are left without loads on a net that no mode times. Setup is also repaired on placement estimates at the end of global placement, ahead of the chain stitch so that no repair buffer splits a chain, where kvc repairs setup only after the clock tree. kvc keeps both off, so its layout stays as released. The static drop is judged with the macro powers scaled to 1.25 GHz (3.53 mW for a codebook macro, 1.18 mW for a table macro).
+Global placement differs in two ways, both set in flow/kvc_fast.tcl and acted on in flow/global_place.tcl. scan_en is kept from buffering until global placement ends. Timing-driven placement would otherwise buffer it, and once the chains and the enable tree are stitched those buffers are left without loads on a net that no mode times. Setup is also repaired on placement estimates at the end of global placement, ahead of the chain stitch so that no repair buffer splits a chain, where kvc repairs setup only after the clock tree. kvc keeps scan_en out of placement too, and repairs setup only after the clock tree. The static drop is judged with the macro powers scaled to 1.25 GHz (3.53 mW for a codebook macro, 1.18 mW for a table macro).
 
 Compact derivative (kvc_compact)
 --------------------------------

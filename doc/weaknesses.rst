@@ -32,7 +32,6 @@ Release 1.3
 -----------
 
 - kvc_fast has +3.0 ps of hold at FF at sign-off, on a codebook macro's write data, whose hold is an estimate from a typical-only view (run 23).
-- kvc's and kvc_eco's layouts keep a scan_en buffer tree that global placement built and the chain stitch left without loads. It breaks no limit there, and the layout is frozen. kvc_fast keeps scan_en unbuffered through global placement, which removed that tree.
 - The package's arrival check takes each mode's period and the port budgets from the grade's source constraints, so it no longer holds them against the plan's figures on its own.
 
 Release 1.4
