@@ -99,6 +99,11 @@ set setup_margin 50
 # Sign-off read the codebook write data from u_sequencer 3 ps worse on hold than the ECO stage's own
 # extraction, +2.1 against +5.1 ps (runs/compact_signoff.rst), and the goal is +4.0 ps.
 set eco_hold_margin 8
+# With the macros clocked 30 ps ahead of the registers' mean, 259 of the 457 hold cells of the layout
+# with the parser's mend padded the macros' inputs, and their power took the energy to 11,105 pJ
+# against the limit of 11,100 pJ. The worst setup into a macro input had +154 ps to spare, so the
+# macros are clocked 60 ps ahead, as in kvc_wide.
+set macro_clock_advance 60
 
 # Global route
 # Over the table macros M6 is the only layer that runs east to west, and nets of the output packer
