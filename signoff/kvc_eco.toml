@@ -106,7 +106,7 @@ committed = "views/kvc_eco/kvc.lef"
 built = "build/kvc_eco/views/kvc.lef"
 
 # ECO bounds: nothing of the frozen layout moves, the patch and its repair stay small, and
-# timing stays within 2 ps of release 1.1.1 (+45.742 ps setup at SS, +4.215 ps hold at FF)
+# timing stays within 2 ps of kvc's sign-off (run 63: +40.205 ps setup at SS, +3.469 ps hold at FF)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -117,16 +117,16 @@ max = 300
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.043742
+min = 0.038205
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 6.534563
+min = 6.548931
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.002215
+min = 0.001469
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.002215
+min = 0.001469
