@@ -5,6 +5,8 @@
 # XOR2(count, ~low) = XNOR2(~count, ~low) = (count[k] == low[k]).
 # Timing repair put two inverters after the QN of RING_LOW's bits 0 and 1, so their ~low reaches the
 # comparator as net862 and net864. The fix reads those, since QN itself stays by the flops, 40 um west.
+# Bit 3's ~low (_0814_) goes on the XNOR2's A input. From B its branch pin lay 75 nm above the pin of
+# _0816_'s branch on the same M3 track, and the two branches' V3 cuts could not be spaced.
 
 # Gates of the fix: spare instance, then pin and net pairs. Nets named a1_* are new.
 set a1_gates {
@@ -19,7 +21,7 @@ set a1_gates {
     spare_g17_nand2 {A a1_eq0 B a1_eq1 Y a1_ne01}
     spare_g11_xor2  {A _0822_ B _0813_ Y a1_ne2}
     spare_g18_xor2  {A _2329_ B _0815_ Y a1_eq4}
-    spare_g18_xnor2 {A _0823_ B _0814_ Y a1_eq3}
+    spare_g18_xnor2 {A _0814_ B _0823_ Y a1_eq3}
     spare_g18_nand2 {A a1_eq3 B a1_eq4 Y a1_ne34}
     spare_g18_nor3  {A a1_ne78 B a1_ne56 C a1_ne01 Y a1_eq_high}
     spare_g18_nor2  {A a1_ne2 B a1_ne34 Y a1_eq_low}
