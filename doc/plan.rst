@@ -675,7 +675,7 @@ On the global routes of this placement the read-data connections measure 10.9 um
 Revision A1 of kvc_compact
 --------------------------
 
-kvc_compact goes to the chip first, and its layout with the mended input parser (GDS 28b10dbe…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
+kvc_compact goes to the chip first, and its layout with the mended input parser and its macros clocked 60 ps ahead (GDS a0b0528a…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
 
 The cone on A0's netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -721,7 +721,7 @@ spare_g17_xnor2    _0820_ (~count[0]), net862                  a1_eq0
 spare_g17_nand2    a1_eq0, a1_eq1                              a1_ne01
 spare_g11_xor2     _0822_ (~count[2]), _0813_                  a1_ne2
 spare_g18_xor2     _2329_ (count[4]), _0815_                   a1_eq4
-spare_g18_xnor2    _0823_ (~count[3]), _0814_                  a1_eq3
+spare_g18_xnor2    _0814_, _0823_ (~count[3])                  a1_eq3
 spare_g18_nand2    a1_eq3, a1_eq4                              a1_ne34
 spare_g18_nor3     a1_ne78, a1_ne56, a1_ne01                   a1_eq_high
 spare_g18_nor2     a1_ne2, a1_ne34                             a1_eq_low
@@ -733,7 +733,7 @@ The register's D moves from `u_page_manager._0568_` to `a1_ring_low_next`, and `
 Places, wire and timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-g18 stands beside the register, 6 to 8 um from it, and within 3 um of every count and RING_LOW pin that its gates read. The four other groups are those with the shortest branches. g15 (x = 69 um) stands on RING_LOW's bits 7 and 8, g17 (x = 97 um) beside the packer's loads of net862 and net864, g22 (y = 62 um) north of the count flops and g11 (y = 35 um) south of them. g23 is 26 um from the register, nearer than g11 and g15, but at x = 105 um every comparison it could take would need 45 um or more of branches. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment on M2 to M4 instead (Routing and layers). The route step lists each branch's length from the input's centre (make a1-layout), 0.4 to 23.3 um, among them 11.2 and 9.1 um for net862 and net864, whose wiring near g17 lies on M5 and M6.
+g18 stands beside the register, 6 to 8 um from it, and within 3 um of every count and RING_LOW pin that its gates read. The four other groups are those with the shortest branches. g15 (x = 69 um) stands on RING_LOW's bits 7 and 8, g17 (x = 97 um) beside the packer's loads of net862 and net864, g22 (y = 62 um) north of the count flops and g11 (y = 35 um) south of them. g23 is 26 um from the register, nearer than g11 and g15, but at x = 105 um every comparison it could take would need 45 um or more of branches. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment on M2 to M4 instead (Routing and layers). The route step lists each branch's length from the input's centre (make a1-layout), 0.4 to 23.4 um, among them 4.5 and 2.9 um for net862 and net864, whose wiring reaches M2 at the packer's loads beside g17.
 
 =====  =================  ===============  ==========================  ===========
 group  bits               from register    branches (um)               output (um)
@@ -745,20 +745,20 @@ g11    2                  28 um            21.1, 20.6                  21.7
 g18    3, 4, and the OR   6 to 8 um        1.7, 1.7, 2.3, 0.6          local
 =====  =================  ===============  ==========================  ===========
 
-The scratch route of make a1-layout draws 329 um of wire for the 18 branches, the 16 new nets and the six nets routed again, 52 um on M2, 163 um on M3 and 113 um on M4. The four group outputs of 14 to 24 um are driven by NAND2x1 and XOR2x1 into one input each, so none of them needs a spare BUFx4f.
+The scratch route of make a1-layout draws 318 um of wire for the 18 branches, the 16 new nets and the six nets routed again, 51 um on M2, 166 um on M3 and 101 um on M4. The four group outputs of 14 to 24 um are driven by NAND2x1 and XOR2x1 into one input each, so none of them needs a spare BUFx4f.
 
 We timed A0 and the fix on placement estimates at SS for setup and FF for hold (make a1-estimate). Both layouts are estimated the same way, so the differences hold though the figures are not sign-off's.
 
 =========================================  ===================  ===================
 path                                       setup, SS            hold, FF
 =========================================  ===================  ===================
-fix paths into the register                at least 454.5 ps    at least 59.2 ps
-old next state into the register (B)       312.1 → 242.2 ps     56.1 → 76.4 ps
-worst path through a loaded count bit      227.9 → 186.5 ps     rises on every bit
-worst path through a RING_LOW bit          312.1 → 242.2 ps     at least 39.9 ps
+fix paths into the register                at least 456.4 ps    at least 60.8 ps
+old next state into the register (B)       314.0 → 244.2 ps     55.1 → 75.4 ps
+worst path through a loaded count bit      188.1 → 146.7 ps     rises on every bit
+worst path through a RING_LOW bit          314.0 → 244.2 ps     at least 39.9 ps
 =========================================  ===================  ===================
 
-The largest loss on a count bit is 52.3 ps on _0822_ (253.2 → 200.9 ps, into the free ring's address), then 51.1 ps on _0828_ and 49.2 ps on u_page_manager._0332_, which feeds ring_count[7]. Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads +49.4 ps of setup at SS and +3.5 ps of hold at FF in both layouts, against +78.6 and +6.5 ps in A1's partial sign-off. So only the differences between the two layouts are used here.
+The largest loss on a count bit is 52.3 ps on _0822_ (213.4 → 161.1 ps, into the free ring's address), then 51.1 ps on _0828_ and 49.2 ps on u_page_manager._0332_, which feeds ring_count[7]. Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads +47.0 ps of setup at SS and −61.2 ps of hold at FF in both layouts, against +77.9 and +6.8 ps in A1's partial sign-off (equiv, frozen, routing, slack and electrical). So only the differences between the two layouts are used here.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
@@ -766,6 +766,8 @@ Routing and layers
 The router moves neighbouring nets and clock trunks during an ECO whatever their wire type. So the changed nets are routed in a scratch session read from A0's DEF with the netlist change, in which every other net is held as special wiring, and their wiring is spliced into a copy of A0's DEF.
 
 A net that only gains a load keeps its wiring whole. A cell pin of the net is no target for its branch, since the held wiring shuts it in. In the scratch session a 144 nm piece of the net's nearest wire segment on M2 to M4 becomes a pin of a net of its own with the new input, and the rest of the segment stays held, so the router reaches the piece by a via and never runs along the old wire. The splice adds the branch to the net's old wiring and leaves out the router's patches inside the piece, which the old segment already covers. RING_LOW's nets reach M5 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0568_`, which loses the register's D. Its old route lies on M2 and M3.
+
+The scratch route leaves markers where a held segment is cut for a branch's pin, since it reads each cut end as a line end of another net. They go with the splice, and the router's check of the spliced layout must find no violation at all. A marker between two branches stays. On A0 the branch of `_0814_` from the XNOR2's B input took a pin 75 nm above the pin of `_0816_`'s branch, and both met the same M3 track at x = 82.341 um, where their V3 cuts were 48 nm apart. The finish stopped on five violations between the two nets at (82.34, 52.64) um. The XNOR2 is symmetric, so `_0814_` goes on its A input instead, whose pin lies 72 nm further east. Its branch then runs on M3 at x = 82.449 um straight to the gate without a V3, and the check finds no violation (make a1-layout).
 
 The scratch routes are held to M2 to M4, with the cells' pins on M1 reached through V1. The fix therefore changes V1, M2, V2, M3, V3 and M4. A VIA12 carries an M1 pad, but every new one lands inside a cell pin, so the M1 mask stays as it is. Sign-off's frozen check counts a via on both of its metals, so its layer list holds V4 to M9 and leaves M1 out. The record compares the masks of the two GDS files as well. No cell is added, removed, moved or resized, and no repair command runs.
 

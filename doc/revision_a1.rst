@@ -1,7 +1,7 @@
 Revision A1 mask change
 =======================
 
-Revision A1 of kvc_compact (kvc_compact_a1, release 1.6) makes ``irq_ring_low`` high while the free ring holds at most RING_LOW pages, where revision A0 raised it only below that level (Eranthis-KVC interface, Inclusive ring-low level). It is made on A0's routed layout, kvc_compact's GDS 28b10dbe… with the mended input parser, in the metal layers alone. The fix and its reasons are in doc/plan.rst (Revision A1 of kvc_compact).
+Revision A1 of kvc_compact (kvc_compact_a1, release 1.6) makes ``irq_ring_low`` high while the free ring holds at most RING_LOW pages, where revision A0 raised it only below that level (Eranthis-KVC interface, Inclusive ring-low level). It is made on A0's routed layout, kvc_compact's GDS a0b0528a… with the mended input parser and its macros clocked 60 ps ahead, in the metal layers alone. The fix and its reasons are in doc/plan.rst (Revision A1 of kvc_compact).
 
 Masks
 -----
@@ -11,12 +11,12 @@ Six masks change, all between V1 and M4. The figures compare A0's GDS with A1's 
 =====  =============  ===============  ================
 mask   polygons new   polygons gone    area changed
 =====  =============  ===============  ================
-V1     48             37               0.028 um²
-M2     82             42               0.877 um²
-V2     142            62               0.066 um²
-M3     123            21               3.111 um²
-V3     117            0                0.051 um²
-M4     52             0                2.761 um²
+V1     45             34               0.026 um²
+M2     75             41               0.858 um²
+V2     142            53               0.063 um²
+M3     119            17               3.100 um²
+V3     104            0                0.045 um²
+M4     47             0                2.467 um²
 =====  =============  ===============  ================
 
 Every other layer of the GDS is unchanged, the base layers and M1 among them, and so are V4 to M9. A gone polygon is old wiring of a net that is routed again, the five tie nets and ``u_page_manager._0568_``, all of which ran on M2 and M3 alone. The new VIA12 pads on M1 all lie inside cell pins, so the M1 mask does not change.
@@ -52,4 +52,4 @@ Forty nets change, and sign-off's frozen check counts 40 nets rerouted.
 Source
 ------
 
-The layout is rebuilt from committed files by ``make a1-gds`` on A0's saved database, whose GDS the stage checks first. Two builds of it, the second from an empty ECO folder, both gave GDS 225f3039….
+The layout is rebuilt from committed files by ``make a1-gds`` on A0's saved database, whose GDS the stage checks first. Two builds of it, the second after the fault layouts had overwritten A1's final files, both gave GDS 7a8eadeb….
