@@ -1,0 +1,108 @@
+Release 1.8: the parser's admission mend in all six designs
+===========================================================
+
+The input parser let a beat 0 in too early when it came right behind a stray beat, a reserved command or a codebook beat that was written at once. Each of those beats set ``in_ready`` for the next cycle from its own tag alone, so the beat 0 behind it was taken while a pass still ran, or with both result entries full, and waited in the input register. Its transfer starts the latency count, so that token-head reached 514 cycles against the bound of 270. The mend asks for ``admission_ok`` in all three terms of the parser's ``quick`` (rtl/kvc_input_parser.sv). When a beat 0 could not be admitted, ``in_ready`` now falls for one cycle and the offered tag decides, as when nothing transfers.
+
+The parser is shared by all six designs, so each was laid out again: kvc, kvc_fast, kvc_compact and kvc_wide by their flows, kvc_eco by the readback ECO on kvc's new layout, and kvc_compact_a1 by revision A1's metal fix on kvc_compact's new layout.
+
+The bench
+---------
+
+The locked testbench gained two checks. The malformed run sends a token-head and, while its pass runs, a stray beat, reserved command 5 or reserved command 7, then a second token-head back to back. The backpressure run fills both result entries with the output stalled, sends a codebook beat that is written at once, then a token-head, and releases the output 200 cycles later. On the RTL before the mend, sign-off's bench check failed both, and its pending list held the two rows. On the mended RTL it passed all 15 items, so the two rows came out of tb/pending:
+
+::
+
+    FAIL  bench        15 of 17 items passed
+            fail pending/run/test=malformed,seed=8: nothing fails under the pending row ...: remove the row
+            fail pending/run/test=backpressure,seed=2: nothing fails under the pending row ...: remove the row
+
+The mutants check then noted one survivor of the control set, mutant 100, which inverts ``codebook_write_ready`` in the new term ``codebook_write_ready & admission_ok``. On an idle block it makes a codebook load take three cycles a beat, which no check of the locked bench times. kvc_eco's bench patch (eco/readback_tb.patch) now checks that a whole codebook loaded into an idle block transfers a beat every cycle. On a copy with the mutant, the codebook run failed with ``codebook beat 1 of an idle load taken 3 cycles after the one before (511 of 511 beats late)``, and the same copy with the old patch passed all 15 items. ``make eco-bench`` then caught 30 of 30 mutants and 20 of 20 control mutants. kvc's and kvc_fast's sign-offs run the locked bench alone, and there mutant 100 still survives (control mutants 95%).
+
+The layouts
+-----------
+
+==================  ==========================================  ===================  ===========================
+design              how it was made                             GDS (sha256)         flow, setup SS / hold FF
+==================  ==========================================  ===================  ===========================
+kvc                 its flow, scan_en kept out of placement     35336351…            +35.9 / +5.3 ps
+kvc_eco             readback ECO on kvc's layout                2561c368…            +35.9 / +5.1 ps
+kvc_fast            its flow                                    d30012c9…            +27.4 / +5.1 ps
+kvc_compact         its flow, macros clocked 60 ps ahead        a0b0528a…            +61.9 / +8.1 ps
+kvc_compact_a1      A1's metal fix on kvc_compact's layout      7a8eadeb…            +61.9 / +7.8 ps
+kvc_wide            its flow                                    bfb146f4…            +79.4 / +8.2 ps
+==================  ==========================================  ===================  ===========================
+
+Every flow routed with 0 violations. kvc_compact's global placement placed 43 spare groups with 21 flops (41 and 20 in release 1.5), and ``make compact-check-spares`` passed on the placed layout. The failing case that removes group 03 could not be made at first, since that group's flop now ends chain 14 and closing the chain rewires ``scan_out_buffer_14``, which is dont_touch. The damage script now lifts dont_touch for that rewiring, and the case then failed as it must (``group 03 missing``).
+
+Run 60, kvc's first sign-off
+----------------------------
+
+The first whole sign-off of kvc's new layout failed one check:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 12 pins over; worst u_page_manager.u_notify_gate.u_cell/SE 0.3242 ns (at most 0.32)
+
+The twelve pins hung on one net, driven by an INVx1 (``rebuffer6``) that timing-driven placement had put on ``scan_en``. No mode times ``scan_en``, since it is constant in both, so the flow's timer gave those pins 15.8 ps and no repair saw them. kvc had kept ``scan_en`` open to buffering only so that its released layout would not move, and every other design already kept it out of placement. kvc now does too (flow/settings.tcl), and its enable tree is the stitch step's, BUFx2 buffers with at most 26 loads each. Its flow gave setup +35.9 ps and hold +5.3 ps, and the GDS of kvc_compact and kvc_wide rebuilt byte for byte after the change.
+
+kvc_eco's ECO on kvc's new layout
+---------------------------------
+
+The readback ECO (eco/readback.mk) starts from kvc's routed database, now GDS 35336351…. Its first run on the new layout stopped in the placement check with 22 cells off the site grid. The patched netlist holds gates whose names belong to other gates of the routed netlist, and the router's netlist ECO brought those gates in by changing the routed cell of that name in place, which the stage listed as 15 resized and 22 moved cells. scripts/scan_like_layout.py now gives such gates the suffix ``_rb`` (10,203 of them, most never brought in), and eco/readback.tcl holds a cell for placement only where it stood in the start with its master. The router's log lines are in tools/logs/readback_eco_1_8.txt.
+
+=========================  =======  =======  =======  =====  ==============================
+stage                      added    removed  resized  moved  note
+=========================  =======  =======  =======  =====  ==============================
+patch (eco/readback.tcl)   212      86       0        0      75 register inputs changed
+repair                     3        0        1        1      BUFx2, BUFx3, BUFx6f; a patch cell
+=========================  =======  =======  =======  =====  ==============================
+
+The repair resized and moved one cell that the patch had added (``remap1963``), so no cell of kvc's layout moved. The 86 removed cells are the frozen table's except list in signoff/kvc_eco.toml. Release 1.2's ECO removed 20 cells, since its synthesis numbered the gates of the two netlists alike in more places.
+
+Revision A1 on kvc_compact's new layout
+---------------------------------------
+
+A1's map (eco/ring_low_fix.tcl) names nets of A0's netlist, and on the compact's first new layout (GDS 28b10dbe…) its first net was gone. The map was made again from the new netlist. The ring-low register's D cone reads only the nine ``ring_count`` QN nets, the nine ``ring_low`` QN nets and the reset, and over all 2^18 values it equals ``count < low`` out of reset, evaluated with each cell's function from the SS libraries. Which nine nets hold the count was settled from the flops' own next states (``ring_low`` loads ``beat_data``, ``ring_count`` steps by one). The count nets are the inverters after four of the QN nets and the QN of the other five, and RING_LOW bits 0 and 1 are read after the two inverters that timing repair put behind their QN. Groups 11, 15, 17, 18 and 22 give the 16 gates (doc/revision_a1.rst). The evaluator was a scratch script and is not in the project.
+
+After run 62 the compact was laid out again with its macros clocked 60 ps ahead (GDS a0b0528a…, below), and global placement did not change. Every net of the map was still there with its role, which the same evaluation showed again. The finish's router check of the spliced layout then found 5 violations at one spot on M3 and V3, between the branches of RING_LOW bits 3 and 5. Their pins had landed 75 nm apart on segments of their own nets, and both branches took the same M3 track. The scratch route had marked them too, among the markers at the cut pieces of branched nets that are not judged, and they were the only ones between two nets that the splice does not join. The XNOR2 of group 18 is symmetric, so bit 3's net moved to its A input, and its branch now reaches the gate on another track without a V3.
+
+==================================  =====================================================
+figure (A1 on A0 a0b0528a…)         value
+==================================  =====================================================
+GDS                                 7a8eadeb…
+changed masks                       V1, M2, V2, M3, V3, M4 (M1 and V4 to M9 as A0's)
+nets rerouted, scratch wire         40, 318 um
+spare cells used, left              16, 564 (543 gates and 21 flops)
+fix paths on placement estimates    setup at least +456.4 ps, hold at least +60.8 ps
+register D, finish's extraction     setup +271.1 ps, hold +64.1 ps
+scratch route's own markers         110, at the cut pieces of branched nets (old A1: 79)
+router's check of the spliced DEF   0 violations
+==================================  =====================================================
+
+The tie fault and the resized-spare fault failed equivalence (``1 of 7702 registers' next states differ``) and the frozen check (``base_layers: 2 changes``) as they must, and A1 was built again after them to the same GDS.
+
+Run 62, kvc_compact's first sign-off
+------------------------------------
+
+The first whole sign-off of the compact's new layout (``make compact-signoff SIGNOFF_FLAGS=--record``) failed the energy limit by 5 pJ, and the project's figure check failed it on hold cells:
+
+::
+
+    FAIL  goals        7 of 8 items passed
+            fail energy_per_token_head_pj: 11105 (at most 11100)
+    hold-repair cells                       457            at most 250        FAIL
+    hold-repair cells by kind of end        SI 175, D 20, SRAM 259, other 3
+
+Setup was +78.6 ps at SS and hold +6.5 ps at FF, and every other check passed. Of the 457 hold cells, 259 padded the macros' inputs, 193 of them from the repair on global routes, where release 1.5's layout had 86. The macros were clocked 30 ps ahead of the registers' mean, and the worst setup into a macro input had +154 ps on the flow's parasitics. As in kvc_wide (runs/wide_floorplan.rst, run 56), the compact now clocks its macros 60 ps ahead (flow/kvc_compact.tcl). Global placement and its 43 spare groups did not change.
+
+========================================  ======================  ======================
+figure (the flow's own timer)             macros 30 ps ahead      macros 60 ps ahead
+========================================  ======================  ======================
+setup at SS, hold at FF                   +61.0 ps, +8.1 ps       +61.9 ps, +8.1 ps
+hold-repair cells (SI, D, SRAM, other)    457 (175, 20, 259, 3)   237 (178, 59, 0, 0)
+routed cells                              28,948                  28,697
+GDS                                       28b10dbe…               a0b0528a…
+========================================  ======================  ======================
+
+Revision A1 starts from the compact's GDS, so its ECO ran again on a0b0528a….
