@@ -39,6 +39,17 @@ set hold_options {}
 run_hook readback_repair
 remove_fillers
 global_route -start_incremental
+
+# Every cell in place is dont_touch while the router repairs, which otherwise resizes a cell of kvc's
+# layout that drives a net of the patch (a NAND2x1 of kvc's layout became NAND2x2 in one run), and
+# the frozen check forbids that. The repair can then only add buffers.
+set touchable {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend touchable $inst
+    }
+}
 repair_design
 repair_timing -setup
 
@@ -52,6 +63,9 @@ foreach scene {func_ff shift_ff} {
 }
 if {$hold_missed} {
     repair_timing -hold -hold_margin $readback_hold_bound {*}$hold_options
+}
+foreach inst $touchable {
+    $inst setDoNotTouch 0
 }
 
 # Placement of the repair cells alone
