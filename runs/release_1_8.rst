@@ -25,7 +25,7 @@ The layouts
 design              how it was made                             GDS (sha256)         flow, setup SS / hold FF
 ==================  ==========================================  ===================  ===========================
 kvc                 its flow, scan_en kept out of placement     35336351…            +35.9 / +5.3 ps
-kvc_eco             readback ECO on kvc's layout                2561c368…            +35.9 / +5.1 ps
+kvc_eco             readback ECO on kvc's layout                19a1ecad…            +35.9 / +5.1 ps
 kvc_fast            its flow                                    d30012c9…            +27.4 / +5.1 ps
 kvc_compact         its flow, macros clocked 60 ps ahead        a0b0528a…            +61.9 / +8.1 ps
 kvc_compact_a1      A1's metal fix on kvc_compact's layout      7a8eadeb…            +61.9 / +7.8 ps
@@ -55,10 +55,20 @@ The readback ECO (eco/readback.mk) starts from kvc's routed database, now GDS 35
 stage                      added    removed  resized  moved  note
 =========================  =======  =======  =======  =====  ==============================
 patch (eco/readback.tcl)   212      86       0        0      75 register inputs changed
-repair                     3        0        1        1      BUFx2, BUFx3, BUFx6f; a patch cell
+repair                     4        0        0        0      BUFx2 and three BUFx3
 =========================  =======  =======  =======  =====  ==============================
 
-The repair resized and moved one cell that the patch had added (``remap1963``), so no cell of kvc's layout moved. The 86 removed cells are the frozen table's except list in signoff/kvc_eco.toml. Release 1.2's ECO removed 20 cells, since its synthesis numbered the gates of the two netlists alike in more places.
+The 86 removed cells are the frozen table's except list in signoff/kvc_eco.toml. Release 1.2's ECO removed 20 cells, since its synthesis numbered the gates of the two netlists alike in more places. The kvc_eco GDS is 19a1ecad…, and setup and hold on the flow's extraction stayed at +35.9 ps and +5.1 ps.
+
+In run 65, kvc_eco's first sign-off on this ECO, the repair had instead resized a cell of kvc's layout, ``remap1963``, from NAND2x1 to NAND2x2 and moved it by 0.216 um, since it drives a net of the patch. The frozen check and the goal of no moved cell failed on it, and every other check passed:
+
+::
+
+    FAIL  frozen       5 of 6 items passed
+            fail placement: 1 changes: remap1963 (was 83.97 58.86 R0, is 83.754 58.86 R0)
+    SIGNOFF FAIL kvc_eco (not signed off): 29 passed; failed: frozen, goals
+
+The repair stage (eco/readback_repair.tcl) now makes every cell in place dont_touch while the router repairs, so it can only add buffers, and the table above is from that stage.
 
 Revision A1 on kvc_compact's new layout
 ---------------------------------------
