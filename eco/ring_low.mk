@@ -36,7 +36,7 @@ $(A1)/synth/$(TOP).v: $(A1_SRC)/applied FORCE
 endif
 
 # Layout targets run in a make with the compact's variables, in which BUILD is the compact's folder
-A1_START_GDS_SHA256 := a0b0528abb09ac0f696a325860df0627a0e6c68df37f0179d658c6d48dbfa4dd
+A1_START_GDS_SHA256 := a7db4b9bb978ca4f790496687e122f88d08876bbebfe35edf268d37940f3e5ba
 A1_LAYOUT_TARGETS := a1-start a1-estimate a1-route a1-layout a1-gds a1-fault-tie a1-fault-resized a1-spares a1-spares-bad
 .PHONY: $(A1_LAYOUT_TARGETS)
 

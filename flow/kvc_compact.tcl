@@ -86,6 +86,11 @@ set spare_flop_limit 32
 # energy limit leaves no margin over kvc_eco's power (runs/compact_grade.rst). Smaller buffers
 # beside it let the tree builder size each leaf by its load.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# With the parser's mend the leaves aimed at the libraries' 37.5 ps, and the tree took 654 buffers
+# (582 leaves) where release 1.5's had 490 at 42.3 ps. Its 2.63 mW took the energy to 11,112 pJ
+# against the limit of 11,100 pJ (runs/release_1_8.rst). kvc_wide's tree reached 45.0 ps with 501
+# buffers and met hold, so the leaves aim at 45 ps.
+set clock_leaf_slew 45
 
 # Timing repair
 # Setup repair after the tree also pads every end that misses hold on placement estimates, whatever

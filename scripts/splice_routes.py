@@ -78,10 +78,50 @@ def inside_pin(statement, pin):
     return False
 
 
-def branch_routes(routes, pin):
-    """A branch's wiring as NEW statements, without what lies within its pin."""
+def wire_ends(statement):
+    """A wire statement's layer and end points, or None for a via or patch."""
+    match = STATEMENT.match(statement.strip())
+    if not match:
+        return None
+    wire = re.match(r'^\( (\S+) (\S+) \)$', match.group(4).strip())
+    if not wire:
+        return None
+    x, y = int(match.group(2)), int(match.group(3))
+    ex = x if wire.group(1) == '*' else int(wire.group(1))
+    ey = y if wire.group(2) == '*' else int(wire.group(2))
+    return match.group(1), x, y, ex, ey
+
+
+def on_held_wire(statement, held):
+    """Whether a branch's wire runs along a wire that its net keeps, on the same layer and line, and
+    within its ends. It adds no metal there, and the two would overlap."""
+    ends = wire_ends(statement)
+    if ends is None:
+        return False
+    layer, x, y, ex, ey = ends
+    for held_layer, hx, hy, hex_, hey in held:
+        if held_layer != layer:
+            continue
+        if y == ey == hy == hey and min(hx, hex_) <= min(x, ex) and max(x, ex) <= max(hx, hex_):
+            return True
+        if x == ex == hx == hex_ and min(hy, hey) <= min(y, ey) and max(y, ey) <= max(hy, hey):
+            return True
+    return False
+
+
+def held_wires(routes):
+    """The wires that a net keeps, as layer and end points."""
+    if not routes:
+        return []
     statements = re.split(r'\n\s+NEW ', routes.strip()[len('+ ROUTED '):])
-    kept = [statement.strip() for statement in statements if not inside_pin(statement, pin)]
+    return [ends for ends in (wire_ends(statement) for statement in statements) if ends]
+
+
+def branch_routes(routes, pin, held):
+    """A branch's wiring as NEW statements, without what lies within its pin or on its net's kept wires."""
+    statements = re.split(r'\n\s+NEW ', routes.strip()[len('+ ROUTED '):])
+    kept = [statement.strip() for statement in statements
+            if not inside_pin(statement, pin) and not on_held_wire(statement, held)]
     dropped = len(statements) - len(kept)
     return ''.join(f'\n      NEW {statement}' for statement in kept), dropped
 
@@ -154,7 +194,7 @@ def main():
         connections, routes = split_entry(routed_nets.get(branch, ''))
         if not routes:
             sys.exit(f'splice: branch {branch} of {name} has no wiring')
-        kept, dropped = branch_routes(routes, pins[branch])
+        kept, dropped = branch_routes(routes, pins[branch], held_wires(split_entry(patched_nets[name])[1]))
         inside += dropped
         wiring.setdefault(name, '')
         wiring[name] += kept
@@ -176,7 +216,7 @@ def main():
     with open(args.output, 'w') as output:
         output.write(text)
     print(f'splice: {len(whole)} nets routed whole, {len(branch_of)} branches on {len(set(branch_of.values()))} nets, '
-          f'{len(added)} nets added, {len(out_nets)} nets in all, {inside} branch shapes within their pins left out')
+          f'{len(added)} nets added, {len(out_nets)} nets in all, {inside} branch shapes within their pins or on their nets\' kept wires left out')
 
 
 if __name__ == '__main__':
