@@ -27,8 +27,8 @@ design              how it was made                             GDS (sha256)    
 kvc                 its flow, scan_en kept out of placement     35336351…            +35.9 / +5.3 ps
 kvc_eco             readback ECO on kvc's layout                19a1ecad…            +35.9 / +5.1 ps
 kvc_fast            its flow                                    d30012c9…            +27.4 / +5.1 ps
-kvc_compact         its flow, macros clocked 60 ps ahead        a0b0528a…            +61.9 / +8.1 ps
-kvc_compact_a1      A1's metal fix on kvc_compact's layout      7a8eadeb…            +61.9 / +7.8 ps
+kvc_compact         its flow, clock as set after runs 62, 66    a7db4b9b…            +64.9 / +8.1 ps
+kvc_compact_a1      A1's metal fix on kvc_compact's layout      152bfc5b…            +64.9 / +8.1 ps
 kvc_wide            its flow                                    bfb146f4…            +79.4 / +8.2 ps
 ==================  ==========================================  ===================  ===========================
 
@@ -75,22 +75,21 @@ Revision A1 on kvc_compact's new layout
 
 A1's map (eco/ring_low_fix.tcl) names nets of A0's netlist, and on the compact's first new layout (GDS 28b10dbe…) its first net was gone. The map was made again from the new netlist. The ring-low register's D cone reads only the nine ``ring_count`` QN nets, the nine ``ring_low`` QN nets and the reset, and over all 2^18 values it equals ``count < low`` out of reset, evaluated with each cell's function from the SS libraries. Which nine nets hold the count was settled from the flops' own next states (``ring_low`` loads ``beat_data``, ``ring_count`` steps by one). The count nets are the inverters after four of the QN nets and the QN of the other five, and RING_LOW bits 0 and 1 are read after the two inverters that timing repair put behind their QN. Groups 11, 15, 17, 18 and 22 give the 16 gates (doc/revision_a1.rst). The evaluator was a scratch script and is not in the project.
 
-After run 62 the compact was laid out again with its macros clocked 60 ps ahead (GDS a0b0528a…, below), and global placement did not change. Every net of the map was still there with its role, which the same evaluation showed again. The finish's router check of the spliced layout then found 5 violations at one spot on M3 and V3, between the branches of RING_LOW bits 3 and 5. Their pins had landed 75 nm apart on segments of their own nets, and both branches took the same M3 track. The scratch route had marked them too, among the markers at the cut pieces of branched nets that are not judged, and they were the only ones between two nets that the splice does not join. The XNOR2 of group 18 is symmetric, so bit 3's net moved to its A input, and its branch now reaches the gate on another track without a V3.
+After runs 62 and 66 the compact was laid out twice more, with its macros clocked 60 ps ahead and then with its clock leaves aiming at 45 ps (below), and global placement did not change. Every net of the map kept its role, which the same evaluation showed on the first of the two and a trace of the repair inverters on the second. On the first, the finish's router check of the spliced layout found 5 violations at one spot on M3 and V3, between the branches of RING_LOW bits 3 and 5. Their pins had landed 75 nm apart on segments of their own nets, and both branches took the same M3 track. The scratch route had marked them too, among the markers at the cut pieces of branched nets that are not judged. The XNOR2 of group 18 is symmetric, so bit 3's net moved to its A input. On the second, the finish's wiring check found an overlap on net862: its branch ran 15 nm past its pin along the net's own M4 wire. The splice (scripts/splice_routes.py) now also leaves out a branch wire that lies on a kept wire of its net, on the same layer and line, and the finish then found no wiring fault and 0 router violations.
 
 ==================================  =====================================================
-figure (A1 on A0 a0b0528a…)         value
+figure (A1 on A0 a7db4b9b…)         value
 ==================================  =====================================================
-GDS                                 7a8eadeb…
+GDS                                 152bfc5b…
 changed masks                       V1, M2, V2, M3, V3, M4 (M1 and V4 to M9 as A0's)
-nets rerouted, scratch wire         40, 318 um
-spare cells used, left              16, 564 (543 gates and 21 flops)
-fix paths on placement estimates    setup at least +456.4 ps, hold at least +60.8 ps
-register D, finish's extraction     setup +271.1 ps, hold +64.1 ps
-scratch route's own markers         110, at the cut pieces of branched nets (old A1: 79)
-router's check of the spliced DEF   0 violations
+nets rerouted, scratch wire         40 (16 new, 24 with other pins), 332 um
+spare cells used                    16 of groups 11, 15, 17, 18 and 22
+register D, flow's extraction       setup +64.9 ps and hold +8.1 ps for the whole block
+scratch route's own markers         126, at the cut pieces of branched nets (old A1: 79)
+router's check of the spliced DEF   0 violations, 0 wiring faults
 ==================================  =====================================================
 
-The tie fault and the resized-spare fault failed equivalence (``1 of 7702 registers' next states differ``) and the frozen check (``base_layers: 2 changes``) as they must, and A1 was built again after them to the same GDS.
+On A0 a0b0528a…, the tie fault and the resized-spare fault failed equivalence (``1 of 7702 registers' next states differ``) and the frozen check (``base_layers: 2 changes``) as they must. On the final A0 they run in A1's sign-off (run 67).
 
 Run 62, kvc_compact's first sign-off
 ------------------------------------
@@ -115,4 +114,27 @@ routed cells                              28,948                  28,697
 GDS                                       28b10dbe…               a0b0528a…
 ========================================  ======================  ======================
 
-Revision A1 starts from the compact's GDS, so its ECO ran again on a0b0528a….
+Run 66, kvc_compact's second sign-off
+-------------------------------------
+
+With the macros clocked 60 ps ahead, the energy rose to 11,112 pJ, and the run was stopped after the goals check:
+
+::
+
+    FAIL  goals        7 of 8 items passed
+            fail energy_per_token_head_pj: 11112 (at most 11100)
+
+The hold cells had drawn 0.011 mW in all, so they had not been the cause. By instance, the clock buffers drew 2.63 mW against kvc_wide's 2.42 mW. The tree builder had aimed its leaves at the libraries' 37.5 ps, and where rows had room it reached it, with 654 buffers, 582 of them leaves, where release 1.5's compact took 490 and reached 42.3 ps. kvc_wide's tree reached 45.0 ps with 501 buffers and met hold, so the compact's leaves now aim at 45 ps (flow/kvc_compact.tcl, passed on by the tree hook).
+
+========================================  ======================  ======================
+figure                                    leaves at 37.5 ps       leaves at 45 ps
+========================================  ======================  ======================
+clock buffers (leaves), skew              654 (582), 15.2 ps      504 (451), 22.4 ps
+setup at SS, hold at FF (flow)            +61.9 ps, +8.1 ps       +64.9 ps, +8.1 ps
+hold-repair cells                         237                     174
+power at TT (sign-off's power check)      46.13 mW (run 66)       45.82 mW
+energy a token-head                       11,112 pJ               11,038 pJ
+GDS                                       a0b0528a…               a7db4b9b…
+========================================  ======================  ======================
+
+The 45.82 mW came from ``signoff run --only power`` on the new layout, with its own folder, while kvc_eco's whole sign-off ran.
