@@ -3,14 +3,44 @@ Eranthis-KVC release notes
 
 Eranthis-KVC is the KV-cache compression and paging unit of a phone NPU, built as one flat ASAP7 macro. Each release below, newest first, gives its commit, what changed, the runs in runs/ that signed it off, and what it leaves weak. The current targets and results of every grade are in the README.
 
-Release 1.7 (signed off, release run to come)
+Release 1.8 (signed off, release run to come)
 ---------------------------------------------
+
+.. image:: kvc_wide_layout.png
+   :alt: kvc_wide of release 1.8, the two codebook macros in the north corners and the lanes between them
+   :width: 200
+
+Release 1.8 mends the input parser's admission in all six designs. A beat 0 right behind a stray beat, a reserved command or a codebook beat that was written at once was taken while a pass still ran, or with both result entries full, and its token-head's latency then reached 514 cycles against the bound of 270. The parser now lets such a beat in only where a beat 0 could be admitted (doc/interface.rst, Admission and throughput). The parser is shared, so every design was laid out again, and each was signed off with ``--record`` (runs/release_1_8.rst). Nothing else in the function changed, and the outlines, pins, constraints and port budgets are as before.
+
+- The bench. The locked testbench's malformed and backpressure runs check the two cases, and they pass on every design's RTL. kvc_eco's bench patch adds a check that a codebook load into an idle block takes a beat every cycle, which catches the one mutant of the mend that the locked bench lets through.
+- The layouts. kvc, kvc_fast, kvc_compact and kvc_wide come from their flows, kvc_eco from the readback ECO on kvc's new layout, and kvc_compact_a1 from revision A1's metal fix on the compact's new layout, with a new map of its 16 gates.
+- kvc keeps ``scan_en`` out of timing-driven placement, as the other designs do. An INVx1 that placement had put on it drove eleven clock gates at 324 ps of slew, over the limit of 320 ps, in kvc's first sign-off (run 60).
+- kvc_compact clocks its macros 60 ps ahead of the registers' mean, as kvc_wide does. At 30 ps its first sign-off (run 62) gave 11,105 pJ against the limit of 11,100 pJ, and 457 hold cells, 259 of them at the macros' inputs.
+- The readback ECO renames the patched netlist's gates whose names belong to other gates of the routed layout, so that the router's netlist ECO adds them as new cells rather than changing routed cells in place.
+- The interface now gives the edges at which a codebook beat counts as written at a reset, the delay of ``irq_ring_low`` from a transfer, the bits that no command reads, RING_LOW's width, the centroids' number format, the edge at which ``in_ready`` rises after reset and the wrap of the beat addresses.
+- CI runs its stages in six chains side by side, with the early constraint checks of kvc, kvc_fast, kvc_compact and kvc_wide, in about five minutes on a clean clone.
+
+================  =====  ======================  ==============  ============
+design            run    setup SS, hold FF       energy at TT    GDS
+================  =====  ======================  ==============  ============
+kvc               63     +40.2 ps, +3.5 ps       11,127.4 pJ     35336351…
+kvc_eco           68     +40.2 ps, +3.5 ps       11,127.8 pJ     19a1ecad…
+kvc_fast          61     +32.8 ps, +4.0 ps       11,122.3 pJ     d30012c9…
+kvc_compact       69     +72.5 ps, +6.7 ps       11,038.5 pJ     a7db4b9b…
+kvc_compact_a1    70     +72.5 ps, +6.7 ps       11,038.5 pJ     152bfc5b…
+kvc_wide          64     +90.6 ps, +6.9 ps       11,071.3 pJ     bfb146f4…
+================  =====  ======================  ==============  ============
+
+Still weak (doc/weaknesses.rst): no release run has been made, kvc_wide's routed spare check fails on one clock buffer, the locked bench lets one mutant of the mend through in kvc's and kvc_fast's sign-offs, kvc_fast needs 361 hold cells, and the compact's and A1's clock leaves aim at 45 ps, above the libraries' 37.5 ps. In run 67 a clean clone of bfb7e89 rebuilt all six GDS as signed off.
+
+Release 1.7 (not released)
+--------------------------
 
 .. image:: kvc_wide_layout.png
    :alt: kvc_wide of release 1.7, the two codebook macros in the north corners and the lanes between them
    :width: 200
 
-Release 1.7 adds kvc_wide, the compact with its codebook in two fakeram7_256x256 macros in place of four fakeram_256x128. It keeps what the SoC sees: revision A1's function, the clock of 941 ps at SS, the constraints and port budgets, and kvc_compact's outline, pins, pin order and layers. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 stay as released. Sign-off passed in run 57, a clean clone rebuilt all six GDS with the five earlier ones as released (run 59), and the release run is still to be made.
+Release 1.7 adds kvc_wide, the compact with its codebook in two fakeram7_256x256 macros in place of four fakeram_256x128. It keeps what the SoC sees: revision A1's function, the clock of 941 ps at SS, the constraints and port budgets, and kvc_compact's outline, pins, pin order and layers. kvc, kvc_eco, kvc_fast, kvc_compact and kvc_compact_a1 stay as released. Sign-off passed in run 57, and a clean clone rebuilt all six GDS with the five earlier ones as released (run 59). It had no release run, since release 1.8 lays every design out again.
 
 - The mapping (doc/plan.rst, Wide-codebook derivative). Macro p holds pair p, so a codebook beat writes one whole word of one macro, and at 16 lanes macro p feeds lanes 8p to 8p + 7. At 8 lanes a lane takes centroid l of macro 0 and keeps centroid 8 + l of macro 1 from the same read. Every centroid reaches the lane and slot that it reaches in the compact. The RTL is a new wrapper (rtl/kvc_codebook_wide_sram.sv) and a patch on A1's copy of the top (wide/kvc_wide_rtl.patch). The project's model of the macro is models/fakeram7_256x256.v.
 - The bench. kvc_wide's bench patch (wide/kvc_wide_tb.patch) adds codebook beats of both pairs at address 255 behind a pass, a two-cycle reset while they wait, and token-heads whose keys tell the old centroids from the new. make wide-bench-lanes8 runs every run at 8 lanes. The fault in which the macros swap pairs on write fails all twelve runs.
@@ -30,7 +60,7 @@ routed wire                                 232,914 um                      223,
 routed cells, hold-repair cells             28,521, 191                     28,613, 185
 ==========================================  ==============================  ==============================
 
-Still weak (doc/weaknesses.rst, Release 1.7): the release run has not been made, the routed spare check fails on two clock buffers at the channel's top, DRC drew 15 of the 36 pin-edge windows, and the compact's floorplan check does not run on kvc_wide.
+Still weak (doc/weaknesses.rst, Release 1.7): the routed spare check fails on two clock buffers at the channel's top, DRC drew 15 of the 36 pin-edge windows, and the compact's floorplan check does not run on kvc_wide.
 
 Release 1.6
 -----------

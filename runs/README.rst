@@ -566,3 +566,113 @@ Each row is a run that decided something. Slack is at SS (setup) and FF (hold) i
      - n/a
      - n/a
      - wide_signoff.rst
+   * - 60
+     - kvc, the parser's mend
+     - sign-off with --record: FAIL, electrical (12 SE pins at 0.3242 ns slew)
+     - +43.8 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,944.5
+     - release_1_8.rst
+   * - 61
+     - kvc_fast, the parser's mend
+     - sign-off with --record: PASS, 30 checks
+     - +32.8 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,958.9
+     - release_1_8.rst
+   * - 62
+     - kvc_compact, the parser's mend
+     - sign-off with --record: FAIL, energy 11,105 pJ; figure check, 457 hold cells
+     - +78.6 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,053.0
+     - release_1_8.rst
+   * - 63
+     - kvc, scan_en kept out of placement
+     - sign-off with --record: PASS, 30 checks
+     - +40.2 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,959.2
+     - release_1_8.rst
+   * - 64
+     - kvc_wide, the parser's mend
+     - sign-off with --record: PASS, 31 checks
+     - +90.6 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,997.2
+     - release_1_8.rst
+   * - 65
+     - kvc_eco, readback ECO on run 63's layout
+     - sign-off with --record: FAIL, frozen (the repair resized a cell of kvc)
+     - +40.2 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,971.8
+     - release_1_8.rst
+   * - 66
+     - kvc_compact, macros clocked 60 ps ahead
+     - sign-off with --record: FAIL, energy 11,112 pJ (stopped after goals)
+     - n/a
+     - 0
+     - n/a
+     - none
+     - n/a
+     - 5,033.6 (flow)
+     - release_1_8.rst
+   * - 67
+     - clean clone of bfb7e89
+     - GDS of all six designs rebuilt as signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_8.rst
+   * - 68
+     - kvc_eco, repair that only adds buffers
+     - sign-off with --record: PASS, 31 checks
+     - +40.2 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 4,971.7
+     - release_1_8.rst
+   * - 69
+     - kvc_compact, clock leaves at 45 ps
+     - sign-off with --record: PASS, 30 checks
+     - +72.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,008.3
+     - release_1_8.rst
+   * - 70
+     - kvc_compact_a1, A1's fix on run 69's layout
+     - sign-off with --record: PASS, 31 checks
+     - +72.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - none
+     - 0 beyond the stock markers
+     - 5,008.3
+     - release_1_8.rst

@@ -138,3 +138,56 @@ GDS                                       a0b0528a…               a7db4b9b…
 ========================================  ======================  ======================
 
 The 45.82 mW came from ``signoff run --only power`` on the new layout, with its own folder, while kvc_eco's whole sign-off ran.
+
+Sign-off with --record, runs 61 to 70
+-------------------------------------
+
+Each design was signed off with ``make signoff GRADE=kvc``, ``make fast-signoff``, ``make compact-signoff``, ``make a1-signoff``, ``make wide-signoff`` or ``make signoff-eco``, with ``SIGNOFF_FLAGS=--record``, one at a time. Each took 22 to 26 minutes, and each wrote only its own rows of runs/signoff.csv.
+
+==================  ===  ===================  ================  ============  =====  ===============  ===============
+design              run  verdict              setup, hold       energy at TT  drop   cells, routed    hold cells
+==================  ===  ===================  ================  ============  =====  ===============  ===============
+kvc                 63   PASS, 30 checks      +40.2, +3.5 ps    11,127.4 pJ   1.20%  27,708           254
+kvc_eco             68   PASS, 31 checks      +40.2, +3.5 ps    11,127.8 pJ   1.20%  27,838           254
+kvc_fast            61   PASS, 30 checks      +32.8, +4.0 ps    11,122.3 pJ   1.41%  28,080           361
+kvc_compact         69   PASS, 30 checks      +72.5, +6.7 ps    11,038.5 pJ   1.46%  28,461           174
+kvc_compact_a1      70   PASS, 31 checks      +72.5, +6.7 ps    11,038.5 pJ   1.46%  28,461           174
+kvc_wide            64   PASS, 31 checks      +90.6, +6.9 ps    11,071.3 pJ   1.23%  28,416           133
+==================  ===  ===================  ================  ============  =====  ===============  ===============
+
+The energy limit binds kvc_fast (12,200 pJ), kvc_compact, kvc_compact_a1 and kvc_wide (11,100 pJ); kvc's and kvc_eco's energy is their power over 256 cycles of 941 ps, which no limit of theirs judges. The project's own checks (scan shift, the reset check on RTL and netlist, and the routed figures) passed 4 of 4 after each run. kvc_eco's frozen table found 216 cells added, 86 removed, none resized or moved, and its goals held its timing within 2 ps of run 63. kvc_compact_a1's frozen table found no cell added, removed, resized or moved and 40 nets rerouted, its three faults were caught, and its routed netlist was proved equal to A1's RTL. kvc_eco's run gave:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        11 of 11 items passed
+    PASS  faults       2 of 2 items passed
+    signoff-eco: SIGNOFF PASS kvc_eco: 31 passed; not applicable: antenna, levels, record
+
+kvc_fast's hold cells rose from 108 in run 23 to 361, 51 of them at the macros' inputs, and its hold at FF is +4.0 ps on a scan input of the parser. Its macros are still clocked 30 ps ahead; that was not changed in this release.
+
+Run 67, the six GDS from a clean clone
+--------------------------------------
+
+A clean clone of bfb7e89 in a folder of its own ran ``make gds``, ``compact-gds``, ``fast-gds``, ``wide-gds``, ``eco-gds`` and ``a1-gds``, each twice, in 16 minutes. Every GDS came out as signed off:
+
+::
+
+    35336351f489b41728dc…  kvc             19a1ecad4a4204726ee2…  kvc_eco
+    d30012c95db44b91af8c…  kvc_fast        a7db4b9bb978ca4f7904…  kvc_compact
+    152bfc5b76d1f41472c5…  kvc_compact_a1  bfb146f4c48954ab434c…  kvc_wide
+
+Hand-off packages and the project's checks
+------------------------------------------
+
+``make handoff``, ``eco-handoff``, ``fast-handoff``, ``compact-handoff``, ``a1-handoff`` and ``wide-handoff`` built each package on its final layout and passed the arrival check 24 of 24 and the package timing check, and each ``-bad`` target failed as it must. On the compact's final layout ``compact-check-spares`` (placed and routed), ``compact-check-spares-bad``, ``compact-check-floorplan``, ``a1-spares`` (16 used, 564 left), ``a1-spares-bad``, ``a1-changed-layers`` and ``pin-order`` passed. ``wide-check-spares-routed`` failed on one clock buffer, ``clkbuf_leaf_51_clk``, 34.14 um from a group with a flop (limit 32 um); the placed check passed.
+
+CI
+--
+
+``make test`` now runs its stages in six chains, at most four side by side (scripts/test_chains.sh), with the early constraint checks of kvc, kvc_fast, kvc_compact and kvc_wide on their placed DEFs. On a clean clone of df009fa with an empty HOME it passed 24 of 24 stages in 313 s while a sign-off ran beside it. An earlier clone failed ``compact-check-spares-bad``, whose damage script could not yet make its case on the new layout.
+
+Not run
+-------
+
+No ``--release`` run was made. ``make handoff-signoff-spef``, extra DRC draws and ``wide-bench-lanes8`` were not run in this release.
