@@ -1,7 +1,9 @@
 Eranthis-KVC results
 ====================
 
-The table gives every target of the specification with each design's figures. Each column names the run in runs/ that made its figures, and runs/README.rst lists every run. Run 21 is the release run of 1.2, and its kvc figures equal those of runs 12, 14 and 18. Runs 20, 23, 43, 48 and 57 signed off kvc_eco, kvc_fast, kvc_compact, kvc_compact_a1 and kvc_wide with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (doc/revision_a1.rst), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide (release 1.7) is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (runs/wide_floorplan.rst, runs/wide_signoff.rst).
+The table gives every target of the specification with each design's figures, and each column names the run that made them. Run 61 signed off kvc_fast for release 1.8 with ``--record``, on its layout made again with the input parser's mend. The other columns are still those of earlier releases: run 21 is the release run of 1.2, and its kvc figures equal those of runs 12, 14 and 18, while runs 20, 43, 48 and 57 signed off kvc_eco, kvc_compact, kvc_compact_a1 and kvc_wide with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide (release 1.7) is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
+
+Where a run did not measure a figure, its cell says "not recorded". A design's port budgets are met when sign-off times every port against them, and the cell gives the worst output slacks of that timing. kvc_fast's hold-repair cells rose from run 23's 108 to 361, 51 of them at SRAM macro inputs, and its worst hold end moved off the macros to the scan input of a parser register.
 
 .. list-table::
    :header-rows: 1
@@ -10,7 +12,7 @@ The table gives every target of the specification with each design's figures. Ea
      - specification
      - kvc (1.1.1), run 21
      - kvc_eco (1.2), run 20
-     - kvc_fast (1.3), run 23
+     - kvc_fast, run 61
      - kvc_compact (1.5), run 43
      - kvc_compact_a1 (1.6), run 48
      - kvc_wide (1.7), run 57
@@ -18,7 +20,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 941 ps (kvc_fast 800 ps), uncertainty 28 ps, 5% OCV
      - +45.7 ps
      - +45.7 ps
-     - +37.7 ps
+     - +32.8 ps
      - +109.9 ps
      - +109.9 ps
      - +82.4 ps
@@ -26,7 +28,7 @@ The table gives every target of the specification with each design's figures. Ea
      - uncertainty 8 ps
      - +4.2 ps
      - +4.2 ps
-     - +3.0 ps
+     - +4.0 ps
      - +6.9 ps
      - +6.9 ps
      - +6.1 ps
@@ -34,7 +36,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 10 ns
      - +6,537 and +4.2 ps
      - +6,535.7 and +4.2 ps
-     - +6,609.1 and +3.0 ps
+     - +6,583.5 and +4.0 ps
      - +6,553.5 and +6.9 ps
      - +6,551.6 and +6.9 ps
      - +6,564.3 and +6.1 ps
@@ -42,7 +44,7 @@ The table gives every target of the specification with each design's figures. Ea
      - west 375 ps (kvc_fast 319 ps), east 470 ps (kvc_fast 400 ps)
      - doc/integration.rst (runs 15, 16 and 18)
      - doc/integration.rst
-     - doc/integration.rst
+     - met, outputs +135.7 ps (setup, SS) and +42.9 ps (hold, FF)
      - doc/integration.rst
      - doc/integration.rst
      - doc/integration.rst
@@ -74,7 +76,7 @@ The table gives every target of the specification with each design's figures. Ea
      - at most 35% of cells
      - 5.4%
      - 5.3%
-     - 5.2% (LVT 41.5%)
+     - 5.3% (1,479 of 28,080), LVT 40.2%
      - 6.1% (LVT 38.0%)
      - A0's cells
      - 6.8% (1,943 of 28,613)
@@ -82,7 +84,7 @@ The table gives every target of the specification with each design's figures. Ea
      - at most 3%, macros 3.0 mW (codebook) and 1.0 mW (tables), kvc_fast 3.53 and 1.18 mW
      - 1.20%
      - 1.20%
-     - 2.20%
+     - 1.41%
      - 1.41%
      - 1.41%
      - 1.23%
@@ -90,7 +92,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 46% (kvc_compact 65.2%, doc/plan.rst)
      - 46.02%
      - kvc's
-     - 46.01%
+     - 46.03%
      - 65.23%
      - A0's
      - 65.03% (65.2% planned)
@@ -98,7 +100,7 @@ The table gives every target of the specification with each design's figures. Ea
      - west and east edges 1.5 times north and south
      - 129.708 x 194.562 um
      - kvc's, held by the frozen check
-     - kvc's, 610 of 610 pins equal
+     - 129.708 x 194.562 um
      - 109.512 x 164.268 um
      - A0's, held by the frozen check
      - the compact's, held by the frozen check
@@ -114,7 +116,7 @@ The table gives every target of the specification with each design's figures. Ea
      - about 25,400 planned, at most 50,000
      - 25,404, 27,741
      - 25,382, 27,946
-     - 25,502, 27,869
+     - 25,538, 28,080
      - 25,382, 28,521 (594 spares)
      - 25,368, A0's 28,521 (16 spares used)
      - 25,374, 28,613
@@ -130,7 +132,7 @@ The table gives every target of the specification with each design's figures. Ea
      - recorded
      - 46.05 mW
      - 46.06 mW
-     - 54.32 mW, leakage 0.81 mW (1.5%)
+     - 54.31 mW, leakage 0.81 mW (1.5%)
      - 45.93 mW
      - 45.93 mW
      - 45.93 mW, of it 32.03 mW in the macros
@@ -138,7 +140,7 @@ The table gives every target of the specification with each design's figures. Ea
      - none, kvc_fast at most 12,200 pJ (kvc_compact at most 11,100 pJ)
      - 11,093 pJ
      - not recorded
-     - 11,124.5 pJ
+     - 11,122.3 pJ
      - 11,063.6 pJ
      - 11,063.7 pJ
      - 11,064.5 pJ
@@ -146,7 +148,7 @@ The table gives every target of the specification with each design's figures. Ea
      - at most 1,190 (a quarter of release 1.0's)
      - 126
      - 126, none by the ECO
-     - 108
+     - 361
      - 191 (at most 250)
      - 191, none by the ECO
      - 185, none by the clock tree
@@ -154,7 +156,7 @@ The table gives every target of the specification with each design's figures. Ea
      - 90% and 90%, 85% and 70%
      - 99.8% and 98.5%, 30 of 30 and 20 of 20, 7 of 7
      - mutants 100%, readback mutants 16 of 16, faults 2 of 2
-     - 99.8% and 98.5%, 100%, 7 of 7
+     - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
      - 99.8% and 98.5%, 100%, 8 of 8
      - 99.8% and 98.5%, 100%, 3 of 3
      - 99.8% and 98.5%, 100%, 5 of 5
@@ -162,7 +164,7 @@ The table gives every target of the specification with each design's figures. Ea
      - recorded
      - +709.6 ps, 40.5 um
      - not recorded
-     - +550.7 ps, 39.3 um
+     - +532.0 ps, 47.1 um
      - +617.4 ps, 82.3 um
      - +617.4 ps, 82.3 um
      - +695.6 ps, 42.2 um
@@ -170,7 +172,7 @@ The table gives every target of the specification with each design's figures. Ea
      - none beyond a stock block's
      - 0, clean
      - 0, clean
-     - 0, clean
+     - 0 in 52 of 260 windows, clean
      - 0, clean
      - 0 in ten draws, all 13 changed windows, clean
      - 0 in three draws (69 windows, 15 of the 36 at the pin edges), clean

@@ -31,7 +31,7 @@ These hold for kvc_eco alone.
 Release 1.3
 -----------
 
-- kvc_fast has +3.0 ps of hold at FF at sign-off, on a codebook macro's write data, whose hold is an estimate from a typical-only view (run 23).
+- kvc_fast has +4.0 ps of hold at FF at sign-off (run 61), at the scan input of the parser register ``u_input_parser.beat_data[205]``. Its layout needs 361 hold-repair cells, 51 of them at SRAM macro inputs, whose hold rests on typical-only views.
 - The package's arrival check takes each mode's period and the port budgets from the grade's source constraints, so it no longer holds them against the plan's figures on its own.
 
 Release 1.4
