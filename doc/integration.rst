@@ -108,18 +108,18 @@ Hold is met with the top's minimum delays of zero. The input ports are buffered 
 
 For the whole block this timing gives setup +41.46 ps at SS and hold +5.23 ps at FF, where sign-off gave +45.74 and +4.21 ps (run 12). The difference is the extraction's: the package's SPEF is the flow's, and sign-off extracts afresh. The same timing with the parasitics that sign-off extracted in runs 14, 16 and 18 (``make handoff-signoff-spef``, a measurement) gave +45.71 and +4.18 ps. On those wires the helper picks another reference register, whose budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the package's.
 
-The arrival check also confirms the budgets from the SS view's arcs alone, for a top that times the block from its views. This is a bound built from arcs, not a timing of the paths:
+The arrival check also adds the SS view's arcs to the budgets, for a top that times the block from its views. The sum is built from arcs, not from a timing of the paths, and it does not bound the input paths. On release 1.8's layout ``make handoff`` gave:
 
 =========  ============  ==========================  ==============  ===============
 edge       worst port    arc at SS                   budget outside  total of 913 ps
 =========  ============  ==========================  ==============  ===============
-west, in   in_tag[10]    setup 193.9 ps              375 ps          816.4 ps
-west, out  in_ready      clock-to-output 531.9 ps    375 ps          769.3 ps
-east, in   out_ready     setup 96.5 ps               470 ps          814.0 ps
-east, out  out_valid     clock-to-output 533.2 ps    470 ps          865.5 ps
+west, in   in_tag[6]     setup 161.7 ps              375 ps          789.0 ps
+west, out  in_ready      clock-to-output 558.5 ps    375 ps          769.2 ps
+east, in   out_ready     setup 83.6 ps               470 ps          805.9 ps
+east, out  irq_ring_low  clock-to-output 477.2 ps    470 ps          782.9 ps
 =========  ============  ==========================  ==============  ===============
 
-The view's arcs count from the ``clk`` pin while the budgets count from the registers' clock, and each is the worst entry over clock and data transitions up to 40 ps. So the total adds the longest clock path (247.5 ps) to an input's setup and takes the shortest (137.7 ps, a macro's) from an output's clock-to-output. Against the package timing above, the margin that these totals leave (913 ps less the total) is 1.1 ps (west) and 0.8 ps (east) smaller on inputs, and 44.7 ps (west) and 44.5 ps (east) smaller on outputs.
+The view's arcs count from the ``clk`` pin while the budgets count from the registers' clock, and each is the worst entry over clock and data transitions up to 40 ps. So the total adds the longest clock path (252.3 ps) to an input's setup and takes the shortest (164.3 ps) from an output's clock-to-output. The package timing of the same hand-off gave the same four ports +110.0 ps (in_tag[6]), +161.1 ps (in_ready), +98.5 ps (out_ready) and +151.5 ps (irq_ring_low). The margin that the totals leave (913 ps less the total) is therefore 14.0 ps (west) and 8.6 ps (east) larger than the path timing's on inputs, and 17.3 ps (west) and 21.4 ps (east) smaller on outputs. A top that times its inputs from the views alone sees more slack than the paths have.
 
 Reset
 -----

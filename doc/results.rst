@@ -1,16 +1,18 @@
 Eranthis-KVC results
 ====================
 
-The table gives every target of the specification with each design's figures, and each column names the run that made them. Run 61 signed off kvc_fast for release 1.8 with ``--record``, on its layout made again with the input parser's mend. The other columns are still those of earlier releases: run 21 is the release run of 1.2, and its kvc figures equal those of runs 12, 14 and 18, while runs 20, 43, 48 and 57 signed off kvc_eco, kvc_compact, kvc_compact_a1 and kvc_wide with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide (release 1.7) is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
+The table gives every target of the specification with each design's figures, and each column names the run that made them. Release 1.8 laid every design out again with the input parser's mend (Release 1.8: the parser's admission mend in all six designs). Runs 61 and 63 signed off kvc_fast and kvc on their new layouts with ``--record``. kvc's first sign-off of the release, run 60, failed a slew check on ``scan_en`` and is not shown. The other columns are still those of earlier releases, in which runs 20, 43, 48 and 57 signed off kvc_eco, kvc_compact, kvc_compact_a1 and kvc_wide with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide (release 1.7) is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
 
-Where a run did not measure a figure, its cell says "not recorded". A design's port budgets are met when sign-off times every port against them, and the cell gives the worst output slacks of that timing. kvc_fast's hold-repair cells rose from run 23's 108 to 361, 51 of them at SRAM macro inputs, and its worst hold end moved off the macros to the scan input of a parser register.
+Where a run did not measure a figure, its cell says "not recorded". A design's port budgets are met when sign-off times every port against them, and the cell gives the worst output slacks of that timing. kvc's sign-off sets no energy goal, so its energy is the run's power over the 256 cycles of a token-head at 941 ps, as sign-off computes it for the others.
+
+The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 and kvc_fast's from run 23's 108 to 361, with 85 and 51 of them at SRAM macro inputs. kvc_fast's worst hold end moved off the macros to the scan input of a parser register, while kvc's is the write data of a codebook macro.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - specification
-     - kvc (1.1.1), run 21
+     - kvc, run 63
      - kvc_eco (1.2), run 20
      - kvc_fast, run 61
      - kvc_compact (1.5), run 43
@@ -18,7 +20,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - kvc_wide (1.7), run 57
    * - clock, setup at SS
      - 941 ps (kvc_fast 800 ps), uncertainty 28 ps, 5% OCV
-     - +45.7 ps
+     - +40.2 ps
      - +45.7 ps
      - +32.8 ps
      - +109.9 ps
@@ -26,7 +28,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - +82.4 ps
    * - hold at FF
      - uncertainty 8 ps
-     - +4.2 ps
+     - +3.5 ps
      - +4.2 ps
      - +4.0 ps
      - +6.9 ps
@@ -34,7 +36,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - +6.1 ps
    * - scan shift mode, setup and hold
      - 10 ns
-     - +6,537 and +4.2 ps
+     - +6,550.9 and +3.5 ps
      - +6,535.7 and +4.2 ps
      - +6,583.5 and +4.0 ps
      - +6,553.5 and +6.9 ps
@@ -42,7 +44,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - +6,564.3 and +6.1 ps
    * - port budgets, delay outside the block
      - west 375 ps (kvc_fast 319 ps), east 470 ps (kvc_fast 400 ps)
-     - doc/integration.rst (runs 15, 16 and 18)
+     - met, outputs +188.0 ps (setup, SS) and +41.1 ps (hold, FF)
      - doc/integration.rst
      - met, outputs +135.7 ps (setup, SS) and +42.9 ps (hold, FF)
      - doc/integration.rst
@@ -74,7 +76,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 16 chains of 481 to 482 flops, 20 spare flops among them
    * - SLVT share
      - at most 35% of cells
-     - 5.4%
+     - 2.3% (634 of 27,708), LVT 39.3%
      - 5.3%
      - 5.3% (1,479 of 28,080), LVT 40.2%
      - 6.1% (LVT 38.0%)
@@ -89,7 +91,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 1.41%
      - 1.23%
    * - starting utilization
-     - 46% (kvc_compact 65.2%, doc/plan.rst)
+     - 46% (kvc_compact 65.2%, Eranthis-KVC plan)
      - 46.02%
      - kvc's
      - 46.03%
@@ -114,7 +116,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - signals M2 to M7
    * - cells after synthesis, routed
      - about 25,400 planned, at most 50,000
-     - 25,404, 27,741
+     - 25,283, 27,708
      - 25,382, 27,946
      - 25,538, 28,080
      - 25,382, 28,521 (594 spares)
@@ -130,7 +132,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 17,989 um², 1.5
    * - power at the sustained workload, TT
      - recorded
-     - 46.05 mW
+     - 46.19 mW, of it 32.03 mW in the macros
      - 46.06 mW
      - 54.31 mW, leakage 0.81 mW (1.5%)
      - 45.93 mW
@@ -138,7 +140,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 45.93 mW, of it 32.03 mW in the macros
    * - energy per token-head at TT
      - none, kvc_fast at most 12,200 pJ (kvc_compact at most 11,100 pJ)
-     - 11,093 pJ
+     - 11,127.4 pJ
      - not recorded
      - 11,122.3 pJ
      - 11,063.6 pJ
@@ -146,7 +148,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 11,064.5 pJ
    * - hold-repair cells
      - at most 1,190 (a quarter of release 1.0's)
-     - 126
+     - 254
      - 126, none by the ECO
      - 361
      - 191 (at most 250)
@@ -154,7 +156,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 185, none by the clock tree
    * - bench coverage (lines, branches), mutants, faults
      - 90% and 90%, 85% and 70%
-     - 99.8% and 98.5%, 30 of 30 and 20 of 20, 7 of 7
+     - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
      - mutants 100%, readback mutants 16 of 16, faults 2 of 2
      - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
      - 99.8% and 98.5%, 100%, 8 of 8
@@ -162,7 +164,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - 99.8% and 98.5%, 100%, 5 of 5
    * - lane-to-tree paths at SS, worst slack and longest net
      - recorded
-     - +709.6 ps, 40.5 um
+     - +678.8 ps, 53.2 um
      - not recorded
      - +532.0 ps, 47.1 um
      - +617.4 ps, 82.3 um
@@ -170,7 +172,7 @@ Where a run did not measure a figure, its cell says "not recorded". A design's p
      - +695.6 ps, 42.2 um
    * - DRC markers beyond stock rules, LVS
      - none beyond a stock block's
-     - 0, clean
+     - 0 in 52 of 260 windows, clean
      - 0, clean
      - 0 in 52 of 260 windows, clean
      - 0, clean

@@ -1,23 +1,23 @@
 Known weaknesses
 ================
 
-Eranthis-KVC is released as five blocks, kvc (release 1.1.1), kvc_eco (release 1.2), kvc_fast (release 1.3), kvc_compact (release 1.5) and its revision A1, kvc_compact_a1 (release 1.6), and a sixth, kvc_wide (release 1.7), is signed off without its release run. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. They hold for kvc and kvc_eco unless another design is named, and doc/release_notes.rst gives each in full in the release that left it.
+Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61 and 63 signed off kvc_fast and kvc with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
 
 Release 1.1.1
 -------------
 
 These hold for kvc and for kvc_eco, which is kvc's routed layout with the readback ECO.
 
-- Hold at FF has +4.2 ps at sign-off (release 1.0 had +8.1 ps), and on the worst end the flow's timing and sign-off's differ by 1 ps, so the margin is small.
-- Hold on global routes is repaired in a session that reads the slow and fast libraries, whose fast delays of some cells (FAx1) are off by up to 5 ps. The ECO after routing repairs what is left.
-- The macros' own clock buffers are hung by placement estimates to arrive 30 ps (SS) before the registers' mean. Routed, the macros arrive 16 to 67 ps before it.
+- kvc has +3.5 ps of hold at FF at sign-off (run 63), at the write data of a codebook macro, against +5.3 ps for the whole block in the flow's own timing, so the margin is small. Its layout needs 254 hold-repair cells (126 in release 1.1.1), 85 of them at SRAM macro inputs, whose hold rests on typical-only views.
+- Hold on global routes is repaired in a session that reads the slow and fast libraries, whose fast delays of some cells (FAx1) were off by up to 5 ps in run 7 and were not measured again. The ECO after routing repairs what is left.
+- The macros' own clock buffers are hung by placement estimates to arrive 30 ps (SS) before the registers' mean. On release 1.1's layout (run 12) the routed macros arrived 16 to 67 ps before it in the flow's timing, and this was not measured again.
 - The clear of review case S3 that overtakes an earlier token-head could not be planted as one slip, so the listed fault lets a register write overtake instead.
 - DRC is judged on 52 of the die's 260 windows. Power and IR drop rest on typical-only macro views and are estimates.
-- The design has about half the 50,000 cells of the requirements, and no logic was added to reach a size.
-- The package names one reference register picked with SS and FF loaded together, so its output slacks differ from sign-off's one-corner timing by -24.3 to +6.5 ps (setup) and -12.4 to +4.0 ps (hold) (runs 16 and 18, not judged).
-- Output budgets take clock reconvergence credit (11.17 ps at SS, 6.49 ps at FF) that a top's registers do not share (doc/integration.rst, Port budgets).
-- On sign-off's own parasitics the package's budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the source constraints' (runs 15, 16 and 18).
-- The budget check from the timing views' arcs is a bound, with about 1 ps less margin on inputs and 44.5 ps less on outputs (doc/integration.rst, Port budgets).
+- The design has about half the 50,000 cells of the requirements (25,283 after synthesis in run 63), and no logic was added to reach a size.
+- kvc's package names one reference register, ``u_output_packer.g_entry[1].g_index[3].subvector_index[3]``, picked with SS and FF loaded together. Timed one corner a session, as sign-off times, the source constraints pick a register at each corner, and the package's output slacks differ from theirs by −1.8 to +32.1 ps (setup, SS) and −6.6 to +16.6 ps (hold, FF), its input slacks by 1.7 ps at most. These were measured by ``make handoff`` on release 1.8's layout and are not judged.
+- Output budgets take clock reconvergence credit that a top's registers do not share, 11.21 ps at SS and 6.51 to 9.83 ps at FF in the package timing of the same hand-off (Integration notes, Port budgets).
+- On sign-off's own parasitics the package's budgets lay up to 0.16 ps (setup) and 0.18 ps (hold) from the source constraints' in runs 15, 16 and 18. ``make handoff-signoff-spef`` was not run on release 1.8's layouts, so this was not measured again.
+- The arrival check's sums of the SS view's arcs and the budgets are not a bound on inputs. In the release 1.8 hand-off they left 14.0 ps (west) and 8.6 ps (east) more margin at the worst input than the package's path timing, and 17.3 ps (west) and 21.4 ps (east) less at the worst output (Integration notes, Port budgets).
 - The paging protocol models were checked for stuck and stutter states, not for liveness, and not at the full 8-beat size.
 
 Release 1.2
