@@ -1,11 +1,11 @@
 Eranthis-KVC results
 ====================
 
-The table gives every target of the specification with each design's figures, and each column names the run that made them. Release 1.8 laid every design out again with the input parser's mend (Release 1.8: the parser's admission mend in all six designs). Runs 61 and 63 signed off kvc_fast and kvc on their new layouts with ``--record``. kvc's first sign-off of the release, run 60, failed a slew check on ``scan_en`` and is not shown. The other columns are still those of earlier releases, in which runs 20, 43, 48 and 57 signed off kvc_eco, kvc_compact, kvc_compact_a1 and kvc_wide with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide (release 1.7) is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
+The table gives every target of the specification with each design's figures, and each column names the run that made them. Release 1.8 laid every design out again with the input parser's mend (Release 1.8: the parser's admission mend in all six designs). Runs 61, 63 and 64 signed off kvc_fast, kvc and kvc_wide on their new layouts with ``--record``. kvc's first sign-off of the release, run 60, failed a slew check on ``scan_en`` and is not shown. The other columns are still those of earlier releases, in which runs 20, 43 and 48 signed off kvc_eco, kvc_compact and kvc_compact_a1 with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
 
 Where a run did not measure a figure, its cell says "not recorded". A design's port budgets are met when sign-off times every port against them, and the cell gives the worst output slacks of that timing. kvc's sign-off sets no energy goal, so its energy is the run's power over the 256 cycles of a token-head at 941 ps, as sign-off computes it for the others.
 
-The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 and kvc_fast's from run 23's 108 to 361, with 85 and 51 of them at SRAM macro inputs. kvc_fast's worst hold end moved off the macros to the scan input of a parser register, while kvc's is the write data of a codebook macro.
+The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in kvc_fast's from run 23's 108 to 361, with 85 and 51 of them at SRAM macro inputs. kvc_fast's worst hold end moved off the macros to the scan input of a parser register, while kvc's is the write data of a codebook macro. kvc_wide's fell from run 57's 185 to 133, none of them at a macro input, and its worst hold end is a lane-to-tree path.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - kvc_fast, run 61
      - kvc_compact (1.5), run 43
      - kvc_compact_a1 (1.6), run 48
-     - kvc_wide (1.7), run 57
+     - kvc_wide, run 64
    * - clock, setup at SS
      - 941 ps (kvc_fast 800 ps), uncertainty 28 ps, 5% OCV
      - +40.2 ps
@@ -25,7 +25,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - +32.8 ps
      - +109.9 ps
      - +109.9 ps
-     - +82.4 ps
+     - +90.6 ps
    * - hold at FF
      - uncertainty 8 ps
      - +3.5 ps
@@ -33,7 +33,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - +4.0 ps
      - +6.9 ps
      - +6.9 ps
-     - +6.1 ps
+     - +6.9 ps
    * - scan shift mode, setup and hold
      - 10 ns
      - +6,550.9 and +3.5 ps
@@ -41,7 +41,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - +6,583.5 and +4.0 ps
      - +6,553.5 and +6.9 ps
      - +6,551.6 and +6.9 ps
-     - +6,564.3 and +6.1 ps
+     - +6,540.8 and +6.9 ps
    * - port budgets, delay outside the block
      - west 375 ps (kvc_fast 319 ps), east 470 ps (kvc_fast 400 ps)
      - met, outputs +188.0 ps (setup, SS) and +41.1 ps (hold, FF)
@@ -49,7 +49,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - met, outputs +135.7 ps (setup, SS) and +42.9 ps (hold, FF)
      - doc/integration.rst
      - doc/integration.rst
-     - doc/integration.rst
+     - met, outputs +201.5 ps (setup, SS) and +40.7 ps (hold, FF)
    * - throughput, cycles a token-head
      - 4,096 / L (256 at L = 16)
      - 256
@@ -73,7 +73,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 16 of 480 to 481 flops
      - 16 of 481 to 482 flops
      - A0's chains, 16 of 481 to 482 flops
-     - 16 chains of 481 to 482 flops, 20 spare flops among them
+     - 16 chains of 481 to 482 flops, 17 spare flops among them
    * - SLVT share
      - at most 35% of cells
      - 2.3% (634 of 27,708), LVT 39.3%
@@ -81,7 +81,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 5.3% (1,479 of 28,080), LVT 40.2%
      - 6.1% (LVT 38.0%)
      - A0's cells
-     - 6.8% (1,943 of 28,613)
+     - 5.8% (1,648 of 28,416), LVT 36.3%
    * - static IR drop per rail
      - at most 3%, macros 3.0 mW (codebook) and 1.0 mW (tables), kvc_fast 3.53 and 1.18 mW
      - 1.20%
@@ -97,7 +97,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 46.03%
      - 65.23%
      - A0's
-     - 65.03% (65.2% planned)
+     - 65.02% (65.2% planned)
    * - outline
      - west and east edges 1.5 times north and south
      - 129.708 x 194.562 um
@@ -121,7 +121,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 25,538, 28,080
      - 25,382, 28,521 (594 spares)
      - 25,368, A0's 28,521 (16 spares used)
-     - 25,374, 28,613
+     - 25,289, 28,416
    * - die area and aspect
      - at most 25,237 um², height over width 1.499 to 1.501 (kvc_compact at most 18,000 um²)
      - 25,236 um², 1.5
@@ -137,7 +137,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 54.31 mW, leakage 0.81 mW (1.5%)
      - 45.93 mW
      - 45.93 mW
-     - 45.93 mW, of it 32.03 mW in the macros
+     - 45.96 mW, of it 32.03 mW in the macros
    * - energy per token-head at TT
      - none, kvc_fast at most 12,200 pJ (kvc_compact at most 11,100 pJ)
      - 11,127.4 pJ
@@ -145,7 +145,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 11,122.3 pJ
      - 11,063.6 pJ
      - 11,063.7 pJ
-     - 11,064.5 pJ
+     - 11,071.3 pJ
    * - hold-repair cells
      - at most 1,190 (a quarter of release 1.0's)
      - 254
@@ -153,7 +153,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 361
      - 191 (at most 250)
      - 191, none by the ECO
-     - 185, none by the clock tree
+     - 133
    * - bench coverage (lines, branches), mutants, faults
      - 90% and 90%, 85% and 70%
      - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
@@ -161,7 +161,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
      - 99.8% and 98.5%, 100%, 8 of 8
      - 99.8% and 98.5%, 100%, 3 of 3
-     - 99.8% and 98.5%, 100%, 5 of 5
+     - 99.8% and 98.5%, 100% (30 of 30) and 100% (20 of 20), 5 of 5
    * - lane-to-tree paths at SS, worst slack and longest net
      - recorded
      - +678.8 ps, 53.2 um
@@ -169,7 +169,7 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - +532.0 ps, 47.1 um
      - +617.4 ps, 82.3 um
      - +617.4 ps, 82.3 um
-     - +695.6 ps, 42.2 um
+     - +683.8 ps, 33.4 um
    * - DRC markers beyond stock rules, LVS
      - none beyond a stock block's
      - 0 in 52 of 260 windows, clean
@@ -177,4 +177,4 @@ The hold-repair cells rose in both new layouts, kvc's from run 21's 126 to 254 a
      - 0 in 52 of 260 windows, clean
      - 0, clean
      - 0 in ten draws, all 13 changed windows, clean
-     - 0 in three draws (69 windows, 15 of the 36 at the pin edges), clean
+     - 0 in 38 of 187 windows, clean

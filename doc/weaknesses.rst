@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61 and 63 signed off kvc_fast and kvc with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
+Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63 and 64 signed off kvc_fast, kvc and kvc_wide with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -75,14 +75,14 @@ These hold for kvc_compact_a1 alone (runs/compact_a1.rst). The weaknesses of kvc
 Release 1.7
 -----------
 
-These hold for kvc_wide (runs/wide_floorplan.rst, runs/wide_signoff.rst). kvc_wide shares its function, constraints and pins with kvc_compact and kvc_compact_a1, and the weaknesses of those that are about function, constraints and pins hold for it too.
+These hold for kvc_wide (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off). kvc_wide shares its function, constraints and pins with kvc_compact and kvc_compact_a1, and the weaknesses of those that are about function, constraints and pins hold for it too.
 
-- The release run of 1.7 (make signoff SIGNOFF_FLAGS=--release from a clean checkout, six designs) has not been made. A clean clone rebuilt all six GDS, the five earlier ones equal to their releases (run 59), but the earlier designs were not signed off again after the changes to the shared make files and check scripts. Their views were restamped with the last commit of their sources, and only their first lines changed.
-- make wide-check-spares-routed fails. Two clock-tree buffers stand farther than 21 um from every spare group, the worst clkbuf_3_3__f_clk at (52.1, 159.6) um, 28.33 um from group 32, at the top of the channel, where global placement left no cell and so no group. The check of the placed layout passes (worst 20.96 um). Two spare groups stand in centroid boxes.
-- Setup at SS is +82.4 ps, 27.5 ps less than the compact's, since the macros are clocked 60 ps ahead of the registers' mean to keep hold cells off the write data. The lanes' square stage binds, not the macro paths.
-- The energy is 11,064.5 pJ a token-head, 35.5 pJ under the limit, on typical-only macro views and the locked macro powers.
-- The centroid registers stand in boxes beside their read pins, so the read data is short (4.3 um on average, 7.3 um at the longest) and the wire moves to the registers' outputs, up to about 45 um to the rest of lanes 3 and 11, inside the lanes' first stage.
-- On the global routes the west pin edge carries the channel's vertical wiring on M3, M5 and M7 (12 gcells over capacity on M3 for wires alone, 125% at the worst), where the east edge has none over. Detailed routing ended with no violation, and DRC drew 15 of the 36 windows at the pin edges in three draws. The other 21 were not checked.
+- Release 1.8's sign-offs ran with ``--record`` on the working builds. The release run (make signoff SIGNOFF_FLAGS=--release from a clean checkout, six designs) has not been made since release 1.6's run 52, so kvc_wide has never had one.
+- make wide-check-spares-routed fails. One clock-tree buffer, clkbuf_leaf_51_clk, stands 34.14 um from group 32, the nearest group with a spare flop, against a limit of 32 um. The check of the placed layout passes, with every cell at most 19.92 um from a group (limit 21 um) and 29.65 um from a group with a flop (limit 32 um). On release 1.7's layout two spare groups stood in centroid boxes (Design review), and release 1.8's layout was not checked for this.
+- The macros are clocked 60 ps ahead of the registers' mean, where kvc's are 30 ps ahead, to keep hold cells off the write data, and the writes into them lose those 30 ps of setup. Setup at SS is +90.6 ps (run 64), and the lanes' square stage binds, not the macro paths.
+- The energy is 11,071.3 pJ a token-head (run 64), 28.7 pJ under the limit, on typical-only macro views and the locked macro powers.
+- The centroid registers stand in boxes beside their read pins, so the read data is short and the wire moves to the registers' outputs, inside the lanes' first stage. On release 1.7's layout (run 57) the read data measured 4.3 um on average and 7.3 um at the longest, and the outputs ran up to about 45 um to the rest of lanes 3 and 11. These were not measured again.
+- On release 1.7's global routes (run 57) the west pin edge carried the channel's vertical wiring on M3, M5 and M7 (12 gcells over capacity on M3 for wires alone, 125% at the worst), where the east edge had none over, and the three DRC draws of runs 57 and 58 covered 15 of the 36 windows at the pin edges. Neither was measured again. Release 1.8's layout routed with no violation, and its sign-off drew 38 of the die's 187 windows in one draw (run 64).
 - The congestion map counts a fresh global route of the saved stage, not the routes after incremental repair, and counts pin and via patches as tracks, so M2 and M3 read high against the router's own table.
 - The compact's floorplan check expects four codebook macros and does not run on kvc_wide. The frozen check holds its ports, pins, pin order and outline to the compact's, and sign-off's macro and placement checks hold the macros.
 - The frozen check reads the compact's DEF only with the compact's codebook macro named in signoff/kvc_wide.toml, which kvc_wide does not place.
