@@ -1,29 +1,32 @@
 Integration notes
 =================
 
-Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in doc/interface.rst, and the budgets and the floorplan in doc/plan.rst. Figures come from release 1.1's sign-off runs (runs 12 and 14 in runs/) and from ``make handoff`` on the same layout, which release 1.1.1 keeps (runs 15, 16 and 18).
+Eranthis-KVC is delivered as one flat hard macro, ``kvc``, for the NPU's top level. This page lists what the integrator receives, how each view is meant to be used, and what the top must provide. The ports and their behaviour are in Eranthis-KVC interface, and the budgets and the floorplan in Eranthis-KVC plan. Figures come from the layouts of release 1.8, kvc's from its sign-off in run 63 and from ``make handoff`` on the same layout, and the other blocks' from their own sign-offs and packages (sections below). A figure that release 1.8 did not measure again names the run that did.
 
-Five packages
--------------
+Six packages
+------------
 
-The integrator can choose from six blocks, kvc_compact_a1 and kvc_wide among them (their sections below). kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers:
+The integrator can choose from six blocks. kvc, kvc_eco and kvc_fast have the same outline and pin places, and kvc and kvc_eco also share the clock tree and the placement of every kept cell. kvc_fast is a layout of its own for an 800 ps clock. kvc_compact is a layout of its own at 941 ps in a smaller die, with kvc's pin edges, order and layers. kvc_compact_a1 is a metal change of kvc_compact, and kvc_wide a layout of its own in the compact's outline and pins:
 
-=========================  ==========================================  =========  ==========================================
-block                      package                                     clock      function, STATUS beat
-=========================  ==========================================  =========  ==========================================
-kvc (release 1.1.1)        ``make handoff``, build/handoff/kvc/        941 ps     release 1.1.1, bits 255:128 zero
-kvc_eco (release 1.2)      ``make eco-handoff``,                       941 ps     release 1.2, PAGE_BASE, NOTIFY_ADDR and
-                           build/kvc_eco/handoff/kvc/                             RING_LOW in bits 216:128
-                                                                                  (doc/interface.rst, Register readback)
-kvc_fast (release 1.3)     ``make fast-handoff``,                      800 ps     release 1.1.1, bits 255:128 zero
-                           build/kvc_fast/handoff/kvc/
-kvc_compact (release 1.4)  ``make compact-handoff``,                   941 ps     release 1.2, as kvc_eco
-                           build/kvc_compact/handoff/kvc/
-kvc_wide (release 1.7)     ``make wide-handoff``,                      941 ps     release 1.2, as kvc_eco, with revision
-                           build/kvc_wide/handoff/kvc/                            A1's ring-low level
-=========================  ==========================================  =========  ==========================================
+==============  ==========================================  =========  ==========================================
+block           package                                     clock      function, STATUS beat
+==============  ==========================================  =========  ==========================================
+kvc             ``make handoff``, build/handoff/kvc/        941 ps     release 1.1.1, bits 255:128 zero
+kvc_eco         ``make eco-handoff``,                       941 ps     release 1.2, PAGE_BASE, NOTIFY_ADDR and
+                build/kvc_eco/handoff/kvc/                             RING_LOW in bits 216:128
+                                                                       (Eranthis-KVC interface, Register
+                                                                       readback)
+kvc_fast        ``make fast-handoff``,                      800 ps     release 1.1.1, bits 255:128 zero
+                build/kvc_fast/handoff/kvc/
+kvc_compact     ``make compact-handoff``,                   941 ps     release 1.2, as kvc_eco
+                build/kvc_compact/handoff/kvc/
+kvc_compact_a1  ``make a1-handoff``,                        941 ps     release 1.2, as kvc_eco, with revision
+                build/kvc_compact_a1/handoff/kvc/                      A1's ring-low level
+kvc_wide        ``make wide-handoff``,                      941 ps     as kvc_compact_a1
+                build/kvc_wide/handoff/kvc/
+==============  ==========================================  =========  ==========================================
 
-kvc_eco's and kvc_compact's packages carry the readback. kvc_fast has release 1.1.1's function, so a top that reads the registers back through the STATUS beat must take kvc_eco or kvc_compact at 941 ps. kvc and kvc_eco's packages hold the same ten files under the same names, since the module is ``kvc`` in both. kvc_fast's holds the same files with its constraints named kvc_fast_func.sdc and kvc_fast_shift.sdc, and kvc_compact's with kvc_compact_func.sdc and kvc_compact_shift.sdc. Each MANIFEST.txt names the commit and the routed DEF that made it. The views of kvc_eco, kvc_fast and kvc_compact are also committed under views/. What this page says of the package holds for all four, with the figures of kvc unless the release sections below give the others'.
+Every package is made from the block's layout of release 1.8, whose input parser has the admission mend (Release 1.8: the parser's admission mend in all six designs). kvc_eco, kvc_compact, kvc_compact_a1 and kvc_wide carry the readback. kvc_fast has release 1.1.1's function, so a top that reads the registers back through the STATUS beat must take one of the other four at 941 ps. The packages of kvc and kvc_eco hold the same ten files under the same names, since the module is ``kvc`` in both. The others hold the same files with their constraints named after the design: kvc_fast_func.sdc and kvc_fast_shift.sdc, kvc_compact_func.sdc and kvc_compact_shift.sdc (also in kvc_compact_a1's package), and kvc_wide_func.sdc and kvc_wide_shift.sdc. Each MANIFEST.txt names the commit and the routed DEF that made it. The views of every block are also committed under views/, kvc's at the top and the others' in a folder named after the design. What this page says of the package holds for all six, with the figures of kvc unless the sections of the later releases below give the others'.
 
 The package
 -----------
@@ -51,13 +54,13 @@ Each timing view is written in a session with only its own corner loaded and fro
 
 The two SDC files read nothing but ``kvc_boundary.tcl``, beside them. They are written by ``flow/package_sdc.tcl`` from the project's source constraints, which differ only in how a budget finds its reference register. The source constraints ask the sign-off SDC helper for it as they are read; the packaged files name it literally in every budget (``-reference_pin``) and set the clock propagated, as the helper did. Their header names the generator, the commit of its sources, the checksum of the source file that the layout and views were made from, and the reference register with its clock arrival against the registers' mean:
 
-==============================================  ======================================
-reference register (clock pin)                  ``g_lane[5].u_lane.centroid[23]$_DFF_P_/CLK``
-arrival against the registers' mean, SS         +0.077 ps (mean 229.245 ps)
-arrival against the registers' mean, FF         -0.122 ps (mean 139.013 ps)
-==============================================  ======================================
+=======================================  ========================================================================
+reference register (clock pin)           ``u_output_packer.g_entry[1].g_index[3].subvector_index[3]$_DFF_P_/CLK``
+arrival against the registers' mean, SS  -0.056 ps (mean 232.596 ps)
+arrival against the registers' mean, FF  +0.141 ps (mean 139.401 ps)
+=======================================  ========================================================================
 
-The helper picked this register on the package's own netlist and parasitics, with SS and FF loaded together, as the register whose larger distance from the two corners' means is the smallest (runs 15, 16 and 18). Sign-off times each corner in a session of its own, in which the helper takes the register nearest that corner's mean, and on its own extraction: there the package's budgets lie up to 0.18 ps from sign-off's (below).
+The helper picked this register on the package's own netlist and parasitics, with SS and FF loaded together, as the register whose larger distance from the two corners' means is the smallest. Sign-off times each corner in a session of its own, in which the helper takes the register nearest that corner's mean, and on its own extraction (Port budgets, below).
 
 To time the block alone, the integrator needs, beside the package, the kit's Liberty files of the standard cells and of the two SRAM macros, all from the kit's NLDM library folder:
 
@@ -75,38 +78,38 @@ The block has one clock, ``clk``, on the south edge. It drives a buffered tree i
 ==========================================  =================  =================
 figure                                      SS                 FF
 ==========================================  =================  =================
-clk pin capacitance                         2.680 fF           3.137 fF
-mean clock arrival at the registers         229.2 ps           139.0 ps
-shortest to longest clock path in the view  137.7 to 247.5 ps  98.5 to 155.0 ps
+clk pin capacitance                         2.855 fF           3.312 fF
+mean clock arrival at the registers         232.6 ps           139.4 ps
+shortest to longest clock path in the view  164.3 to 252.3 ps  104.6 to 151.8 ps
 ==========================================  =================  =================
 
-The mean arrivals come from the flow's routed timing (the finishing stage at SS, the ECO stage at FF), and the clock paths from the timing views over clock transitions up to 40 ps. The shortest paths are those of the six macros, which have clock buffers of their own higher up the tree so that they capture their inputs before the registers that drive them (runs/hold_recovery.rst). The top should balance its own registers against the mean arrival when it places the block on its tree.
+The capacitance and the clock paths come from the package's timing views, the paths over clock transitions up to 40 ps. The mean arrivals are those that the package's generator found on the package's netlist and parasitics, and sign-off found 233.1 ps and 140.0 ps on its own extraction (run 63). The six macros have clock buffers of their own higher up the tree, so that they capture their inputs before the registers that drive them (Hold recovery (release 1.1)). On release 1.1's layout the shortest paths in the view were the macros' (run 12), and release 1.8 did not trace which clock pin ends them. The top should balance its own registers against the mean arrival when it places the block on its tree.
 
 Port budgets
 ------------
 
 The port budgets count from the mean clock arrival at the block's registers, through the reference register above. The top may use 375 ps of each 941 ps cycle outside the block on the west edge (``in_*`` and ``in_ready``) and 470 ps on the east edge (``out_*`` and ``irq_ring_low``), and the block keeps the rest less 28 ps of setup uncertainty. The scan ports take 470 ps in the functional mode and 3,000 ps of 10 ns in shift.
 
-``make handoff`` times the package's own ``kvc.v`` and ``kvc.spef`` with its own SDC files, one corner a session (setup at SS, hold at FF) in both modes, in sessions that may open nothing but the package, the library files above, the session script and its report (the system's trace of each session shows what it opened). It times the same netlist and parasitics again with the source constraints, and fails if any port's worst setup or hold slack differs by more than 0.1 ps, or if a port has no timed path where the constraints give it one. In runs 15, 16 and 18 every port agreed to 0.0000 ps. The worst port slack of each edge in the functional mode, from that timing:
+``make handoff`` times the package's own ``kvc.v`` and ``kvc.spef`` with its own SDC files, one corner a session (setup at SS, hold at FF) in both modes, in sessions that may open nothing but the package, the library files above, the session script and its report (the system's trace of each session shows what it opened). It times the same netlist and parasitics again with the source constraints, and fails if any port's worst setup or hold slack differs by more than 0.1 ps, or if a port has no timed path where the constraints give it one. In release 1.8's hand-off every port agreed to 0.0000 ps. The worst port slack of each edge in the functional mode, from that timing:
 
-==========  =======================  ===========  ========================  ===========
-edge        worst setup, SS          less credit  worst hold, FF            less credit
-==========  =======================  ===========  ========================  ===========
-west, in    +97.7 ps (in_tag[10])    +97.7 ps     +5.7 ps (in_data[4])      +5.7 ps
-west, out   +188.4 ps (in_ready)     +177.2 ps    +79.1 ps (in_ready)       +72.6 ps
-east, in    +99.8 ps (out_ready)     +99.8 ps     +10.8 ps (out_ready)      +10.8 ps
-east, out   +92.0 ps (out_valid)     +80.9 ps     +18.2 ps (out_data[209])  +11.7 ps
-south, in   +207.2 ps (scan_in[14])  +207.2 ps    +9.4 ps (scan_in[5])      +9.4 ps
-south, out  +210.7 ps (scan_out[0])  +199.6 ps    +35.5 ps (scan_out[13])   +29.0 ps
-==========  =======================  ===========  ========================  ===========
+==========  ========================  ===========  ========================  ===========
+edge        worst setup, SS           less credit  worst hold, FF            less credit
+==========  ========================  ===========  ========================  ===========
+west, in    +110.0 ps (in_tag[6])     +110.0 ps    +6.1 ps (in_data[0])      +6.1 ps
+west, out   +161.1 ps (in_ready)      +149.9 ps    +55.8 ps (in_ready)       +49.3 ps
+east, in    +98.5 ps (out_ready)      +98.5 ps     +17.8 ps (out_ready)      +17.8 ps
+east, out   +151.5 ps (irq_ring_low)  +140.3 ps    +27.9 ps (out_data[207])  +18.1 ps
+south, in   +215.1 ps (scan_in[10])   +215.1 ps    +11.7 ps (scan_in[3])     +11.7 ps
+south, out  +205.6 ps (scan_out[0])   +194.4 ps    +40.7 ps (scan_out[14])   +30.9 ps
+==========  ========================  ===========  ========================  ===========
 
-An output's budget counts to the reference register's clock pin, so the timer removes the clock reconvergence pessimism over the clock path that the port's register shares with that register: 11.17 ps at SS (setup) and 6.49 ps at FF (hold) on 313 of the 315 outputs, and 16.97 and 10.12 ps on the other two. A top's own registers do not share that path, so the columns "less credit" give each edge's worst slack with the credit taken off (an input's budget gets none). These come from the same report, one path a port; the check does not judge them.
+An output's budget counts to the reference register's clock pin, so the timer removes the clock reconvergence pessimism over the clock path that the port's register shares with that register. At the worst output of each edge this credit is 11.21 ps at SS (setup), and at FF (hold) 6.51 ps for in_ready and 9.83 ps for out_data[207] and scan_out[14]. The check prints the credit of each edge's worst port only, so the other outputs' credits were not recorded. A top's own registers do not share that path, so the columns "less credit" give each edge's worst slack with the credit taken off (an input's budget gets none). These come from the same report, one path a port; the check does not judge them.
 
-The check loads SS and FF together when it times the source constraints, as the generator did, so that the helper picks the same register. Timed one corner a session, as sign-off times, the helper picks the register nearest that corner's mean, and the package's port slacks differ from the source constraints' by +0.00 to +0.55 ps on inputs, but by -24.3 to +6.5 ps (setup, SS) and -12.4 to +4.0 ps (hold, FF) on outputs, since the credit above depends on the register (runs 16 and 18; reported by the check, not judged). Each edge's worst port moves by 0.7 ps at most.
+The check loads SS and FF together when it times the source constraints, as the generator did, so that the helper picks the same register. Timed one corner a session, as sign-off times, the helper picks the register nearest that corner's mean, and the package's port slacks differ from the source constraints' by −1.66 to 0.00 ps (setup) and −0.65 ps (hold) on inputs, but by −1.8 to +32.1 ps (setup, SS) and −6.6 to +16.6 ps (hold, FF) on outputs, since the credit above depends on the register (reported by the check, not judged). Each edge's worst port moves by 2.4 ps at most.
 
 Hold is met with the top's minimum delays of zero. The input ports are buffered with a delay cell, which gives their paths that hold inside the block. ``rst_n`` is bounded by a 470 ps maximum delay from the pin to the first synchronizer flop and has no hold check. ``in_tag[11]`` is read by nothing, and its pin has no load, so no path leaves it. In shift, ``scan_en`` and ``rst_n`` are held by case analysis and have no path either.
 
-For the whole block this timing gives setup +41.46 ps at SS and hold +5.23 ps at FF, where sign-off gave +45.74 and +4.21 ps (run 12). The difference is the extraction's: the package's SPEF is the flow's, and sign-off extracts afresh. The same timing with the parasitics that sign-off extracted in runs 14, 16 and 18 (``make handoff-signoff-spef``, a measurement) gave +45.71 and +4.18 ps. On those wires the helper picks another reference register, whose budgets lie up to 0.16 ps (setup) and 0.18 ps (hold) from the package's.
+For the whole block this timing gives setup +35.93 ps at SS and hold +5.26 ps at FF, where sign-off gave +40.2 and +3.5 ps (run 63). The package's SPEF is the flow's, and sign-off extracts afresh. On release 1.1's layout the same timing with the parasitics that sign-off had extracted (``make handoff-signoff-spef``, a measurement, runs 14, 16 and 18) came within 0.03 ps of sign-off's figures, so the difference was the extraction's. On those wires the helper picked another reference register, whose budgets lay up to 0.16 ps (setup) and 0.18 ps (hold) from the package's. That measurement was not made on release 1.8's layout.
 
 The arrival check also adds the SS view's arcs to the budgets, for a top that times the block from its views. The sum is built from arcs, not from a timing of the paths, and it does not bound the input paths. On release 1.8's layout ``make handoff`` gave:
 
@@ -134,7 +137,7 @@ Test
 Power
 -----
 
-VDD and VSS enter on the M9 straps, 1.6 um wide at a 21.6 um pitch, which are the block's supply pins. The sustained workload draws 46.1 mW with the clock at 941 ps, in sign-off's power analysis at the typical corner (release 1.0's documents called the same figure SS), with the SRAM macros counted at 3.0 mW (codebook) and 1.0 mW (tables) each, as the specification gives. Sign-off puts 32.0 mW of it in the macros and 2.9 mW in the clock tree, and the cells' leakage at that corner is 0.8 mW. Fed from every M9 strap, the block's own static drop is 1.20% of the supply on each rail against its limit of 3%. The drops of the top's grid and of the block add, so the top has 1.8% of the supply left for its own path to the straps if the chip-level budget is also 3%.
+VDD and VSS enter on the M9 straps, 1.6 um wide at a 21.6 um pitch, which are the block's supply pins. The sustained workload draws 46.2 mW with the clock at 941 ps, in sign-off's power analysis at the typical corner (run 63), with the SRAM macros counted at 3.0 mW (codebook) and 1.0 mW (tables) each, as the specification gives. Sign-off puts 32.0 mW of it in the macros and 3.1 mW in the clock tree, and the cells' leakage at that corner is 0.8 mW. Fed from every M9 strap, the block's own static drop is 1.20% of the supply on VDD and 1.17% on VSS against the limit of 3%. The drops of the top's grid and of the block add, so the top has 1.8% of the supply left for its own path to the straps if the chip-level budget is also 3%.
 
 The SRAM macros have typical-only Liberty views, which stand in at every corner with a 10% timing derate, and their power is the specification's figure rather than a characterized one. The power and the drop are therefore estimates.
 
@@ -148,45 +151,45 @@ Signals inside the block use M1 to M7 and the supply uses M8 and M9. The abstrac
 Release 1.2 package
 -------------------
 
-kvc_eco is kvc with 228 cells added and 20 removed by the readback ECO (runs/readback_eco.rst). Its floorplan, pins, supply, clock tree and placement are kvc's, so the sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand, and sign-off gave it the same block slack (setup +45.7 ps at SS, hold +4.2 ps at FF) and the same IR drop (1.20%), with 46.06 mW at the workload (run 20). ``make eco-handoff`` (run 20) passed the arrival check 24 of 24 and the package timing check with every port at 0.0000 ps, and ``make eco-handoff-bad`` failed as it must. The differences that a top sees:
+kvc_eco is kvc's layout with the readback ECO, which adds 216 cells and removes 86. Its patch adds 212 cells and removes 86, and its repair adds four buffers and moves or resizes no cell of kvc's layout (Release 1.8: the parser's admission mend in all six designs, kvc_eco's ECO on kvc's new layout). Its floorplan, pins, supply, clock tree and placement are kvc's, so the sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand. On release 1.2's layout sign-off gave it kvc's block slack and IR drop, with 46.06 mW at the workload (run 20). Release 1.8's ``make eco-handoff`` passed the arrival check 24 of 24 and the package timing check with every port at 0.0000 ps, and ``make eco-handoff-bad`` failed as it must. The differences that a top sees:
 
-==============================================  ==========================================  ==========================================
-figure                                          kvc_eco (release 1.2)                       kvc (release 1.1.1)
-==============================================  ==========================================  ==========================================
-reference register (clock pin)                  ``g_lane[5].u_lane.centroid[25]$_DFF_P_``   ``g_lane[5].u_lane.centroid[23]$_DFF_P_``
-arrival against the registers' mean, SS         +0.057 ps (mean 229.424 ps)                 +0.077 ps (mean 229.245 ps)
-arrival against the registers' mean, FF         -0.071 ps (mean 139.107 ps)                 -0.122 ps (mean 139.013 ps)
-whole block, package timing, SS setup, FF hold  +41.46 ps, +5.26 ps                         +41.46 ps, +5.23 ps
-worst setup, east outputs (out_valid)           +89.0 ps, +77.9 ps less credit              +92.0 ps, +80.9 ps less credit
-worst setup, east inputs (out_ready)            +98.1 ps                                    +99.8 ps
-worst setup, west outputs (in_ready)            +186.5 ps                                   +188.4 ps
-worst hold, east inputs (out_ready)             +11.1 ps                                    +10.8 ps
-GDS SHA-256                                     ad1929ba…                                   10f914ea…
-==============================================  ==========================================  ==========================================
+==============================================  ========================================  ====================================================================
+figure                                          kvc_eco                                   kvc
+==============================================  ========================================  ====================================================================
+reference register (clock pin)                  ``u_output_packer.out_data[36]$_DFF_P_``  ``u_output_packer.g_entry[1].g_index[3].subvector_index[3]$_DFF_P_``
+arrival against the registers' mean, SS         −0.011 ps (mean 232.833 ps)               −0.056 ps (mean 232.596 ps)
+arrival against the registers' mean, FF         +0.053 ps (mean 139.520 ps)               +0.141 ps (mean 139.401 ps)
+whole block, package timing, SS setup, FF hold  +35.93 ps, +5.10 ps                       +35.93 ps, +5.26 ps
+worst setup, east outputs (irq_ring_low)        +152.6 ps, +141.4 ps less credit          +151.5 ps, +140.3 ps less credit
+worst hold, east outputs (out_data[207])        +36.5 ps, +19.0 ps less credit            +27.9 ps, +18.1 ps less credit
+worst setup, east inputs (out_ready)            +99.7 ps                                  +98.5 ps
+worst setup, west inputs (in_tag[6])            +111.4 ps                                 +110.0 ps
+GDS SHA-256                                     19a1ecad…                                 35336351…
+==============================================  ========================================  ====================================================================
 
-The table's slacks are each edge's worst port in the functional mode, from the package timing check; the other eight edges and checks lie within 0.2 ps of kvc's. A top that has taken its budgets, or its timing of the block, from kvc's package must read them again from kvc_eco's, since the SDC files name another reference register and the views, netlist and parasitics are the ECO'd block's.
+The table's slacks are each edge's worst port in the functional mode, from the package timing check. With the clock reconvergence credit taken off, the worst port of every edge has 0.5 to 1.9 ps more slack than kvc's. With the credit, the hold of the east outputs differs most, by 8.6 ps, since out_data[207] takes 17.52 ps of credit against kvc_eco's reference register and 9.83 ps against kvc's. A top that has taken its budgets, or its timing of the block, from kvc's package must read them again from kvc_eco's, since the SDC files name another reference register and the views, netlist and parasitics are the ECO'd block's.
 
 Release 1.3 package
 -------------------
 
-kvc_fast is the 1.25 GHz grade. It is a new implementation of release 1.1.1's RTL, closed at 800 ps at SS (doc/plan.rst, Fast grade), so its netlist, clock tree, placement and parasitics are its own, and only the outline, the pins and the supply pins are kvc's. ``make compare-pins`` compares the two abstracts pin by pin, and in run 23 all 610 pins (2 of them supply) had the same layer and rectangle in both, on the same 129.708 by 194.562 um die. The sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand, with the period and budgets below in place of kvc's. Sign-off gave it 54.32 mW at TT at the sustained workload and a static drop of 2.20%, with the macro powers scaled to 1.25 GHz (run 23; estimates, since the macros have typical views only).
+kvc_fast is the 1.25 GHz grade. It is a new implementation of release 1.1.1's RTL, closed at 800 ps at SS (Eranthis-KVC plan, Fast grade), so its netlist, clock tree, placement and parasitics are its own, and only the outline, the pins and the supply pins are kvc's. ``make compare-pins`` compares the two abstracts pin by pin, and CI runs it on the committed views. On release 1.8's views all 610 pins (2 of them supply) had the same layer and rectangle in both, on the same 129.708 by 194.562 um die. The sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand, with the period and budgets below in place of kvc's. Sign-off gave it 54.31 mW at TT at the sustained workload and a static drop of 1.41%, with the macro powers scaled to 1.25 GHz (run 61; estimates, since the macros have typical views only).
 
-The top may use 319 ps of each 800 ps cycle outside the block on the west edge and 400 ps on the east edge, the same shares of the period as kvc's 375 and 470 ps. The scan ports take 400 ps in the functional mode and 3,000 ps of 10 ns in shift. ``make fast-handoff`` (run 23) passed the arrival check 24 of 24, and the package timing check with every port at 0.0000 ps, and ``make fast-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing:
+The top may use 319 ps of each 800 ps cycle outside the block on the west edge and 400 ps on the east edge, the same shares of the period as kvc's 375 and 470 ps. The scan ports take 400 ps in the functional mode and 3,000 ps of 10 ns in shift. Release 1.8's ``make fast-handoff`` passed the arrival check 24 of 24, and the package timing check with every port at 0.0000 ps, and ``make fast-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing:
 
-==========  =======================  ===========  ========================  ===========
-edge        worst setup, SS          less credit  worst hold, FF            less credit
-==========  =======================  ===========  ========================  ===========
-west, in    +86.4 ps (in_tag[8])     +86.4 ps     +9.6 ps (in_data[28])     +9.6 ps
-west, out   +194.5 ps (in_ready)     +181.0 ps    +64.7 ps (in_ready)       +57.9 ps
-east, in    +53.4 ps (out_ready)     +53.4 ps     +14.6 ps (out_ready)      +14.6 ps
-east, out   +105.1 ps (out_valid)    +91.5 ps     +33.2 ps (out_data[217])  +26.3 ps
-south, in   +150.4 ps (scan_in[1])   +150.4 ps    +10.1 ps (scan_in[6])     +10.1 ps
-south, out  +152.1 ps (scan_out[7])  +138.5 ps    +41.2 ps (scan_out[2])    +34.4 ps
-==========  =======================  ===========  ========================  ===========
+==========  ========================  ===========  ========================  ===========
+edge        worst setup, SS           less credit  worst hold, FF            less credit
+==========  ========================  ===========  ========================  ===========
+west, in    +54.4 ps (in_tag[10])     +54.4 ps     +6.3 ps (in_tag[1])       +6.3 ps
+west, out   +146.3 ps (in_ready)      +134.2 ps    +60.6 ps (in_ready)       +53.2 ps
+east, in    +53.3 ps (out_ready)      +53.3 ps     +5.7 ps (out_ready)       +5.7 ps
+east, out   +103.2 ps (irq_ring_low)  +91.1 ps     +26.9 ps (out_data[216])  +19.6 ps
+south, in   +135.8 ps (scan_in[1])    +135.8 ps    +9.0 ps (scan_in[12])     +9.0 ps
+south, out  +147.3 ps (scan_out[7])   +135.2 ps    +39.6 ps (scan_out[15])   +32.2 ps
+==========  ========================  ===========  ========================  ===========
 
-The output credit is 13.59 ps at SS and 6.84 ps at FF. The reference register is ``g_lane[7].u_lane.centroid[21]$_DFF_P_``, whose clock pin lies 0.021 ps before the registers' mean arrival of 234.302 ps at SS and 0.020 ps after the mean of 137.463 ps at FF. For the whole block the package timing gives setup +32.82 ps at SS and hold +5.43 ps at FF, where sign-off gave +37.69 and +3.03 ps (run 23).
+The output credit at each edge's worst port is 12.11 ps at SS and 7.39 ps at FF. The reference register is ``g_lane[1].u_lane.square[60]$_DFF_P_``, whose clock pin lies 0.024 ps before the registers' mean arrival of 233.859 ps at SS and 0.027 ps after the mean of 141.896 ps at FF. For the whole block the package timing gives setup +27.38 ps at SS and hold +5.07 ps at FF, where sign-off gave +32.8 and +4.0 ps (run 61).
 
-out_ready is the tightest port of the fast grade, with 53.4 ps at SS into the enable of the packer's clock gates, against 99.8 ps in kvc. The east outputs have +105.1 ps at SS, against kvc's +92.0 ps at its longer period and outside delay. A top that moves kvc_fast into kvc's place must time it with the fast package's own views and constraints, since every arc and budget differs from kvc's.
+out_ready is the tightest port of the fast grade, with +53.3 ps of setup at SS into the enable of the packer's skid clock gate, against +98.5 ps in kvc, and +5.7 ps of hold at FF. in_tag[10] follows with +54.4 ps of setup. The east outputs have +103.2 ps at SS, against kvc's +151.5 ps at its longer period and outside delay. A top that moves kvc_fast into kvc's place must time it with the fast package's own views and constraints, since every arc and budget differs from kvc's.
 
 Release 1.4 package
 -------------------
@@ -223,63 +226,47 @@ The reference register is ``u_output_packer.g_entry[0].g_value[1].codes[74]$_DFF
 Release 1.6 package
 -------------------
 
-kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of release 1.5's layout (doc/revision_a1.rst). Its ``irq_ring_low`` rises one page earlier (doc/interface.rst, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. ``make a1-handoff`` (run 51) builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must. The reference register is kvc_compact's, now 0.053 ps after the registers' mean arrival of 223.616 ps at SS and 0.057 ps after 130.326 ps at FF. For the whole block the package timing gives setup +103.20 ps at SS and hold +8.16 ps at FF, as for kvc_compact, where sign-off gave +109.89 and +6.87 ps (run 48).
+kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of the compact's layout of release 1.8, GDS a0b0528a… (Revision A1 mask change). Its ``irq_ring_low`` rises one page earlier (Eranthis-KVC interface, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. Release 1.8's ``make a1-handoff`` builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must.
 
-The LEF has A0's 610 pins with the same shapes, layers and places, and A0's size (make pins-committed compares them). It is not A0's file, because the abstract writes the routed metal as obstructions, and 16 of its M3 obstruction rectangles differ where the fix's wires run, inside the block between x = 84 and 105 um. A top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
+The generator picked another reference register than the compact's, ``u_output_packer.g_entry[1].page_number[17]$_DFF_P_``, whose clock pin lies 0.044 ps after the registers' mean arrival of 229.403 ps at SS and 0.018 ps before the mean of 130.435 ps at FF. So A1's SDC files name that register in every budget, where the compact's name ``u_output_packer.out_addr[14]$_DFF_P_``, and the budgets themselves are the same. For the whole block the package timing gives setup +61.90 ps at SS, as for kvc_compact, and hold +7.83 ps at FF, against the compact's +8.09 ps. The worst port slack of each edge in the functional mode, from that timing:
 
-The timing views differ from A0's in a few arcs, by port (scripts/compare_views.py on the committed views, with a tolerance of 0.5 ps, in the direction A1 minus A0):
+==========  =========================  ========================  ========================  ======================
+edge        worst setup, SS            less credit               worst hold, FF            less credit
+==========  =========================  ========================  ========================  ======================
+west, in    +139.0 ps (in_tag[7])      +139.0 ps                 +7.8 ps (in_tag[8])       +7.8 ps
+west, out   +185.0 ps (in_ready)       +165.9 ps                 +73.4 ps (in_ready)       +63.2 ps
+east, in    +91.2 ps (out_ready)       +91.2 ps                  +15.9 ps (out_ready)      +15.9 ps
+east, out   +158.5 ps (out_data[133])  +146.3 ps                 +24.2 ps (out_data[232])  +18.4 ps
+south, in   +200.6 ps (scan_in[3])     +200.6 ps                 +12.5 ps (scan_in[0])     +12.5 ps
+south, out  +225.2 ps (scan_out[9])    +194.9 ps (scan_out[12])  +29.0 ps (scan_out[0])    +21.6 ps (scan_out[7])
+==========  =========================  ========================  ========================  ======================
 
-==============  ==============  ==============  ==============
-port            SS              TT              FF
-==============  ==============  ==============  ==============
-out_addr[6]     +1.19 ps        +0.78 ps        +0.51 ps
-out_addr[7]     +0.91 ps        +0.60 ps        under 0.5 ps
-out_data[170]   +0.85 ps        +0.56 ps        under 0.5 ps
-out_data[202]   +0.85 ps        +0.55 ps        under 0.5 ps
-out_data[168]   +0.65 ps        under 0.5 ps    under 0.5 ps
-==============  ==============  ==============  ==============
+On the south outputs the worst port less its credit is not the worst port with it, so both are named. The credit depends on the reference register, so the slacks with the credit differ from the compact's by up to 17.5 ps (south outputs, setup), while with the credit taken off every edge's worst port lies 0.36 to 0.63 ps below the compact's.
 
-These are arcs of outputs whose port buffers stand on the east edge beside the fix's region (x = 106.6 to 106.9 um, y = 43 to 67 um), and the new wires are the likely cause through coupling, though we did not trace which of them. Every other arc of the 608 pins lies within 0.5 ps of A0's, most within the views' rounding of 0.01 ps. ``irq_ring_low``'s arcs moved by at most +0.21 ps, since the fix stands in front of its register. The worst port of each edge from the package timing moved by at most 0.2 ps from A0's table above, so that table holds for A1 as well. A top that has integrated A0 needs A1's GDS, LEF and views, and its budgets stay as they are.
+The LEF has A0's 610 pins with the same shapes, layers and places, and A0's size (``make compare-pins`` on the committed views, in CI). It is not A0's file, because the abstract writes the routed metal as obstructions shape by shape, and they differ where the fix's wires run. In release 1.6, 16 M3 obstruction rectangles differed, inside the block between x = 84 and 105 um (run 51). Release 1.8's A1 is made on another layout from other spare groups, and its LEF was not compared with A0's shape by shape. A top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
+
+In release 1.6 the timing views differed from A0's by more than 0.5 ps in five output arcs, out_addr[6] the most with +1.19 ps at SS, all of outputs whose port buffers stand on the east edge beside the fix, and ``irq_ring_low``'s arcs by at most +0.21 ps (``scripts/compare_views.py``, run 51). Release 1.8's views of A0 and A1 were not compared. A top that has integrated A0 needs A1's GDS, LEF, views and SDC files, and the budgets stay as they are.
 
 Release 1.7 package
 -------------------
 
-kvc_wide holds the codebook in two 256x256 macros where kvc_compact has four 256x128, and its function is revision A1's (doc/interface.rst, Codebook and Inclusive ring-low level). Its die, its 610 pins with their shapes, layers, places and order, its supply pins and its port budgets are kvc_compact's, so it drops into the compact's place without a change at the top. Everything inside the outline is a layout of its own (runs/wide_signoff.rst): cells, places, clock tree, scan chains (16 of 481 or 482 flops) and spare map. ``make wide-handoff`` (run 58) builds its package in build/kvc_wide/handoff/kvc/, with its constraints named kvc_wide_func.sdc and kvc_wide_shift.sdc. They hold the boundary lines themselves, with kvc_wide's macros in the derate, and the package still carries kvc_boundary.tcl, which they do not read. It passed the arrival check 24 of 24, held to the compact's die, and the package timing check with 0 faults, and ``make wide-handoff-bad`` failed as it must.
+kvc_wide holds the codebook in two 256x256 macros where kvc_compact has four 256x128, and its function is revision A1's (Eranthis-KVC interface, Codebook and Inclusive ring-low level). Its die, its 610 pins with their shapes, layers, places and order, its supply pins and its port budgets are kvc_compact's, so it drops into the compact's place without a change at the top. Everything inside the outline is a layout of its own (kvc_wide sign-off and hand-off): cells, places, clock tree, scan chains (16 of 481 or 482 flops) and spare map. Release 1.8's ``make wide-handoff`` builds its package in build/kvc_wide/handoff/kvc/, with its constraints named kvc_wide_func.sdc and kvc_wide_shift.sdc. They hold the boundary lines themselves, with kvc_wide's macros in the derate, and the package still carries kvc_boundary.tcl, which they do not read. To time the block alone, the integrator needs ``fakeram7_256x256.lib`` in place of ``fakeram_256x128.lib``. The package passed the arrival check 24 of 24, held to the compact's die, and the package timing check with 0 faults, and ``make wide-handoff-bad`` failed as it must.
 
-``make compare-pins`` finds the LEF's 610 pins and its size equal to the compact's (``make pins-committed`` repeats this on the committed LEFs in CI). The obstructions differ, since the routed metal differs everywhere, and a top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
+``make compare-pins`` finds the LEF's 610 pins and its size equal to the compact's, and CI repeats this on the committed LEFs (``make pins-committed``). Sign-off's frozen check held kvc_wide's ports, pins, pin order and outline to the compact's layout (run 64). The obstructions differ, since the routed metal differs everywhere, and a top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
 
-The timing views differ from the compact's on 606 of the 608 signal and clock pins at SS and 604 at FF by more than 0.5 ps (scripts/compare_views.py on the committed views, the largest difference of any table value, kvc_wide minus kvc_compact). By port:
+The timing views differ from the compact's almost everywhere. On release 1.7's views, 606 of the 608 signal and clock pins at SS and 604 at FF lay more than 0.5 ps from the compact's, by −121.0 to +114.9 ps at SS (``scripts/compare_views.py``, run 58). Release 1.8's views were not compared. The budgets stay the compact's, and the package timing met every one. The worst port of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
 
-===============  =====  =====================  =====================
-ports            pins   SS                     FF
-===============  =====  =====================  =====================
-in_data          256    −50.4 to +38.4 ps      −21.4 to +23.4 ps
-in_tag           15     −49.0 to +28.4 ps      −25.5 to +11.1 ps
-in_valid         1      −9.2 ps                −7.3 ps
-in_ready         1      −24.2 ps               −9.9 ps
-out_data         255    −108.7 to +114.9 ps    −56.5 to +52.4 ps
-out_addr         40     −49.3 to +64.0 ps      −30.5 to +21.3 ps
-out_valid        1      −78.7 ps               −20.5 ps
-out_ready        1      −29.6 ps               +16.1 ps
-irq_ring_low     1      +33.9 ps               +30.4 ps
-scan_in          16     −121.0 to +99.5 ps     −58.9 to +50.7 ps
-scan_out         16     −80.1 to +56.2 ps      −107.7 to +74.3 ps
-clk, scan_en     2      +32.2, +11.8 ps        −17.3, +12.7 ps
-rst_n            1      +3.0 ps                under 0.5 ps
-===============  =====  =====================  =====================
+==========  =======================  ===========  ========================  ===========
+edge        worst setup, SS          less credit  worst hold, FF            less credit
+==========  =======================  ===========  ========================  ===========
+west, in    +94.7 ps (in_tag[3])     +94.7 ps     +8.2 ps (in_tag[13])      +8.2 ps
+west, out   +168.5 ps (in_ready)     +156.5 ps    +73.4 ps (in_ready)       +67.5 ps
+east, in    +113.3 ps (out_ready)    +113.3 ps    +11.8 ps (out_ready)      +11.8 ps
+east, out   +162.2 ps (out_valid)    +150.3 ps    +24.6 ps (out_data[163])  +18.8 ps
+south, in   +209.7 ps (scan_in[10])  +209.7 ps    +12.1 ps (scan_in[0])     +12.1 ps
+south, out  +227.2 ps (scan_out[7])  +215.2 ps    +33.5 ps (scan_out[12])   +27.6 ps
+==========  =======================  ===========  ========================  ===========
 
-Every other pin lies within 0.5 ps of the compact's. The budgets stay the compact's, and the package timing met every one. The worst port of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
+The output credit at each edge's worst port is 11.97 ps at SS and 5.82 ps at FF. The reference register is ``u_argmin_tree.distance[31]$_DFF_P_``, whose clock pin lies 0.044 ps after the registers' mean arrival of 229.424 ps at SS and 0.046 ps before the mean of 129.999 ps at FF. For the whole block the package timing gives setup +79.41 ps at SS and hold +8.20 ps at FF, where sign-off gave +90.6 and +6.9 ps (run 64).
 
-==========  =========================  ===========  ==========================  ===========
-edge        worst setup, SS            less credit  worst hold, FF              less credit
-==========  =========================  ===========  ==========================  ===========
-west, in    +124.9 ps (in_tag[5])      +124.9 ps    +7.3 ps (in_tag[0])         +7.3 ps
-west, out   +206.4 ps (in_ready)       +187.5 ps    +65.8 ps (in_ready)         +55.6 ps
-east, in    +94.4 ps (out_ready)       +94.4 ps     +16.1 ps (out_ready)        +16.1 ps
-east, out   +119.6 ps (irq_ring_low)   +100.8 ps    +21.7 ps (out_data[181])    +15.4 ps
-south, in   +202.9 ps (scan_in[13])    +202.9 ps    +13.9 ps (scan_in[9])       +13.9 ps
-south, out  +229.9 ps (scan_out[11])   +218.0 ps    +30.5 ps (scan_out[0])      +23.0 ps
-==========  =========================  ===========  ==========================  ===========
-
-A top that has integrated kvc_compact needs kvc_wide's GDS, LEF and views, and keeps its budgets and pin places. The macro powers differ by instance (12 mW a codebook macro in place of 6 mW), but the codebook takes the same 24 mW, and the block 45.93 mW at the workload as the compact does (run 57).
-
+A top that has integrated kvc_compact needs kvc_wide's GDS, LEF, views and SDC files, and keeps its budgets and pin places. The macro powers differ by instance (12 mW a codebook macro in place of 6 mW), but the codebook takes the same 24 mW, and the block draws 45.96 mW at the workload (run 64).

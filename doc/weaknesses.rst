@@ -54,7 +54,7 @@ These hold for kvc_compact alone (runs/compact_signoff.rst, run 43).
 - The spare check measures standard cells against the distance rules. The spare step also measures the port and macro pins, at global placement only.
 - 37.0% of the lane area stands below the codebook row, not the half first planned, because the slice 1 lanes would stand too far below their pins there. The lane regions hold only through global placement, since the router's detailed placer keeps every other cell out of a region of any type, which pushed the clock tree out and raised its skew to 100.7 ps. After legalization 73 lane and tree cells stand up to 7.3 um outside their boxes.
 - The lane-to-tree nets are longer (82.3 um at the longest against 42.5 um in release 1.4), since the tree stands between the channels' feet. Their slack fell from +686.9 to +617.4 ps, and the routed wire grew by 8.6%.
-- The router's setup repair pads every end that misses hold, whatever its options (run 31). The compact therefore repairs setup only from global routing on. kvc's tree stage keeps the repair and its 9 hold cells, since its layout is frozen.
+- The router's setup repair pads every end that misses hold, whatever its options (run 31). The compact therefore repairs setup only from global routing on, as kvc_wide does. kvc and kvc_fast still repair setup in the tree stage, and the hold cells that it adds there were not counted on release 1.8's layouts.
 - Global routing holds back 10% of M6 in the compact against 25% on the other layers. The detailed router finished with no violation, but the smaller reserve has been routed on this layout alone.
 - Sign-off read hold at the codebooks' write data about 3 ps worse than the ECO stage's own extraction (run 42). An 8 ps ECO margin gives +6.9 ps at sign-off.
 
