@@ -586,38 +586,38 @@ The groups are placed by farthest-point clustering on the global placement. A ne
 
 The check of the spares holds three distance rules on the placed and routed layouts, each 2 um over its reach: 21 um from every standard cell to a group, 30 um for the cells of the lanes and the tree, and 32 um from every cell outside the lanes and the tree to a group with a flop (below). The 2 um cover legalization and the buffers that the chain stitch and the tree place after the groups. On the first placement of this kind a scan-enable buffer stood 20.13 um from its group.
 
-On the release's placement this gives 41 groups. By the cells that each serves, 12 stand among the output packer, 6 among the value quantizer, 1 by the key register, 2 by the top level's own cells at the channel tops, 16 among the lanes and the tree, and 4 by the pins. Every cell of u_page_manager and u_input_parser is within 14 um of a group, although none of the groups serves them first. The farthest cell or pin stands 18.45 um from a group at global placement, the farthest cell of a control unit 13.60 um and of the lanes and tree 20.43 um.
+On the global placement of the compact's current layout this gives 43 groups. By the cells that each serves most, 15 stand among the output packer, 3 among the value quantizer, 2 by the key register, 1 by the input parser, 1 by the top level's own cells, 18 among the lanes and the argmin tree, and 3 by the pins. No group serves u_page_manager first, but every one of its cells is within 14 um of a group. The farthest cell or pin stands 18.99 um from a group at global placement, the farthest cell of a control unit 13.97 um and of the lanes and tree 19.09 um, and the farthest cell outside the lanes and tree 29.00 um from a group with a flop.
 
 ===================  =====  ==========
 cell                 count  area (um²)
 ===================  =====  ==========
-INVx1_ASAP7_75t_R    82     3.59
-NAND2x1_ASAP7_75t_R  41     3.59
-NAND3x1_ASAP7_75t_R  41     6.58
-NOR2x1_ASAP7_75t_R   41     3.59
-NOR3x1_ASAP7_75t_R   41     6.58
-AND2x2_ASAP7_75t_R   41     3.59
-OR2x2_ASAP7_75t_R    41     3.59
-XOR2x1_ASAP7_75t_R   41     7.17
-XNOR2x1_ASAP7_75t_R  41     7.17
-AO21x1_ASAP7_75t_R   41     3.59
-OA21x2_ASAP7_75t_R   41     4.18
-BUFx4f_ASAP7_75t_R   41     4.78
-TIELOx1_ASAP7_75t_R  41     1.79
-SDFHx1_ASAP7_75t_L   20     7.29
-total                594    67.07
+INVx1_ASAP7_75t_R    86     3.76
+NAND2x1_ASAP7_75t_R  43     3.76
+NAND3x1_ASAP7_75t_R  43     6.90
+NOR2x1_ASAP7_75t_R   43     3.76
+NOR3x1_ASAP7_75t_R   43     6.90
+AND2x2_ASAP7_75t_R   43     3.76
+OR2x2_ASAP7_75t_R    43     3.76
+XOR2x1_ASAP7_75t_R   43     7.52
+XNOR2x1_ASAP7_75t_R  43     7.52
+AO21x1_ASAP7_75t_R   43     3.76
+OA21x2_ASAP7_75t_R   43     4.39
+BUFx4f_ASAP7_75t_R   43     5.02
+TIELOx1_ASAP7_75t_R  43     1.88
+SDFHx1_ASAP7_75t_L   21     7.65
+total                623    70.35
 ===================  =====  ==========
 
-The 594 cells are 2.1% of the release's 28,521 routed cells, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups. They leak 0.13 µW at TT. Their area is 0.40% of the core, so they raise the starting utilization from 65.23% to 65.63%. The floorplan check measures it before they are placed.
+The 623 cells are 2.2% of the 28,697 routed cells of the compact's current layout, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups. They leak 0.13 µW at TT. Their 70.35 um² are 0.42% of the core, and the floorplan check measures the starting utilization before they are placed.
 
 Gates and flops
 ^^^^^^^^^^^^^^^
 
 Each group's TIELOx1 drives every input of the group's gates and the D pin of its flop, on a net of its own. The gates, the tie cell and the tie net are dont_touch, so repair neither removes nor resizes them. The net's dont_touch also keeps the router's tie rule from buffering it, which would otherwise put buffers behind a tie cell of 27 or 28 loads (627 buffers at global route in a trial without it).
 
-A spare flop cannot be tied like a gate. The chain stitch takes every flop whose master is a scan twin, and the clock-tree stage restitches every flop whose SI has a net. With SE tied, the flop would load its tied D during shift and the chain would shift a constant. With its clock open or tied, the flop would stop the tree stage or never shift. So a spare flop is placed before the stitch with CLK on the ``clk`` net that the ungated registers share before the tree, SE and SI on ``scan_en`` as every scan flop's are until the stitch, and D alone on the tie net. The stitch then puts SI and QN on a chain and SE on the enable tree, so that full scan in 16 chains holds for every flop, spares included. With 20 spare flops the chains hold 481 or 482 flops. A dont_touch register stops the tree builder, so the flops are not dont_touch, and the check compares the spares of every stage with those placed, by name and master.
+A spare flop cannot be tied like a gate. The chain stitch takes every flop whose master is a scan twin, and the clock-tree stage restitches every flop whose SI has a net. With SE tied, the flop would load its tied D during shift and the chain would shift a constant. With its clock open or tied, the flop would stop the tree stage or never shift. So a spare flop is placed before the stitch with CLK on the ``clk`` net that the ungated registers share before the tree, SE and SI on ``scan_en`` as every scan flop's are until the stitch, and D alone on the tie net. The stitch then puts SI and QN on a chain and SE on the enable tree, so that full scan in 16 chains holds for every flop, spares included. With 21 spare flops the chains hold 481 or 482 flops. A dont_touch register stops the tree builder, so the flops are not dont_touch, and the check compares the spares of every stage with those placed, by name and master.
 
-A clocked flop costs power even with its D tied. At TT and 941 ps an SDFHx1 draws 1.25 µW inside, its clock pin 0.25 µW, and its share of the clock tree about 0.34 µW (2.62 mW over 7,693 sinks in run 29). That is about 1.8 µW, or 0.44 pJ a token-head. Release 1.4's energy margin is 34.5 pJ (11,065.5 against 11,100 pJ), so the flops go where a fix will add its registers, not into every group. A fix adds registers in the units outside the lanes and the tree, so the step gives a flop to the group nearest the cell outside them that is farthest from any flop, until every such cell is within 30 um of one. A register that a fix adds starts a new path with the whole period, so it can stand farther off than a gate. On the release's placement this gives 20 flops, none among the lanes, where four spare flops of the first placement had a leaf buffer of their own (8.3 µW, doc/design_review.rst, D6). The 20 flops take about 9 pJ of the margin, and the leakage of all the spares 0.03 pJ.
+A clocked flop costs power even with its D tied. At TT and 941 ps an SDFHx1 draws 1.25 µW inside, its clock pin 0.25 µW, and its share of the clock tree about 0.34 µW (2.62 mW over 7,693 sinks in run 29). That is about 1.8 µW, or 0.44 pJ a token-head. Release 1.4's energy margin is 34.5 pJ (11,065.5 against 11,100 pJ), so the flops go where a fix will add its registers, not into every group. A fix adds registers in the units outside the lanes and the tree, so the step gives a flop to the group nearest the cell outside them that is farthest from any flop, until every such cell is within 30 um of one. A register that a fix adds starts a new path with the whole period, so it can stand farther off than a gate. On the compact's current placement this gives 21 flops, six of them in groups that mostly serve lane cells. On the first placement of this kind four spare flops had a leaf buffer of their own (8.3 µW, Design review, D6). The 21 flops take about 9 pJ of the margin, and the leakage of all the spares 0.03 pJ.
 
 Flow and names
 ^^^^^^^^^^^^^^
