@@ -196,7 +196,7 @@ Release 1.4 package
 
 kvc_compact is release 1.2's function at 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²) for a slot of at most 18,000 um² (doc/plan.rst, Compact derivative). Its netlist, clock tree, placement and parasitics are its own. The sections Clock, Reset, Test and Port budgets hold for it with kvc's period and budgets, and Power and Floorplan and routing hold with the die, pins and figures below. Sign-off gave it 45.93 mW at TT at the sustained workload (11,063.6 pJ a token-head) and a static drop of 1.41% with the specification's macro powers (run 43; estimates, since the macros have typical views only). Its supply pins are kvc's M9 straps at the same pitch, ten of them on the narrower die.
 
-The pins stand on kvc's edges, in kvc's order and on kvc's layers, but closer together, and the west and east spans end under the codebook row's halo, not at the middle of the edge. ``make pin-order`` checks this on the LEF, with no west or east pin beside a macro or its halo:
+The pins stand on kvc's edges, in kvc's order and on kvc's layers, but closer together, and the west and east spans end under the codebook row's halo, not at the middle of the edge. ``make pin-order`` checks this on the LEF, with no west or east pin beside a macro or its halo, and on release 1.8's LEF it found all 610 pins in place:
 
 =====  ====  ======  ========  =====================================
 edge   pins  layers  pitch     span
@@ -206,44 +206,31 @@ east   299   M4, M6  0.247 um  y = 2.0 to 76.0 um
 south  35    M5, M7  1.497 um  x = 2.0 to 54.386 um (u_page_table's halo)
 =====  ====  ======  ========  =====================================
 
-Since release 1.5 the layout carries 41 groups of spare cells for a metal-only fix (doc/plan.rst, Spare cells), named ``spare_g<kk>_<kind>``. Their gates have every input on a TIELO of their group and no output net, and they are dont_touch. The 20 spare flops are scan flops on the chains, clocked by the tree, with D tied low, so the 16 chains hold 481 or 482 flops (7,705 in all), and 20 chain positions always capture 0. The equivalence check of the routed netlist holds scan_en at 0, where the spares are unobservable.
+The layout carries 43 groups of spare cells for a metal-only fix (doc/plan.rst, Spare cells), named ``spare_g<kk>_<kind>``. Their gates have every input on a TIELO of their group and no output net, and they are dont_touch. The 21 spare flops are scan flops on the chains, clocked by the tree, with D tied low, so the 16 chains hold 481 or 482 flops (7,706 in all, run 62), and 21 chain positions always capture 0. The equivalence check of the routed netlist holds scan_en at 0, where the spares are unobservable. On release 1.8's placed and routed layouts ``make compact-check-spares`` found every cell within 18.69 um of a group (limit 21 um) and every cell outside the lanes and the tree within 28.78 um of a group with a flop (limit 32 um).
 
-The top may use 375 ps of each cycle outside the block on the west edge and 470 ps on the east edge, as with kvc. ``make compact-handoff`` (run 45) passed the arrival check 24 of 24, held to the compact's own die, and the package timing check with every port at 0.0000 ps, and ``make compact-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
+The top may use 375 ps of each cycle outside the block on the west edge and 470 ps on the east edge, as with kvc. Release 1.8's ``make compact-handoff`` passed the arrival check 24 of 24, held to the compact's own die, and the package timing check with every port at 0.0000 ps, and ``make compact-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
 
 ==========  =========================  ===========  ==========================  ===========
 edge        worst setup, SS            less credit  worst hold, FF              less credit
 ==========  =========================  ===========  ==========================  ===========
-west, in    +113.6 ps (in_tag[10])     +113.6 ps    +11.8 ps (in_tag[0])        +11.8 ps
-west, out   +173.8 ps (in_ready)       +162.1 ps    +63.4 ps (in_ready)         +57.4 ps
-east, in    +122.3 ps (out_ready)      +122.3 ps    +13.9 ps (out_ready)        +13.9 ps
-east, out   +117.0 ps (irq_ring_low)   +105.4 ps    +24.9 ps (out_data[134])    +18.8 ps
-south, in   +192.0 ps (scan_in[14])    +192.0 ps    +11.8 ps (scan_in[0])       +11.8 ps
-south, out  +208.8 ps (scan_out[11])   +197.1 ps    +33.7 ps (scan_out[7])      +27.7 ps
+west, in    +140.6 ps (in_tag[6])      +140.6 ps    +8.5 ps (in_tag[3])         +8.5 ps
+west, out   +169.7 ps (in_ready)       +158.1 ps    +62.7 ps (in_ready)         +57.2 ps
+east, in    +94.0 ps (out_ready)       +94.0 ps     +22.5 ps (out_ready)        +22.5 ps
+east, out   +153.4 ps (irq_ring_low)   +141.8 ps    +22.3 ps (out_data[74])     +16.7 ps
+south, in   +191.9 ps (scan_in[10])    +191.9 ps    +10.8 ps (scan_in[0])       +10.8 ps
+south, out  +224.5 ps (scan_out[11])   +212.9 ps    +26.9 ps (scan_out[7])      +21.4 ps
 ==========  =========================  ===========  ==========================  ===========
 
-The reference register is ``u_output_packer.g_entry[0].g_value[1].codes[74]$_DFF_P_``, whose clock pin lies 0.001 ps before the registers' mean arrival of 223.603 ps at SS and 0.026 ps after the mean of 130.319 ps at FF. For the whole block the package timing gives setup +103.20 ps at SS and hold +8.16 ps at FF, where sign-off gave +109.89 and +6.87 ps (run 43). A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.
+The output credit at each edge's worst port is 11.63 ps at SS and 5.53 ps at FF. The reference register is ``g_lane[13].u_lane.square[63]$_DFF_P_``, whose clock pin lies 0.016 ps after the registers' mean arrival of 226.086 ps at SS and 0.011 ps before the mean of 128.911 ps at FF. For the whole block the package timing gives setup +64.91 ps at SS and hold +8.08 ps at FF. A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.
 
 Release 1.6 package
 -------------------
 
-kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of the compact's layout of release 1.8, GDS a0b0528a… (Revision A1 mask change). Its ``irq_ring_low`` rises one page earlier (Eranthis-KVC interface, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. Release 1.8's ``make a1-handoff`` builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must.
+kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of the compact's layout of release 1.8, GDS a7db4b9b… (Revision A1 mask change). Its ``irq_ring_low`` rises one page earlier (Eranthis-KVC interface, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. Release 1.8's ``make a1-handoff`` builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must.
 
-The generator picked another reference register than the compact's, ``u_output_packer.g_entry[1].page_number[17]$_DFF_P_``, whose clock pin lies 0.044 ps after the registers' mean arrival of 229.403 ps at SS and 0.018 ps before the mean of 130.435 ps at FF. So A1's SDC files name that register in every budget, where the compact's name ``u_output_packer.out_addr[14]$_DFF_P_``, and the budgets themselves are the same. For the whole block the package timing gives setup +61.90 ps at SS, as for kvc_compact, and hold +7.83 ps at FF, against the compact's +8.09 ps. The worst port slack of each edge in the functional mode, from that timing:
+The generator picked the compact's reference register, ``g_lane[13].u_lane.square[63]$_DFF_P_``, so A1's SDC files are the compact's but for their header. Its clock pin lies 0.016 ps after the registers' mean arrival of 226.102 ps at SS and 0.010 ps before the mean of 128.918 ps at FF. For the whole block the package timing gives setup +64.91 ps at SS and hold +8.08 ps at FF, as for kvc_compact. The worst port of every edge in the functional mode is the compact's port (Release 1.4 package), with the same credit, and its slack lies within 0.03 ps of the compact's.
 
-==========  =========================  ========================  ========================  ======================
-edge        worst setup, SS            less credit               worst hold, FF            less credit
-==========  =========================  ========================  ========================  ======================
-west, in    +139.0 ps (in_tag[7])      +139.0 ps                 +7.8 ps (in_tag[8])       +7.8 ps
-west, out   +185.0 ps (in_ready)       +165.9 ps                 +73.4 ps (in_ready)       +63.2 ps
-east, in    +91.2 ps (out_ready)       +91.2 ps                  +15.9 ps (out_ready)      +15.9 ps
-east, out   +158.5 ps (out_data[133])  +146.3 ps                 +24.2 ps (out_data[232])  +18.4 ps
-south, in   +200.6 ps (scan_in[3])     +200.6 ps                 +12.5 ps (scan_in[0])     +12.5 ps
-south, out  +225.2 ps (scan_out[9])    +194.9 ps (scan_out[12])  +29.0 ps (scan_out[0])    +21.6 ps (scan_out[7])
-==========  =========================  ========================  ========================  ======================
-
-On the south outputs the worst port less its credit is not the worst port with it, so both are named. The credit depends on the reference register, so the slacks with the credit differ from the compact's by up to 17.5 ps (south outputs, setup), while with the credit taken off every edge's worst port lies 0.36 to 0.63 ps below the compact's.
-
-The LEF has A0's 610 pins with the same shapes, layers and places, and A0's size (``make compare-pins`` on the committed views, in CI). It is not A0's file, because the abstract writes the routed metal as obstructions shape by shape, and they differ where the fix's wires run. In release 1.6, 16 M3 obstruction rectangles differed, inside the block between x = 84 and 105 um (run 51). Release 1.8's A1 is made on another layout from other spare groups, and its LEF was not compared with A0's shape by shape. A top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
+A1 uses 16 spare gates of groups 11, 15, 17, 18 and 22 and leaves 564 spare cells, the 21 flops among them (``make a1-spares``). The LEF has A0's 610 pins, whose 618 rectangles have the same layers and places, and A0's size (``make compare-pins`` on the committed views, in CI). It is not A0's file, because the abstract writes the routed metal as obstructions shape by shape, and they differ where the fix's wires run. On release 1.8's committed views 46 obstruction rectangles differ, all of them between x = 65.6 and 107.7 um and y = 32.3 and 76.3 um: on M3, 21 are only in A0's LEF and 17 only in A1's, and on M4, 5 and 3. A top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
 
 In release 1.6 the timing views differed from A0's by more than 0.5 ps in five output arcs, out_addr[6] the most with +1.19 ps at SS, all of outputs whose port buffers stand on the east edge beside the fix, and ``irq_ring_low``'s arcs by at most +0.21 ps (``scripts/compare_views.py``, run 51). Release 1.8's views of A0 and A1 were not compared. A top that has integrated A0 needs A1's GDS, LEF, views and SDC files, and the budgets stay as they are.
 

@@ -26,7 +26,7 @@ Release 1.2
 These hold for kvc_eco alone.
 
 - In release 1.2's ECO the scope check misses one of a bit's two registers left off the list, which the register proof catches.
-- Sign-off drew no mutant in the readback lines, the router rewired 13 nets whose pins did not change (two leaf clock nets), and kvc_eco's package names another reference register.
+- Sign-off drew no mutant in the readback lines. The router rewired 30 nets whose pins did not change, three of them branches of ``scan_en``, and kvc_eco's package names another reference register.
 
 Release 1.3
 -----------
@@ -50,7 +50,7 @@ These hold for kvc_compact alone (runs/compact_signoff.rst, run 43).
 - Its energy is 11,063.6 pJ a token-head against a limit of 11,100 pJ, 0.3% under it, and rests on typical-only macro views. The 20 spare flops take about 9 pJ of it.
 - A spare cannot join the lanes' sum-of-four adders within the setup margin: behind their FAx1 outputs a spare cost 106 to 162 ps in the review's timing (doc/design_review.rst, D1). A fix there is a placement change. No trial fix was made with the spares, and the script that would time the nearest spare at the worst ends was not written.
 - The 594 spare cells are 2.1% of the routed cells in 41 groups, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups.
-- The spare flops sit on the scan chains and always capture 0, so 20 chain positions carry no test of the logic.
+- The 21 spare flops sit on the scan chains and always capture 0, so 21 chain positions carry no test of the logic.
 - The spare check measures standard cells against the distance rules. The spare step also measures the port and macro pins, at global placement only.
 - 37.0% of the lane area stands below the codebook row, not the half first planned, because the slice 1 lanes would stand too far below their pins there. The lane regions hold only through global placement, since the router's detailed placer keeps every other cell out of a region of any type, which pushed the clock tree out and raised its skew to 100.7 ps. After legalization 73 lane and tree cells stand up to 7.3 um outside their boxes.
 - The lane-to-tree nets are longer (82.3 um at the longest against 42.5 um in release 1.4), since the tree stands between the channels' feet. Their slack fell from +686.9 to +617.4 ps, and the routed wire grew by 8.6%.
@@ -64,12 +64,12 @@ Release 1.6
 These hold for kvc_compact_a1 alone (runs/compact_a1.rst). The weaknesses of kvc_compact in release 1.5 hold for it too, since its cells, places, clock tree and chains are kvc_compact's.
 
 - Sign-off's DRC draws 38 of the 187 windows of 10 um a run. Ten draws covered all 13 windows that hold a changed wire, window (8, 4) only in the tenth, and 108 windows in all. The other 79 hold only A0's shapes and were not checked on A1.
-- The abstract has A0's pins, outline and supply pins, but 16 of its obstructions on M3 differ from A0's, where the fix's wires run, because the views write the routed metal as obstructions shape by shape. A top that took A0's LEF must take A1's.
+- The abstract has A0's pins, outline and supply pins, but 46 of its obstruction rectangles on M3 and M4 differ from A0's, where the fix's wires run, because the views write the routed metal as obstructions shape by shape. A top that took A0's LEF must take A1's.
 - The bench judges ``irq_ring_low`` once the ring and RING_LOW have settled, as the locked bench does, so it does not test the one-cycle follow of a push, a pop or a write directly. RING_LOW 511 has none of the counts 510 to 512, so the counts 255 and 256 stand in for it, and those checks pass under either rule.
-- The scratch route ends with 79 markers of its own, 77 between a branch and its own net, whose segment is cut for the branch's pin, and two at the cut ends. They are not judged there. The router's check on the spliced layout, where each branch joins its net again, finds none, and the DRC draws cover both cut ends.
+- The scratch route ends with 126 markers of its own, at the cut pieces of branched nets, and does not judge them. The router's check on the spliced layout, where each branch joins its net again, finds 0 violations and no wiring fault. When A1 was made on the compact's layout with its macros clocked 60 ps ahead, that check found 5 violations on M3 and V3 between two branches, which the scratch route had marked among its own (Release 1.8: the parser's admission mend in all six designs, Revision A1 on kvc_compact's new layout).
 - Sign-off's frozen check counts a via on both of its metals, so M1 is not in its list of held layers, though every new VIA12 lands inside a cell pin and the M1 mask does not change (make a1-changed-layers). That rests on the project's own comparison of the two GDS files.
-- The fix's slack was planned on placement estimates and then timed on sign-off's parasitics (fix paths at least +495.2 ps at SS and +59.0 ps at FF). The loaded count bits lost up to 50 ps of setup and keep at least +157.6 ps.
-- The project's spare check holds every spare tied and dont_touch, so it does not run on A1. make a1-spares counts what A1 uses and leaves instead.
+- The fix's slack was planned on placement estimates and then timed on sign-off's parasitics in release 1.6 (fix paths at least +495.2 ps at SS and +59.0 ps at FF, run 48). The loaded count bits lost up to 50 ps of setup there and kept at least +157.6 ps. These paths were not timed apart on release 1.8's A1.
+- The project's spare check holds every spare tied and dont_touch, so it does not run on A1. make a1-spares counts what A1 uses and leaves instead, 16 cells used and 564 left in 43 groups.
 - The energy is 11,063.7 pJ a token-head, 36.3 pJ under the limit, on typical-only macro views, as for A0.
 
 Release 1.7
