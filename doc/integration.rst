@@ -151,7 +151,7 @@ Signals inside the block use M1 to M7 and the supply uses M8 and M9. The abstrac
 Release 1.2 package
 -------------------
 
-kvc_eco is kvc's layout with the readback ECO, which adds 216 cells and removes 86. Its patch adds 212 cells and removes 86, and its repair adds four buffers and moves or resizes no cell of kvc's layout (Release 1.8: the parser's admission mend in all six designs, kvc_eco's ECO on kvc's new layout). Its floorplan, pins, supply, clock tree and placement are kvc's, so the sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand. On release 1.2's layout sign-off gave it kvc's block slack and IR drop, with 46.06 mW at the workload (run 20). Release 1.8's ``make eco-handoff`` passed the arrival check 24 of 24 and the package timing check with every port at 0.0000 ps, and ``make eco-handoff-bad`` failed as it must. The differences that a top sees:
+kvc_eco is kvc's layout with the readback ECO, which adds 216 cells and removes 86. Its patch adds 212 cells and removes 86, and its repair adds four buffers and moves or resizes no cell of kvc's layout (Release 1.8: the parser's admission mend in all six designs, kvc_eco's ECO on kvc's new layout). Its floorplan, pins, supply, clock tree and placement are kvc's, as sign-off's frozen check held them (run 68), so the sections Clock, Reset, Test, Power and Floorplan and routing hold for it as they stand. Sign-off gave it kvc's block slack, +40.2 ps of setup at SS and +3.5 ps of hold at FF, and kvc's static drop of 1.20%, with 46.19 mW at the workload (run 68). The patch's own paths had +114.4 ps of setup at SS and +33.8 ps of hold at FF on sign-off's parasitics. Release 1.8's ``make eco-handoff`` passed the arrival check 24 of 24 and the package timing check with every port at 0.0000 ps, and ``make eco-handoff-bad`` failed as it must. The differences that a top sees:
 
 ==============================================  ========================================  ====================================================================
 figure                                          kvc_eco                                   kvc

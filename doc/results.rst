@@ -1,11 +1,11 @@
 Eranthis-KVC results
 ====================
 
-The table gives every target of the specification with each design's figures, and each column names the run that made them. Release 1.8 laid every design out again with the input parser's mend (Release 1.8: the parser's admission mend in all six designs). Runs 61, 63 and 64 signed off kvc_fast, kvc and kvc_wide on their new layouts with ``--record``. kvc's first sign-off of the release, run 60, failed a slew check on ``scan_en`` and is not shown. The other columns are still those of earlier releases, in which runs 20, 43 and 48 signed off kvc_eco, kvc_compact and kvc_compact_a1 with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
+The table gives every target of the specification with each design's figures, and each column names the run that made them. Release 1.8 laid every design out again with the input parser's mend (Release 1.8: the parser's admission mend in all six designs). Runs 61, 63, 64 and 68 signed off kvc_fast, kvc, kvc_wide and kvc_eco on their new layouts with ``--record``. kvc's first sign-off of the release, run 60, failed a slew check on ``scan_en``, and kvc_eco's, run 65, failed its frozen check on a cell that the ECO's repair had resized. Neither is shown. The other columns are still those of earlier releases, in which runs 43 and 48 signed off kvc_compact and kvc_compact_a1 with ``--record``. kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of its layout (Revision A1 mask change), so its cells, places, clock tree and scan chains are kvc_compact's. kvc_wide is the compact with its codebook in two 256x256 macros, a layout of its own in the compact's outline and pins (kvc_wide floorplan and closure, kvc_wide sign-off and hand-off).
 
-Where a run did not measure a figure, its cell says "not recorded". A design's port budgets are met when sign-off times every port against them, and the cell gives the worst output slacks of that timing. kvc's sign-off sets no energy goal, so its energy is the run's power over the 256 cycles of a token-head at 941 ps, as sign-off computes it for the others.
+Where a run did not measure a figure, its cell says "not recorded". A design's port budgets are met when sign-off times every port against them, and the cell gives the worst output slacks of that timing. The sign-offs of kvc and kvc_eco set no energy goal, so their energy is the run's power over the 256 cycles of a token-head at 941 ps, as sign-off computes it for the others.
 
-The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in kvc_fast's from run 23's 108 to 361, with 85 and 51 of them at SRAM macro inputs. kvc_fast's worst hold end moved off the macros to the scan input of a parser register, while kvc's is the write data of a codebook macro. kvc_wide's fell from run 57's 185 to 133, none of them at a macro input, and its worst hold end is a lane-to-tree path.
+The hold-repair cells rose in kvc's new layout, which kvc_eco shares, from run 21's 126 to 254 and in kvc_fast's from run 23's 108 to 361, with 85 and 51 of them at SRAM macro inputs. kvc_fast's worst hold end moved off the macros to the scan input of a parser register, while kvc's is the write data of a codebook macro. kvc_wide's fell from run 57's 185 to 133, none of them at a macro input, and its worst hold end is a lane-to-tree path.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +13,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - target
      - specification
      - kvc, run 63
-     - kvc_eco (1.2), run 20
+     - kvc_eco, run 68
      - kvc_fast, run 61
      - kvc_compact (1.5), run 43
      - kvc_compact_a1 (1.6), run 48
@@ -21,7 +21,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - clock, setup at SS
      - 941 ps (kvc_fast 800 ps), uncertainty 28 ps, 5% OCV
      - +40.2 ps
-     - +45.7 ps
+     - +40.2 ps
      - +32.8 ps
      - +109.9 ps
      - +109.9 ps
@@ -29,7 +29,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - hold at FF
      - uncertainty 8 ps
      - +3.5 ps
-     - +4.2 ps
+     - +3.5 ps
      - +4.0 ps
      - +6.9 ps
      - +6.9 ps
@@ -37,7 +37,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - scan shift mode, setup and hold
      - 10 ns
      - +6,550.9 and +3.5 ps
-     - +6,535.7 and +4.2 ps
+     - +6,552.2 and +3.5 ps
      - +6,583.5 and +4.0 ps
      - +6,553.5 and +6.9 ps
      - +6,551.6 and +6.9 ps
@@ -45,7 +45,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - port budgets, delay outside the block
      - west 375 ps (kvc_fast 319 ps), east 470 ps (kvc_fast 400 ps)
      - met, outputs +188.0 ps (setup, SS) and +41.1 ps (hold, FF)
-     - doc/integration.rst
+     - met, outputs +186.1 ps (setup, SS) and +41.6 ps (hold, FF)
      - met, outputs +135.7 ps (setup, SS) and +42.9 ps (hold, FF)
      - doc/integration.rst
      - doc/integration.rst
@@ -77,7 +77,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - SLVT share
      - at most 35% of cells
      - 2.3% (634 of 27,708), LVT 39.3%
-     - 5.3%
+     - 2.3% (634 of 27,838), LVT 39.1%
      - 5.3% (1,479 of 28,080), LVT 40.2%
      - 6.1% (LVT 38.0%)
      - A0's cells
@@ -109,7 +109,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - routing layers
      - signals M1 to M7, power M8 and M9
      - signals M2 to M7
-     - not recorded
+     - signals M2 to M7
      - signals M2 to M7
      - signals M2 to M7
      - signals M2 to M7, the fix on M2 to M4
@@ -117,7 +117,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - cells after synthesis, routed
      - about 25,400 planned, at most 50,000
      - 25,283, 27,708
-     - 25,382, 27,946
+     - 25,326, 27,838
      - 25,538, 28,080
      - 25,382, 28,521 (594 spares)
      - 25,368, A0's 28,521 (16 spares used)
@@ -133,7 +133,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - power at the sustained workload, TT
      - recorded
      - 46.19 mW, of it 32.03 mW in the macros
-     - 46.06 mW
+     - 46.19 mW, of it 32.03 mW in the macros
      - 54.31 mW, leakage 0.81 mW (1.5%)
      - 45.93 mW
      - 45.93 mW
@@ -141,7 +141,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - energy per token-head at TT
      - none, kvc_fast at most 12,200 pJ (kvc_compact at most 11,100 pJ)
      - 11,127.4 pJ
-     - not recorded
+     - 11,127.8 pJ
      - 11,122.3 pJ
      - 11,063.6 pJ
      - 11,063.7 pJ
@@ -149,7 +149,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - hold-repair cells
      - at most 1,190 (a quarter of release 1.0's)
      - 254
-     - 126, none by the ECO
+     - 254, none by the ECO
      - 361
      - 191 (at most 250)
      - 191, none by the ECO
@@ -157,7 +157,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - bench coverage (lines, branches), mutants, faults
      - 90% and 90%, 85% and 70%
      - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
-     - mutants 100%, readback mutants 16 of 16, faults 2 of 2
+     - 99.8% and 98.5%, 100% (30 of 30) and 100% (20 of 20), 2 of 2
      - 99.8% and 98.5%, 100% (30 of 30) and 95% (19 of 20), 7 of 7
      - 99.8% and 98.5%, 100%, 8 of 8
      - 99.8% and 98.5%, 100%, 3 of 3
@@ -165,7 +165,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - lane-to-tree paths at SS, worst slack and longest net
      - recorded
      - +678.8 ps, 53.2 um
-     - not recorded
+     - +678.9 ps, 53.2 um
      - +532.0 ps, 47.1 um
      - +617.4 ps, 82.3 um
      - +617.4 ps, 82.3 um
@@ -173,7 +173,7 @@ The hold-repair cells rose in kvc's new layout from run 21's 126 to 254 and in k
    * - DRC markers beyond stock rules, LVS
      - none beyond a stock block's
      - 0 in 52 of 260 windows, clean
-     - 0, clean
+     - 0 in 52 of 260 windows, clean
      - 0 in 52 of 260 windows, clean
      - 0, clean
      - 0 in ten draws, all 13 changed windows, clean

@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63 and 64 signed off kvc_fast, kvc and kvc_wide with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
+Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63, 64 and 68 signed off kvc_fast, kvc, kvc_wide and kvc_eco with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -26,7 +26,7 @@ Release 1.2
 These hold for kvc_eco alone.
 
 - In release 1.2's ECO the scope check misses one of a bit's two registers left off the list, which the register proof catches.
-- Sign-off drew no mutant in the readback lines. The router rewired 30 nets whose pins did not change, three of them branches of ``scan_en``, and kvc_eco's package names another reference register.
+- Sign-off drew no mutant in the readback lines (run 68). The router rewired 30 nets whose pins did not change, three of them branches of ``scan_en``, and kvc_eco's package names another reference register.
 
 Release 1.3
 -----------
