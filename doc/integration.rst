@@ -194,7 +194,7 @@ out_ready is the tightest port of the fast grade, with +53.3 ps of setup at SS i
 Release 1.4 package
 -------------------
 
-kvc_compact is release 1.2's function at 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²) for a slot of at most 18,000 um² (doc/plan.rst, Compact derivative). Its netlist, clock tree, placement and parasitics are its own. The sections Clock, Reset, Test and Port budgets hold for it with kvc's period and budgets, and Power and Floorplan and routing hold with the die, pins and figures below. Sign-off gave it 45.93 mW at TT at the sustained workload (11,063.6 pJ a token-head) and a static drop of 1.41% with the specification's macro powers (run 43; estimates, since the macros have typical views only). Its supply pins are kvc's M9 straps at the same pitch, ten of them on the narrower die.
+kvc_compact is release 1.2's function at 941 ps in a die of 109.512 by 164.268 um (17,989.3 um²) for a slot of at most 18,000 um² (doc/plan.rst, Compact derivative). Its netlist, clock tree, placement and parasitics are its own. The sections Clock, Reset, Test and Port budgets hold for it with kvc's period and budgets, and Power and Floorplan and routing hold with the die, pins and figures below. Sign-off gave it 45.82 mW at TT at the sustained workload (11,038.5 pJ a token-head) and a static drop of 1.46% with the specification's macro powers (run 69; estimates, since the macros have typical views only). Its supply pins are kvc's M9 straps at the same pitch, ten of them on the narrower die.
 
 The pins stand on kvc's edges, in kvc's order and on kvc's layers, but closer together, and the west and east spans end under the codebook row's halo, not at the middle of the edge. ``make pin-order`` checks this on the LEF, with no west or east pin beside a macro or its halo, and on release 1.8's LEF it found all 610 pins in place:
 
@@ -206,7 +206,7 @@ east   299   M4, M6  0.247 um  y = 2.0 to 76.0 um
 south  35    M5, M7  1.497 um  x = 2.0 to 54.386 um (u_page_table's halo)
 =====  ====  ======  ========  =====================================
 
-The layout carries 43 groups of spare cells for a metal-only fix (doc/plan.rst, Spare cells), named ``spare_g<kk>_<kind>``. Their gates have every input on a TIELO of their group and no output net, and they are dont_touch. The 21 spare flops are scan flops on the chains, clocked by the tree, with D tied low, so the 16 chains hold 481 or 482 flops (7,706 in all, run 62), and 21 chain positions always capture 0. The equivalence check of the routed netlist holds scan_en at 0, where the spares are unobservable. On release 1.8's placed and routed layouts ``make compact-check-spares`` found every cell within 18.69 um of a group (limit 21 um) and every cell outside the lanes and the tree within 28.78 um of a group with a flop (limit 32 um).
+The layout carries 43 groups of spare cells for a metal-only fix (doc/plan.rst, Spare cells), named ``spare_g<kk>_<kind>``. Their gates have every input on a TIELO of their group and no output net, and they are dont_touch. The 21 spare flops are scan flops on the chains, clocked by the tree, with D tied low, so the 16 chains hold 481 or 482 flops (7,706 in all, run 69), and 21 chain positions always capture 0. The equivalence check of the routed netlist holds scan_en at 0, where the spares are unobservable. On release 1.8's placed and routed layouts ``make compact-check-spares`` found every cell within 18.69 um of a group (limit 21 um) and every cell outside the lanes and the tree within 28.78 um of a group with a flop (limit 32 um).
 
 The top may use 375 ps of each cycle outside the block on the west edge and 470 ps on the east edge, as with kvc. Release 1.8's ``make compact-handoff`` passed the arrival check 24 of 24, held to the compact's own die, and the package timing check with every port at 0.0000 ps, and ``make compact-handoff-bad`` failed as it must. The worst port slack of each edge in the functional mode, from that timing, with and without the clock reconvergence credit that each output takes:
 
@@ -221,7 +221,7 @@ south, in   +191.9 ps (scan_in[10])    +191.9 ps    +10.8 ps (scan_in[0])       
 south, out  +224.5 ps (scan_out[11])   +212.9 ps    +26.9 ps (scan_out[7])      +21.4 ps
 ==========  =========================  ===========  ==========================  ===========
 
-The output credit at each edge's worst port is 11.63 ps at SS and 5.53 ps at FF. The reference register is ``g_lane[13].u_lane.square[63]$_DFF_P_``, whose clock pin lies 0.016 ps after the registers' mean arrival of 226.086 ps at SS and 0.011 ps before the mean of 128.911 ps at FF. For the whole block the package timing gives setup +64.91 ps at SS and hold +8.08 ps at FF. A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.
+The output credit at each edge's worst port is 11.63 ps at SS and 5.53 ps at FF. The reference register is ``g_lane[13].u_lane.square[63]$_DFF_P_``, whose clock pin lies 0.016 ps after the registers' mean arrival of 226.086 ps at SS and 0.011 ps before the mean of 128.911 ps at FF. For the whole block the package timing gives setup +64.91 ps at SS and hold +8.08 ps at FF, where sign-off gave +72.5 and +6.7 ps (run 69). A top that moves from kvc to kvc_compact must take the compact's own views and pin places, since its die, arcs and pin positions all differ from kvc's.
 
 Release 1.6 package
 -------------------

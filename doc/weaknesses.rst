@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63, 64 and 68 signed off kvc_fast, kvc, kvc_wide and kvc_eco with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
+Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63, 64, 68 and 69 signed off kvc_fast, kvc, kvc_wide, kvc_eco and kvc_compact with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -39,24 +39,25 @@ Release 1.4
 
 These hold for kvc_compact alone (runs/compact_grade.rst). Release 1.5 fixed three others of release 1.4: the 422 hold cells of the tree stage, the lanes that spilled out of their channels, and the overflow over u_page_table (runs/compact_hold.rst, runs/compact_lanes.rst).
 
-- The placement report's drop estimate, scaled by kvc's ratio to sign-off, does not carry between layouts (kvc_fast's sign-off drop was 1.6 times its prediction), so the compact's grid was judged by sign-off's drop check on its routed layout (1.41% in release 1.5).
-- LVT (38.0%) and SLVT (6.1%) cells stand where synthesis and repair put them. Power recovery by slack on the global routes resized no cell (run 26), and no other swap to RVT on paths with slack was tried.
+- The placement report's drop estimate, scaled by kvc's ratio to sign-off, does not carry between layouts (kvc_fast's sign-off drop was 1.6 times its prediction), so the compact's grid was judged by sign-off's drop check on its routed layout (1.46% in run 69).
+- LVT (37.9%) and SLVT (5.4%, run 69) cells stand where synthesis and repair put them. Power recovery by slack on the global routes resized no cell (run 26), and no other swap to RVT on paths with slack was tried.
 
 Release 1.5
 -----------
 
-These hold for kvc_compact alone (runs/compact_signoff.rst, run 43).
+These hold for kvc_compact alone (runs/compact_signoff.rst). Their figures are from its sign-off of release 1.8, run 69, where no other run is named.
 
-- Its energy is 11,063.6 pJ a token-head against a limit of 11,100 pJ, 0.3% under it, and rests on typical-only macro views. The 20 spare flops take about 9 pJ of it.
+- Its energy is 11,038.5 pJ a token-head against a limit of 11,100 pJ, 0.6% under it, and rests on typical-only macro views. Runs 62 and 66 failed the limit with 11,105 and 11,112 pJ on the layouts before (Release 1.8: the parser's admission mend in all six designs). The 21 spare flops take about 9 pJ of it (Eranthis-KVC plan, Spare cells).
+- The macros are clocked 60 ps ahead of the registers' mean, where kvc's are 30 ps ahead, to keep hold cells off their inputs, and the writes into them lose those 30 ps of setup. The clock leaves aim at 45 ps, not the libraries' 37.5 ps, to save clock power, and the flow's tree has 22.4 ps of skew where the leaves at 37.5 ps gave 15.2 ps.
 - A spare cannot join the lanes' sum-of-four adders within the setup margin: behind their FAx1 outputs a spare cost 106 to 162 ps in the review's timing (doc/design_review.rst, D1). A fix there is a placement change. No trial fix was made with the spares, and the script that would time the nearest spare at the worst ends was not written.
-- The 594 spare cells are 2.1% of the routed cells in 41 groups, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups.
+- The 623 spare cells are 2.2% of the 28,461 routed cells in 43 groups, above the 1.5% first aimed at, because the control units' 14 um reach sets the number of groups.
 - The 21 spare flops sit on the scan chains and always capture 0, so 21 chain positions carry no test of the logic.
 - The spare check measures standard cells against the distance rules. The spare step also measures the port and macro pins, at global placement only.
-- 37.0% of the lane area stands below the codebook row, not the half first planned, because the slice 1 lanes would stand too far below their pins there. The lane regions hold only through global placement, since the router's detailed placer keeps every other cell out of a region of any type, which pushed the clock tree out and raised its skew to 100.7 ps. After legalization 73 lane and tree cells stand up to 7.3 um outside their boxes.
-- The lane-to-tree nets are longer (82.3 um at the longest against 42.5 um in release 1.4), since the tree stands between the channels' feet. Their slack fell from +686.9 to +617.4 ps, and the routed wire grew by 8.6%.
+- 37.0% of the lane area stands below the codebook row, not the half first planned, because the slice 1 lanes would stand too far below their pins there. The lane regions hold only through global placement, since the router's detailed placer keeps every other cell out of a region of any type, which pushed the clock tree out and raised its skew to 100.7 ps. After legalization in release 1.5, 73 lane and tree cells stood up to 7.3 um outside their boxes, and this was not measured again.
+- The lane-to-tree nets are longer (96.1 um at the longest against 42.5 um in release 1.4), since the tree stands between the channels' feet, and the longest connection, 122.9 um, lies beyond the 60 to 120 um planned. Their worst slack is +620.5 ps against release 1.4's +686.9 ps, and the routed wire (230,026 um) is 7.2% longer than release 1.4's.
 - The router's setup repair pads every end that misses hold, whatever its options (run 31). The compact therefore repairs setup only from global routing on, as kvc_wide does. kvc and kvc_fast still repair setup in the tree stage, and the hold cells that it adds there were not counted on release 1.8's layouts.
 - Global routing holds back 10% of M6 in the compact against 25% on the other layers. The detailed router finished with no violation, but the smaller reserve has been routed on this layout alone.
-- Sign-off read hold at the codebooks' write data about 3 ps worse than the ECO stage's own extraction (run 42). An 8 ps ECO margin gives +6.9 ps at sign-off.
+- Sign-off reads the block's hold at FF as +6.7 ps, at the scan input of ``u_sequencer.macro_write_data[233]``, where the flow's own extraction gives +8.1 ps. In run 42 it read the codebooks' write data about 3 ps worse than the ECO stage did.
 
 Release 1.6
 -----------
