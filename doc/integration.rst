@@ -226,9 +226,9 @@ The output credit at each edge's worst port is 11.63 ps at SS and 5.53 ps at FF.
 Release 1.6 package
 -------------------
 
-kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of the compact's layout of release 1.8, GDS a7db4b9b… (Revision A1 mask change). Its ``irq_ring_low`` rises one page earlier (Eranthis-KVC interface, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. Release 1.8's ``make a1-handoff`` builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must.
+kvc_compact_a1 is revision A1 of kvc_compact, made in the metal layers of the compact's layout of release 1.8, GDS a7db4b9b… (Revision A1 mask change). Its ``irq_ring_low`` rises one page earlier (Eranthis-KVC interface, Inclusive ring-low level), and everything else that the top sees is kvc_compact's: die, pins, pin order, supply straps, clock tree, scan chains, spare map and port budgets. Sign-off's frozen check held its ports, pins, pin order, outline, clock tree, base layers and V4 to M9 to A0's (run 70). Release 1.8's ``make a1-handoff`` builds its package in build/kvc_compact_a1/handoff/kvc/ with the compact's file names. It passed the arrival check 24 of 24 and the package timing check with every port within 0.0000 ps of the source constraints, and ``make a1-handoff-bad`` failed as it must.
 
-The generator picked the compact's reference register, ``g_lane[13].u_lane.square[63]$_DFF_P_``, so A1's SDC files are the compact's but for their header. Its clock pin lies 0.016 ps after the registers' mean arrival of 226.102 ps at SS and 0.010 ps before the mean of 128.918 ps at FF. For the whole block the package timing gives setup +64.91 ps at SS and hold +8.08 ps at FF, as for kvc_compact. The worst port of every edge in the functional mode is the compact's port (Release 1.4 package), with the same credit, and its slack lies within 0.03 ps of the compact's.
+The generator picked the compact's reference register, ``g_lane[13].u_lane.square[63]$_DFF_P_``, so A1's SDC files are the compact's but for their header. The register's clock pin lies 0.016 ps after the registers' mean arrival of 226.102 ps at SS and 0.010 ps before the mean of 128.918 ps at FF. For the whole block the package timing gives setup +64.91 ps at SS and hold +8.08 ps at FF. Sign-off gave +72.5 and +6.7 ps, 45.82 mW at the workload and a static drop of 1.46% (run 70), the same figures as kvc_compact's. The worst port of every edge in the functional mode is the compact's port (Release 1.4 package), with the same credit, and its slack lies within 0.03 ps of the compact's.
 
 A1 uses 16 spare gates of groups 11, 15, 17, 18 and 22 and leaves 564 spare cells, the 21 flops among them (``make a1-spares``). The LEF has A0's 610 pins, whose 618 rectangles have the same layers and places, and A0's size (``make compare-pins`` on the committed views, in CI). It is not A0's file, because the abstract writes the routed metal as obstructions shape by shape, and they differ where the fix's wires run. On release 1.8's committed views 46 obstruction rectangles differ, all of them between x = 65.6 and 107.7 um and y = 32.3 and 76.3 um: on M3, 21 are only in A0's LEF and 17 only in A1's, and on M4, 5 and 3. A top that treats M1 to M7 as blocked over the whole outline, as Floorplan and routing asks, sees no difference.
 

@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63, 64, 68 and 69 signed off kvc_fast, kvc, kvc_wide, kvc_eco and kvc_compact with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
+Eranthis-KVC has six blocks: kvc, kvc_eco, kvc_fast, kvc_compact, its revision A1 kvc_compact_a1, and kvc_wide. Release 1.8 laid every one out again with the input parser's mend, and runs 61, 63, 64, 68, 69 and 70 signed off kvc_fast, kvc, kvc_wide, kvc_eco, kvc_compact and kvc_compact_a1 with ``--record``. None of the weaknesses below fails a check of the sign-off command, and the one project check that fails is listed under Release 1.7. Each is listed under the release that brought it and holds for kvc and kvc_eco unless another design is named. The release notes give each in full in the release that left it.
 
 Release 1.1.1
 -------------
@@ -64,14 +64,14 @@ Release 1.6
 
 These hold for kvc_compact_a1 alone (runs/compact_a1.rst). The weaknesses of kvc_compact in release 1.5 hold for it too, since its cells, places, clock tree and chains are kvc_compact's.
 
-- Sign-off's DRC draws 38 of the 187 windows of 10 um a run. Ten draws covered all 13 windows that hold a changed wire, window (8, 4) only in the tenth, and 108 windows in all. The other 79 hold only A0's shapes and were not checked on A1.
+- Sign-off's DRC draws 38 of the 187 windows of 10 um a run. On release 1.8's A1, 12 windows hold a changed wire (make a1-changed-layers), and run 70's draw covered 6 of them, (6, 4), (7, 3), (7, 4), (8, 6), (9, 4) and (9, 5), by ``scripts/drc_windows.py`` on its clips. No further draw was made, so the changed wires in windows (6, 5), (7, 5), (7, 6), (8, 3), (8, 4) and (8, 5) have not been checked by DRC. In release 1.6 ten draws covered all 13 changed windows of that layout (run 50).
 - The abstract has A0's pins, outline and supply pins, but 46 of its obstruction rectangles on M3 and M4 differ from A0's, where the fix's wires run, because the views write the routed metal as obstructions shape by shape. A top that took A0's LEF must take A1's.
 - The bench judges ``irq_ring_low`` once the ring and RING_LOW have settled, as the locked bench does, so it does not test the one-cycle follow of a push, a pop or a write directly. RING_LOW 511 has none of the counts 510 to 512, so the counts 255 and 256 stand in for it, and those checks pass under either rule.
 - The scratch route ends with 126 markers of its own, at the cut pieces of branched nets, and does not judge them. The router's check on the spliced layout, where each branch joins its net again, finds 0 violations and no wiring fault. When A1 was made on the compact's layout with its macros clocked 60 ps ahead, that check found 5 violations on M3 and V3 between two branches, which the scratch route had marked among its own (Release 1.8: the parser's admission mend in all six designs, Revision A1 on kvc_compact's new layout).
 - Sign-off's frozen check counts a via on both of its metals, so M1 is not in its list of held layers, though every new VIA12 lands inside a cell pin and the M1 mask does not change (make a1-changed-layers). That rests on the project's own comparison of the two GDS files.
 - The fix's slack was planned on placement estimates and then timed on sign-off's parasitics in release 1.6 (fix paths at least +495.2 ps at SS and +59.0 ps at FF, run 48). The loaded count bits lost up to 50 ps of setup there and kept at least +157.6 ps. These paths were not timed apart on release 1.8's A1.
 - The project's spare check holds every spare tied and dont_touch, so it does not run on A1. make a1-spares counts what A1 uses and leaves instead, 16 cells used and 564 left in 43 groups.
-- The energy is 11,063.7 pJ a token-head, 36.3 pJ under the limit, on typical-only macro views, as for A0.
+- The energy is 11,038.5 pJ a token-head (run 70), 61.5 pJ under the limit, on typical-only macro views, as for A0.
 
 Release 1.7
 -----------
