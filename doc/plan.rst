@@ -675,7 +675,7 @@ On the global routes of this placement the read-data connections measure 10.9 um
 Revision A1 of kvc_compact
 --------------------------
 
-kvc_compact goes to the chip first, and its layout with the mended input parser and its macros clocked 60 ps ahead (GDS a0b0528a…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
+kvc_compact goes to the chip first, and its layout with the mended input parser, its macros clocked 60 ps ahead and its clock leaves aiming at 45 ps (GDS a7db4b9b…) is its revision A0. Revision A1 (kvc_compact_a1) makes `irq_ring_low` high while the ring holds at most RING_LOW pages instead of fewer (Eranthis-KVC interface, Inclusive ring-low level). The base layers of A0 are taken as made, so A1 has A0's cells in A0's places, fill included, and its pins, outline and clock tree. Only wires and vias change, and the fix is built from the spare cells that A0 carries.
 
 The cone on A0's netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,7 +733,7 @@ The register's D moves from `u_page_manager._0568_` to `a1_ring_low_next`, and `
 Places, wire and timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-g18 stands beside the register, 6 to 8 um from it, and within 3 um of every count and RING_LOW pin that its gates read. The four other groups are those with the shortest branches. g15 (x = 69 um) stands on RING_LOW's bits 7 and 8, g17 (x = 97 um) beside the packer's loads of net862 and net864, g22 (y = 62 um) north of the count flops and g11 (y = 35 um) south of them. g23 is 26 um from the register, nearer than g11 and g15, but at x = 105 um every comparison it could take would need 45 um or more of branches. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment on M2 to M4 instead (Routing and layers). The route step lists each branch's length from the input's centre (make a1-layout), 0.4 to 23.4 um, among them 4.5 and 2.9 um for net862 and net864, whose wiring reaches M2 at the packer's loads beside g17.
+g18 stands beside the register, 6 to 8 um from it, and within 3 um of every count and RING_LOW pin that its gates read. The four other groups are those with the shortest branches. g15 (x = 69 um) stands on RING_LOW's bits 7 and 8, g17 (x = 97 um) beside the packer's loads of net862 and net864, g22 (y = 62 um) north of the count flops and g11 (y = 35 um) south of them. g23 is 26 um from the register, nearer than g11 and g15, but at x = 105 um every comparison it could take would need 45 um or more of branches. The table gives Manhattan distances between cell origins, and each branch is measured from a gate's input to the nearest pin already on the net that it reads. The routed branch joins the net's nearest wire segment on M2 to M4 instead (Routing and layers). The route step lists each branch's length from the input's centre (make a1-layout), 0.4 to 23.3 um, among them 19.6 and 9.1 um for net862 and net864, whose wiring runs on M4 and M5 between the packer's loads and g17.
 
 =====  =================  ===============  ==========================  ===========
 group  bits               from register    branches (um)               output (um)
@@ -745,20 +745,20 @@ g11    2                  28 um            21.1, 20.6                  21.7
 g18    3, 4, and the OR   6 to 8 um        1.7, 1.7, 2.3, 0.6          local
 =====  =================  ===============  ==========================  ===========
 
-The scratch route of make a1-layout draws 318 um of wire for the 18 branches, the 16 new nets and the six nets routed again, 51 um on M2, 166 um on M3 and 101 um on M4. The four group outputs of 14 to 24 um are driven by NAND2x1 and XOR2x1 into one input each, so none of them needs a spare BUFx4f.
+The scratch route of make a1-layout draws 332 um of wire for the 18 branches, the 16 new nets and the six nets routed again, 44 um on M2, 159 um on M3 and 129 um on M4. The four group outputs of 14 to 24 um are driven by NAND2x1 and XOR2x1 into one input each, so none of them needs a spare BUFx4f.
 
 We timed A0 and the fix on placement estimates at SS for setup and FF for hold (make a1-estimate). Both layouts are estimated the same way, so the differences hold though the figures are not sign-off's.
 
 =========================================  ===================  ===================
 path                                       setup, SS            hold, FF
 =========================================  ===================  ===================
-fix paths into the register                at least 456.4 ps    at least 60.8 ps
-old next state into the register (B)       314.0 → 244.2 ps     55.1 → 75.4 ps
-worst path through a loaded count bit      188.1 → 146.7 ps     rises on every bit
-worst path through a RING_LOW bit          314.0 → 244.2 ps     at least 39.9 ps
+fix paths into the register                at least 462.5 ps    at least 38.4 ps
+old next state into the register (B)       320.8 → 250.9 ps     38.0 → 64.6 ps
+worst path through a loaded count bit      195.3 → 157.0 ps     rises on every bit
+worst path through a RING_LOW bit          320.8 → 250.9 ps     at least 41.4 ps
 =========================================  ===================  ===================
 
-The largest loss on a count bit is 52.3 ps on _0822_ (213.4 → 161.1 ps, into the free ring's address), then 51.1 ps on _0828_ and 49.2 ps on u_page_manager._0332_, which feeds ring_count[7]. Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads +47.0 ps of setup at SS and −61.2 ps of hold at FF in both layouts, against +77.9 and +6.8 ps in A1's partial sign-off (equiv, frozen, routing, slack and electrical). So only the differences between the two layouts are used here.
+The largest loss on a count bit is 59.2 ps on u_page_manager._0332_ (534.3 → 475.1 ps), then 56.2 ps on _0828_ and 51.9 ps on _0822_ (217.3 → 165.4 ps, into the free ring's address). Every figure stays far above the goals of +50 ps setup and +4 ps hold. On these estimates the whole block reads +54.8 ps of setup at SS and −69.6 ps of hold at FF in both layouts, against +72.5 and +6.7 ps in A1's sign-off (run 70). So only the differences between the two layouts are used here.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
@@ -767,7 +767,7 @@ The router moves neighbouring nets and clock trunks during an ECO whatever their
 
 A net that only gains a load keeps its wiring whole. A cell pin of the net is no target for its branch, since the held wiring shuts it in. In the scratch session a 144 nm piece of the net's nearest wire segment on M2 to M4 becomes a pin of a net of its own with the new input, and the rest of the segment stays held, so the router reaches the piece by a via and never runs along the old wire. The splice adds the branch to the net's old wiring and leaves out the router's patches inside the piece, which the old segment already covers. RING_LOW's nets reach M5 to M7, and a whole new route would remove those shapes. The new nets and the five tie nets, which lose the inputs that the fix takes, are routed whole. So is `u_page_manager._0568_`, which loses the register's D. Its old route lies on M2 and M3.
 
-The scratch route leaves markers where a held segment is cut for a branch's pin, since it reads each cut end as a line end of another net. They go with the splice, and the router's check of the spliced layout must find no violation at all. A marker between two branches stays. On A0 the branch of `_0814_` from the XNOR2's B input took a pin 75 nm above the pin of `_0816_`'s branch, and both met the same M3 track at x = 82.341 um, where their V3 cuts were 48 nm apart. The finish stopped on five violations between the two nets at (82.34, 52.64) um. The XNOR2 is symmetric, so `_0814_` goes on its A input instead, whose pin lies 72 nm further east. Its branch then runs on M3 at x = 82.449 um straight to the gate without a V3, and the check finds no violation (make a1-layout).
+The scratch route leaves markers where a held segment is cut for a branch's pin, since it reads each cut end as a line end of another net. They go with the splice, and the router's check of the spliced layout must find no violation at all. A marker between two branches stays. On A0 the branch of `_0814_` from the XNOR2's B input took a pin 75 nm above the pin of `_0816_`'s branch, and both met the same M3 track at x = 82.341 um, where their V3 cuts were 48 nm apart. The finish stopped on five violations between the two nets at (82.34, 52.64) um. The XNOR2 is symmetric, so `_0814_` goes on its A input instead, whose pin lies 72 nm further east. Its branch then runs on M3 at x = 82.449 um straight to the gate without a V3, and the check finds no violation (make a1-layout). A branch wire can also run a few nanometres past its pin along its own net's wire, as net862's did on M4 for 15 nm, so the splice leaves out a branch wire that lies on a kept wire of its net on the same layer and line, where the wiring check would find the two overlapping.
 
 The scratch routes are held to M2 to M4, with the cells' pins on M1 reached through V1. The fix therefore changes V1, M2, V2, M3, V3 and M4. A VIA12 carries an M1 pad, but every new one lands inside a cell pin, so the M1 mask stays as it is. Sign-off's frozen check counts a via on both of its metals, so its layer list holds V4 to M9 and leaves M1 out. The record compares the masks of the two GDS files as well. No cell is added, removed, moved or resized, and no repair command runs.
 

@@ -1,22 +1,22 @@
 Revision A1 mask change
 =======================
 
-Revision A1 of kvc_compact (kvc_compact_a1, release 1.6) makes ``irq_ring_low`` high while the free ring holds at most RING_LOW pages, where revision A0 raised it only below that level (Eranthis-KVC interface, Inclusive ring-low level). It is made on A0's routed layout, kvc_compact's GDS a0b0528a… with the mended input parser and its macros clocked 60 ps ahead, in the metal layers alone. The fix and its reasons are in doc/plan.rst (Revision A1 of kvc_compact).
+Revision A1 of kvc_compact (kvc_compact_a1, release 1.6) makes ``irq_ring_low`` high while the free ring holds at most RING_LOW pages, where revision A0 raised it only below that level (Eranthis-KVC interface, Inclusive ring-low level). It is made on A0's routed layout, kvc_compact's GDS a7db4b9b… with the mended input parser, its macros clocked 60 ps ahead and its clock leaves aiming at 45 ps, in the metal layers alone. The fix and its reasons are in doc/plan.rst (Revision A1 of kvc_compact).
 
 Masks
 -----
 
-Six masks change, all between V1 and M4. The figures compare A0's GDS with A1's layer by layer (make a1-changed-layers).
+Six masks change, all between V1 and M4, in 12 of the die's windows of 10 um. The figures compare A0's GDS with A1's layer by layer (make a1-changed-layers).
 
 =====  =============  ===============  ================
 mask   polygons new   polygons gone    area changed
 =====  =============  ===============  ================
-V1     45             34               0.026 um²
-M2     75             41               0.858 um²
-V2     142            53               0.063 um²
-M3     119            17               3.100 um²
-V3     104            0                0.045 um²
-M4     47             0                2.467 um²
+V1     60             44               0.034 um²
+M2     71             31               0.709 um²
+V2     118            46               0.053 um²
+M3     120            16               3.018 um²
+V3     126            0                0.054 um²
+M4     57             0                3.143 um²
 =====  =============  ===============  ================
 
 Every other layer of the GDS is unchanged, the base layers and M1 among them, and so are V4 to M9. A gone polygon is old wiring of a net that is routed again, the five tie nets and ``u_page_manager._0568_``, all of which ran on M2 and M3 alone. The new VIA12 pads on M1 all lie inside cell pins, so the M1 mask does not change.
@@ -52,4 +52,4 @@ Forty nets change, and sign-off's frozen check counts 40 nets rerouted.
 Source
 ------
 
-The layout is rebuilt from committed files by ``make a1-gds`` on A0's saved database, whose GDS the stage checks first. Two builds of it, the second after the fault layouts had overwritten A1's final files, both gave GDS 7a8eadeb….
+The layout is rebuilt from committed files by ``make a1-gds`` on A0's saved database, whose GDS the stage checks first. It gives GDS 152bfc5b…, and a clean clone of the project rebuilt the same file (run 67).
