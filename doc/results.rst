@@ -176,5 +176,5 @@ The hold-repair cells rose in kvc's new layout, which kvc_eco shares, from run 2
      - 0 in 52 of 260 windows, clean
      - 0 in 52 of 260 windows, clean
      - 0 in 38 of 187 windows, clean
-     - 0 in 38 of 187 windows, 6 of the 12 changed windows among them, clean
+     - 0 in 15 draws, 11 of the 12 changed windows among them, clean
      - 0 in 38 of 187 windows, clean

@@ -64,7 +64,7 @@ Release 1.6
 
 These hold for kvc_compact_a1 alone (runs/compact_a1.rst). The weaknesses of kvc_compact in release 1.5 hold for it too, since its cells, places, clock tree and chains are kvc_compact's.
 
-- Sign-off's DRC draws 38 of the 187 windows of 10 um a run. On release 1.8's A1, 12 windows hold a changed wire (make a1-changed-layers), and run 70's draw covered 6 of them, (6, 4), (7, 3), (7, 4), (8, 6), (9, 4) and (9, 5), by ``scripts/drc_windows.py`` on its clips. No further draw was made, so the changed wires in windows (6, 5), (7, 5), (7, 6), (8, 3), (8, 4) and (8, 5) have not been checked by DRC. In release 1.6 ten draws covered all 13 changed windows of that layout (run 50).
+- Sign-off's DRC draws 38 of the 187 windows of 10 um a run. On release 1.8's A1, 12 windows hold a changed wire (make a1-changed-layers). Run 70's draw covered 6 of them, and 14 more draws (``signoff run signoff/kvc_compact_a1.toml --only drc --seed N``, N = 2 to 15) covered 11 with no marker beyond the stock rules (make a1-drc-windows). Window (8, 3), which holds changed M2, V2, M3, V3 and M4, was drawn by none of the 15, so its changed wires have not been checked by DRC.
 - The abstract has A0's pins, outline and supply pins, but 46 of its obstruction rectangles on M3 and M4 differ from A0's, where the fix's wires run, because the views write the routed metal as obstructions shape by shape. A top that took A0's LEF must take A1's.
 - The bench judges ``irq_ring_low`` once the ring and RING_LOW have settled, as the locked bench does, so it does not test the one-cycle follow of a push, a pop or a write directly. RING_LOW 511 has none of the counts 510 to 512, so the counts 255 and 256 stand in for it, and those checks pass under either rule.
 - The scratch route ends with 126 markers of its own, at the cut pieces of branched nets, and does not judge them. The router's check on the spliced layout, where each branch joins its net again, finds 0 violations and no wiring fault. When A1 was made on the compact's layout with its macros clocked 60 ps ahead, that check found 5 violations on M3 and V3 between two branches, which the scratch route had marked among its own (Release 1.8: the parser's admission mend in all six designs, Revision A1 on kvc_compact's new layout).

@@ -185,7 +185,21 @@ Hand-off packages and the project's checks
 CI
 --
 
-``make test`` now runs its stages in six chains, at most four side by side (scripts/test_chains.sh), with the early constraint checks of kvc, kvc_fast, kvc_compact and kvc_wide on their placed DEFs. On a clean clone of df009fa with an empty HOME it passed 24 of 24 stages in 313 s while a sign-off ran beside it. An earlier clone failed ``compact-check-spares-bad``, whose damage script could not yet make its case on the new layout.
+``make test`` now runs its stages in six chains, at most four side by side (scripts/test_chains.sh), with the early constraint checks of kvc, kvc_fast, kvc_compact and kvc_wide on their placed DEFs. On a clean clone of df009fa with an empty HOME it passed 24 of 24 stages in 313 s while a sign-off ran beside it, on a clone of bb62bd9 in 276 s, and on a clone of 357b0b8 in 1,143 s while five DRC draws ran beside it, when each early check took about 355 s instead of 90 s. An earlier clone failed ``compact-check-spares-bad``, whose damage script could not yet make its case on the new layout.
+
+DRC of A1's changed windows
+---------------------------
+
+Sign-off's DRC draws 38 of A1's 187 windows of 10 um a run, and 12 windows hold a changed wire (make a1-changed-layers). Run 70's draw covered 6 of them. Fourteen more draws, ``signoff run signoff/kvc_compact_a1.toml --only drc --seed N`` for N = 2 to 15, each with its own ``--out`` and five side by side, all passed with no marker beyond the stock rules (18,030 to 21,141 stock markers a draw, which are not judged). ``make a1-drc-windows`` with the 15 draws' folders:
+
+::
+
+    window 7 5 (M2 V2 M3 V3 M4): seeds 5, 6, 8, 9
+    window 8 3 (M2 V2 M3 V3 M4): NOT DRAWN
+    window 8 4 (M2 V2 M3 V3 M4): seed 10
+    needed: 12 windows, 11 drawn, 1 not drawn
+
+Window (8, 3) was drawn by none of them, and its changed wires are unchecked by DRC.
 
 Not run
 -------
